@@ -1,0 +1,37 @@
+# Dazhou-TDR ring stop: the specification's limits for the hardened tile
+kind = "block"
+kit = "asap7"
+
+# planned size 25,000 cells; the ceiling is twice that
+cells = 50000
+
+[limits]
+# 3% per rail in all, shared out as 1% in the tile and 2% at the top
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# core clock, functional mode: 1.0 GHz at SS with 30 ps setup and 10 ps hold uncertainty
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+# scan shift at 100 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+# operand hop at most 3 cycles; return hop, add included, at most 7
+[[goal]]
+figure = "bench_operand_hop_cycles"
+max = 3
+
+[[goal]]
+figure = "bench_return_hop_cycles"
+max = 7

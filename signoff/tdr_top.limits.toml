@@ -1,0 +1,76 @@
+# Dazhou-TDR ring: the specification's limits for the top level
+kind = "block"
+kit = "asap7"
+
+# the top's own logic (controller and glue) is planned at 16,000 cells; the ceiling is twice that
+cells = 32000
+
+[limits]
+# 3% per rail in all, shared out as 1% in the tile and 2% at the top
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[timing]
+# register-port crossings are bounded by one core period
+max_delay_ns = 1.0
+
+# core clock, functional mode: 1.0 GHz at SS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+# register clock, functional mode: 250 MHz, asynchronous to the core clock
+[[timing.clock]]
+name = "reg_clk"
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.010, 0.030]
+
+# scan shift at 100 MHz on both clocks
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+# global buffer interface
+[[timing.port]]
+name = "gb_*"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+# processing-element group ports
+[[timing.port]]
+name = "grp_*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+# register port, on the register clock
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# every port, clocks included
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+# sustained operand injection: at least 95% of two flits a cycle
+[[goal]]
+figure = "bench_operand_flits_per_kcycle"
+min = 1900
+
+# drain: one reduced flit a cycle over a burst
+[[goal]]
+figure = "bench_drain_flits_per_kcycle"
+min = 950
