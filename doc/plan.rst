@@ -1,0 +1,285 @@
+Dazhou-TDR plan
+===============
+
+Dazhou-TDR is the ring that carries operands from the global buffer to the
+twelve processing-element groups of one accelerator cluster and brings their
+partial sums back, reduced, to the global buffer. A controller at the west end
+splits each 256-bit operand flit into a clockwise and a counterclockwise half
+and injects both in the same cycle. Twelve ring stops copy the halves they are
+named in to their group, add the group's partial sums into four FP32
+accumulator banks, and add those entries into return flits that pass in ring
+order. The controller drains each fully reduced flit back to the global buffer.
+The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C)
+with 5% on-chip variation. What a user sees at the ports is specified in the
+Dazhou-TDR interface document. This plan explains how the block is built and
+why its sizes and margins are what they are.
+
+Levels
+------
+
+========== ============================================== ===================
+Level      Contents                                       Planned cells
+========== ============================================== ===================
+``tdr_tile`` one ring stop, hardened once, placed 12 times 25,000
+``tdr_top``  the controller ``u_ctrl``, the reset tree     16,000 of its own
+             and the twelve tile instances
+========== ============================================== ===================
+
+The tile is hardened as a block with its own abstract and timing views, and
+the top places it twelve times as a macro. Both levels are signed off at full
+size.
+
+Data flow
+---------
+
+Stops are numbered in return-ring order. Stop 0 is the west tile of the north
+row, stops 0 to 5 run east along the north row, stop 6 is the east tile of the
+south row, and stops 6 to 11 run west. The clockwise (CW) ring runs from the
+controller through stops 0 to 11 and back to the controller, and the
+counterclockwise (CCW) ring runs the other way. The return ring and the status
+chain follow the CW order.
+
+A round of one slot works like this. The global buffer sends an opening
+descriptor for slot s that names every stop in one of its two masks, followed
+by its operand flits. The controller marks slot s open and sends each flit's
+halves around the two rings with tags that carry the slot and the slot's round
+parity. Each group receives its operands, computes, and injects partial sums
+tagged with the slot and the parity, the last one marked. The stop adds every
+partial into its entry for slot s, and sets its held bit for the slot when the
+last one has been added. The status chain ANDs the held bits of all twelve
+stops, one stop a cycle, and when the controller sees slot s held everywhere it
+reserves the slot and launches a return flit of -0.0 into stop 0. The flit
+picks up each stop's entry in turn, clearing it, and arrives at the controller
+as the ordered sum. It waits in the slot's place in the drain buffer, drains to
+the global buffer, and the slot is free again.
+
+Ring stop
+---------
+
+The tile has four datapaths that meet at the accumulator banks.
+
+================ =============================================== ==============
+Path             Stages                                          Latency
+================ =============================================== ==============
+operand, per     O0 two-entry skid buffer with registered ready, 2 cycles a hop
+direction        O1 output register
+eject            two-entry eject buffer per direction, shared     2 cycles
+                 output register behind a round-robin arbiter
+inject and       I0 two-entry skid buffer, I1 entry read and      4 cycles to
+accumulate       checks, I2 alignment, I3 significand add and     write back
+                 leading-zero count, I4 normalize, round and
+                 write back
+return           R0 input register, R1 entry read and clear, R2   5 cycles a hop
+                 alignment, R3 add, R4 normalize and round into
+                 the output register
+status           one register for held bits and error             1 cycle a stop
+================ =============================================== ==============
+
+The accumulator is ``ACC_DEPTH`` entries of four FP32 lanes, held in
+flip-flops, one clock gate per entry. Two ports reach it: the inject pipeline
+reads at I1 and writes at I4, and the return stage reads and clears at R1. An
+inject waits in I0 while its slot is anywhere in I1 to I4, because the pipeline
+has no bypass, so back-to-back partials to one slot run at one every four
+cycles while partials to different slots run at one a cycle. The return stage
+never waits: a slot is reserved only after every stop has written back its last
+partial for the round, so no inject of that round can be in flight when the
+return flit reads the entry.
+
+The return hop of five cycles leaves two cycles in hand against the limit of
+seven. If normalize and round do not close in one stage at SS, they are split,
+which makes the hop six.
+
+Controller
+----------
+
+The controller holds the global-buffer skid buffers, the 16-entry descriptor
+queue, the injector that splits flits and builds tags, the two operand sinks,
+the slot table, the return launcher, the drain buffer, the register file, the
+register-port crossing and the reset synchronizers. It keeps one parity bit per
+slot and toggles it when the slot's flit has drained. A stop toggles its own
+parity when the return flit clears its entry. A slot is reopened only after its
+flit has drained, which is after the return flit has passed every stop, so the
+controller and all twelve stops agree on the parity of every flit of a round.
+
+The drain buffer has a place per slot, so the return ring never needs
+back-pressure: a return flit always has its place waiting for it.
+
+Slot protocol
+-------------
+
+The groups' contract is stated in the interface document (The groups'
+contract). The protocol rests on two invariants.
+
+1. No stale held bit reaches the controller. The status chain samples a stop's
+   held bits one cycle a stop, while the return flit that clears them moves
+   five cycles a stop in the same direction. When the return flit clears stop k
+   at cycle t, the old held bit has left stop 11 by cycle t + 12 - k, long
+   before the flit reaches the controller at t + 5(12 - k), and the slot is
+   reserved throughout, so the controller ignores its held bit until the slot
+   drains and reopens.
+2. A slot is reopened only after its flit has drained, so a round's partials
+   never meet the next round's. A partial that arrives late is caught by the
+   parity bit and dropped with an error.
+
+Because every opening descriptor names every stop, every group sees every round
+begin, and so every stop eventually sets its held bit. Descriptors that would
+break this (a stop left out, a slot that does not exist, a count of zero) are
+dropped at the head of the queue with an error, so the queue never waits for a
+round that cannot finish.
+
+Two Murphi models check the protocol (``make model``): the slot messages with
+two stops and two slots, and the tile's accumulate and return pipeline cycle by
+cycle. They check ownership, data, order and deadlock.
+
+Round time
+~~~~~~~~~~
+
+From the last partial of a round to its drain takes the status chain (12
+cycles), the return ring (12 x 5 = 60 cycles), the launch and the drain, about
+90 cycles in all. With ``ACC_DEPTH`` = 12 slots in flight, rounds of n flits
+sustain ``min(1, 12 n / (n + 90))`` 256-bit flits a cycle, which reaches one a
+cycle, two ring flits, from n = 9. The workload uses rounds of at least 16 to
+keep a margin for the groups' own latency.
+
+Group buffer depth
+~~~~~~~~~~~~~~~~~~
+
+A group that waits for both halves of a 256-bit flit must hold every half that
+can arrive ahead of its partner. Since the halves leave the controller
+together, the number of such halves is at most the storage of the opposite
+direction between the controller and the group's eject register: the
+controller's output register (1 flit), three flits in each of the 11 stops
+passed (O0 and O1), and the group's own stop's O0 (2) and eject buffer (2), or
+1 + 33 + 2 + 2 = 38 flits. The contract asks for 40.
+
+Clocks, resets and modes
+------------------------
+
+============= =========== ============= =========================================
+Clock         Port        func          shift
+============= =========== ============= =========================================
+``clk``       ``clk``     1.0 ns        10 ns
+``reg_clk``   ``reg_clk`` 4.0 ns,       10 ns
+                          asynchronous
+============= =========== ============= =========================================
+
+The modes are ``func`` and ``shift`` (scan shift at 100 MHz, ``scan_en`` held
+at 1). Every flip-flop is a scan flip-flop with a synchronous reset, since no
+ASAP7 scan cell has an asynchronous one. ``rst_n`` is synchronized in the
+controller by two flip-flops and reaches the twelve tiles through a register
+tree of fixed depth, and the controller's own logic takes its reset at the same
+depth, so the whole ring leaves reset in one cycle. ``reg_rst_n`` is
+synchronized in the register domain.
+
+The register port crosses between the two clocks by a four-phase handshake.
+``cfg_req`` and its fields are registered together on ``reg_clk``, and only the
+request register is synchronized into the core. The core samples the held
+fields, performs the access, holds the read data and raises an acknowledge that
+is synchronized back. The register side loads the read data into a ``reg_clk``
+register before it raises ``cfg_ack``, so every crossing is flip-flop to
+flip-flop and every ``cfg_*`` pin is timed on ``reg_clk`` alone. Each crossing
+is bounded by ``set_max_delay -ignore_clock_latency`` of one core period. The
+field and read-data holding registers have no reset, and ``cfg_ack`` is held
+low while a synchronized copy of the core reset is asserted, so a reset of
+either side alone neither tears a field nor acknowledges an access that did not
+happen.
+
+Clock gates are the kit's ICG cell behind the wrapper ``tdr_clock_gate``, with
+the test enable on ``scan_en``. Every gate's enable includes the reset, so the
+registers behind it see the synchronous reset. Synchronizers and reset
+synchronizers are the wrappers ``tdr_sync`` and ``tdr_reset_sync``. Scan chains
+never mix clock domains, and no chain ends on a synchronizer's first stage.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the level's registers, so
+the clock tree's insertion delay cancels, and what is left is each port
+register's skew about that mean (at most 30 ps). The controller's flip-flops
+are balanced to the tiles' flip-flops, so both levels share one reference.
+
+At the top, a global-buffer input has 1000 - 650 - 30 = 320 ps, less setup and
+derate, from port to flip-flop, so every such port goes straight into a
+flip-flop at the west edge. Group ports have 1000 - 400 - 30 = 570 ps, which
+the tile and the top share.
+
+=================== ============ =====================================================
+Tile ports          Budget       Reason
+=================== ============ =====================================================
+``grp_*``           450 ps       the top's port buffer, wire and skew take at most 50 ps
+                    in and out   of the top's 400 ps
+ring, return,       700 ps       270 ps inside each tile leaves 430 ps for the longest
+status, ``rst_n``   in and out   link, the turn at the east end of about 140 um
+=================== ============ =====================================================
+
+Flat timing across both levels, with every tile's netlist and parasitics, is
+the final word on the links.
+
+Floorplan
+---------
+
+The block is about 1.7 times as wide as tall. It holds two rows of six tiles,
+with the controller in a column at the west end, where the global-buffer and
+register ports sit.
+
+The first estimate was about 5,000 scan flip-flops (1,800 um2) and 20,000 other
+cells, about 3,900 um2 of cells in a tile, or 6,500 um2 at 60% utilization,
+which gives a tile of about 57 x 114 um. The outline is rederived from the
+first synthesis (see Sizes).
+
+============================== ==============================================
+Item                           Size
+============================== ==============================================
+tile                           about 57 x 114 um, R0 in the north row,
+                               R180 in the south row
+channel between tiles in a row 5 um
+channel between the rows       12 um (clock trunk, reset tree, scan)
+east channel                   12 um (the ring turn and its repeaters)
+controller column, west        about 30 um, full height
+north and south port strips    about 6 um, for the top's port buffers
+block                          about 430 x 250 um
+============================== ==============================================
+
+Each tile is about twice as tall as wide. Its ring ports sit on the east and
+west edges in the inner half, each signal at the same height as its partner on
+the other edge, so links between tiles of one row cross the 5 um channels
+straight. ``grp_*`` ports sit on the north (outer) edge, and ``clk``,
+``rst_n`` and scan on the south (inner) edge. R180 puts every south-row tile's
+group ports on the south edge and its CW input on the east, so both rows use
+one tile design. Inside the tile the operand datapaths run along the inner
+band, the four lanes (bank, accumulate adder and return adder) lie in bands
+across the middle, and the eject and inject registers sit along the outer edge.
+
+The global-buffer ports sit in the middle of the west edge, opposite the
+controller's injection and drain logic, which face stops 0 and 11.
+
+Power
+-----
+
+Tiles route signals on M2 to M6 with M1/M2 rails, M5/M6 straps and power pins
+on M6. The top routes signals up to M7 and carries power on an M8/M9 mesh fed
+from bump pads on M9, with stacks down to the tile pins and to M5/M6 straps
+over the controller, the channels and the port strips. The static drop of 3%
+per rail is shared out as 1% in the tile and 2% at the top, since the drops of
+the two levels add.
+
+Clock tree
+----------
+
+The top clock enters at the middle of the west edge and runs along the centre
+channel to a balanced tree that reaches the twelve tile clock pins within 10 ps
+of each other. The controller's flip-flops are balanced to the tile pins plus
+the tiles' own insertion delay, as the tile's timing views give it.
+
+Leakage recovery
+----------------
+
+Once timing closes, each level is brought to the Vt mix (at most 35% SLVT and
+at least 30% RVT cells) by an ECO on the closed database that swaps cells to a
+higher threshold by slack and resizes where a swap alone does not hold timing,
+with setup and hold still met at both corners. This follows the joint threshold
+allocation and sizing of "Design Optimizations of a High Performance
+Microprocessor Using Combinations of Dual-VT Allocation and Transistor Sizing"
+(Tschanz et al.), sections II and III, which upsizes some low-threshold cells to
+create slack and then converts them. Standard-cell leakage at TT is recorded
+before and after.
