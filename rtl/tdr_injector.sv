@@ -1,0 +1,218 @@
+// Operand injector. The next descriptor waits and is checked in a head
+// register, so it can take over in the cycle its predecessor sends its last
+// flit. Each operand flit is split into a clockwise and a counterclockwise half,
+// loaded into the two output registers in the same cycle, and a descriptor that
+// fails a check consumes its flits unsent.
+module tdr_injector #(
+  parameter int ACC_DEPTH = tdr_pkg::ACC_DEPTH
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 run,
+
+  input  logic                 head_valid,
+  input  logic [46:0]          head_data,
+  output logic                 head_pop,
+
+  input  logic                 op_valid,
+  input  logic [255:0]         op_data,
+  output logic                 op_pop,
+
+  input  logic [ACC_DEPTH-1:0] slot_open,
+  input  logic [ACC_DEPTH-1:0] slot_free,
+  input  logic [ACC_DEPTH-1:0] slot_parity,
+  output logic                 open_valid,
+  output logic [3:0]           open_slot,
+
+  output logic                 cw_out_valid,
+  input  logic                 cw_out_ready,
+  output logic [127:0]         cw_out_data,
+  output logic [11:0]          cw_out_mask,
+  output logic [7:0]           cw_out_tag,
+
+  output logic                 ccw_out_valid,
+  input  logic                 ccw_out_ready,
+  output logic [127:0]         ccw_out_data,
+  output logic [11:0]          ccw_out_mask,
+  output logic [7:0]           ccw_out_tag,
+
+  output logic [3:0]           desc_error,
+  output logic                 sent_cw,
+  output logic                 sent_ccw,
+  output logic [1:0]           head_occupancy
+);
+
+  // Head descriptor
+  logic        head_load;
+  logic        h_valid;
+  logic [11:0] h_cw_mask;
+  logic [11:0] h_ccw_mask;
+  logic [1:0]  h_kind;
+  logic [3:0]  h_slot;
+  logic        h_open;
+  logic [15:0] h_count;
+  logic        h_zero;
+  logic        h_bad_slot;
+  logic        h_bad_mask;
+
+  // Active descriptor
+  logic        a_valid;
+  logic        a_discard;
+  logic        a_has_cw;
+  logic        a_has_ccw;
+  logic        a_last;
+  logic [15:0] a_count;
+  logic [11:0] a_cw_mask;
+  logic [11:0] a_ccw_mask;
+  logic [1:0]  a_kind;
+  logic        a_parity;
+  logic [3:0]  a_slot;
+
+  logic [15:0] open16;
+  logic [15:0] free16;
+  logic [15:0] parity16;
+  logic        h_closed;
+  logic        h_busy;
+  logic        h_drop;
+  logic        h_go;
+  logic        a_done;
+  logic        advance;
+  logic        start;
+  logic        cw_free;
+  logic        ccw_free;
+  logic [11:0] reversed_ccw;
+
+  assign open16 = 16'(slot_open);
+  assign free16 = 16'(slot_free);
+  assign parity16 = 16'(slot_parity);
+
+  // Head register
+  assign head_load = head_valid & (~h_valid | advance);
+  assign head_pop = head_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      h_valid <= 1'b0;
+    end else if (head_load) begin
+      h_valid <= 1'b1;
+    end else if (advance) begin
+      h_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      h_cw_mask <= head_data[11:0];
+      h_ccw_mask <= head_data[23:12];
+      h_kind <= head_data[25:24];
+      h_slot <= head_data[29:26];
+      h_open <= head_data[30];
+      h_count <= head_data[46:31];
+    end
+  end
+
+  // Checks, in the order that decides which error is raised
+  assign h_zero = (h_count == 16'd0);
+  assign h_bad_slot = (h_slot >= 4'(ACC_DEPTH));
+  assign h_bad_mask = h_open & ((h_cw_mask | h_ccw_mask) != 12'hFFF);
+  assign h_closed = ~h_open & ~open16[h_slot];
+  assign h_busy = h_open & ~free16[h_slot];
+  assign h_drop = h_bad_slot | h_bad_mask | h_closed;
+  assign h_go = h_valid & run & (h_zero | h_drop | ~h_busy);
+
+  // Hand-over to the active register
+  assign cw_free = ~cw_out_valid | cw_out_ready;
+  assign ccw_free = ~ccw_out_valid | ccw_out_ready;
+  assign op_pop = a_valid & op_valid & (a_discard | ((~a_has_cw | cw_free) & (~a_has_ccw | ccw_free)));
+
+  assign a_done = ~a_valid | (op_pop & a_last);
+  assign advance = h_go & a_done;
+  assign start = advance & ~h_zero;
+
+  assign open_valid = start & ~h_drop & h_open;
+  assign open_slot = h_slot;
+
+  for (genvar i = 0; i < 12; i++) begin : g_reverse
+    assign reversed_ccw[i] = h_ccw_mask[11 - i];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+    end else if (start) begin
+      a_valid <= 1'b1;
+    end else if (op_pop & a_last) begin
+      a_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      a_count <= h_count;
+      a_last <= (h_count == 16'd1);
+    end else if (op_pop) begin
+      a_count <= a_count - 16'd1;
+      a_last <= (a_count == 16'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      a_discard <= h_drop;
+      a_has_cw <= (h_cw_mask != 12'd0);
+      a_has_ccw <= (h_ccw_mask != 12'd0);
+      a_cw_mask <= h_cw_mask;
+      a_ccw_mask <= reversed_ccw;
+      a_kind <= h_kind;
+      a_parity <= parity16[h_slot];
+      a_slot <= h_slot;
+    end
+  end
+
+  // Ring output registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cw_out_valid <= 1'b0;
+      ccw_out_valid <= 1'b0;
+    end else begin
+      cw_out_valid <= (op_pop & ~a_discard & a_has_cw) | ~cw_free;
+      ccw_out_valid <= (op_pop & ~a_discard & a_has_ccw) | ~ccw_free;
+    end
+  end
+
+  // A free output register takes the candidate half every cycle, and valid says whether it was sent
+  always_ff @(posedge clk) begin
+    if (cw_free) begin
+      cw_out_data <= op_data[127:0];
+      cw_out_mask <= a_cw_mask;
+      cw_out_tag <= {a_kind, 1'b0, a_parity, a_slot};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ccw_free) begin
+      ccw_out_data <= op_data[255:128];
+      ccw_out_mask <= a_ccw_mask;
+      ccw_out_tag <= {a_kind, 1'b1, a_parity, a_slot};
+    end
+  end
+
+  // Events for the registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_error <= '0;
+      sent_cw <= 1'b0;
+      sent_ccw <= 1'b0;
+    end else begin
+      desc_error[0] <= advance & h_zero;
+      desc_error[1] <= start & h_bad_slot;
+      desc_error[2] <= start & ~h_bad_slot & h_bad_mask;
+      desc_error[3] <= start & ~h_bad_slot & ~h_bad_mask & h_closed;
+      sent_cw <= op_pop & ~a_discard & a_has_cw;
+      sent_ccw <= op_pop & ~a_discard & a_has_ccw;
+    end
+  end
+
+  assign head_occupancy = {1'b0, h_valid} + {1'b0, a_valid};
+
+endmodule
