@@ -39,9 +39,10 @@ Port          Dir   Description
 ============= ===== ===========================================================
 
 Each reset is synchronized inside the block to its own clock by two flip-flops,
-and every flip-flop behind it has a synchronous reset. ``rst_n`` must be held low
-for at least 8 ``clk`` cycles and ``reg_rst_n`` for at least 4 ``reg_clk``
-cycles, with both clocks running. The core reset reaches the controller and all
+and the control state behind it has a synchronous reset. ``rst_n`` must be held
+low for at least 32 ``clk`` cycles, and ``reg_rst_n`` for at least 4 ``reg_clk``
+cycles, with both clocks running. The longer core reset lets the register side
+see it through its own synchronizer. The core reset reaches the controller and all
 twelve stops through a register tree of fixed depth, so the whole ring leaves
 reset in one cycle, at most 6 ``clk`` cycles after ``rst_n`` rises. In this
 document the core is in reset until that cycle.
@@ -202,6 +203,13 @@ injection at one 256-bit flit a cycle needs rounds of at least 16 flits spread
 over the slots. With rounds of n flits over ``ACC_DEPTH`` slots, the sustained
 rate is about ``min(1, ACC_DEPTH x n / (n + 90))`` 256-bit flits a cycle.
 
+That rate also needs each stop to receive from one direction at a time. A stop
+that both directions copy to shares its eject register between them, so each
+runs at half rate, and since the two halves of a flit leave together, both
+rings slow down. This happens for up to 22 cycles whenever a stop moves from
+one direction's mask to the other's between rounds, so a workload that keeps
+the split of stops between the directions fixed sustains the full rate.
+
 Register port
 -------------
 
@@ -300,6 +308,11 @@ block drives and ``grp_eject_valid``, ``gb_drain_valid`` and ``cfg_ack`` are
 low. The groups must be reset with it
 (contract rule 5).
 
+``cfg_ack`` follows the core reset through a synchronizer on ``reg_clk``: it
+falls at most 6 ``reg_clk`` cycles after ``rst_n`` falls, and stays low until
+the core has left reset. An access that the core performed before the reset may
+still be acknowledged in those cycles.
+
 A register-port reset (``reg_rst_n``) resets only the register side of the
 crossing. ``cfg_ack`` is low during it. The core's registers keep their values.
 
@@ -326,7 +339,7 @@ descriptor push to a full queue                  refused: ``gb_desc_ready`` is l
 push and pop on a full queue in one cycle        the pop frees a place that the push can take one cycle later, since ready is registered
 pop of an empty queue                            no pop; the injector waits
 new error in the cycle of a write-one-to-clear   the bit stays set
-counter increment in the cycle of a write        the counter is cleared, and the increment is lost
+counter increment in the cycle of a write        the counter is cleared; an increment within a cycle of the write may be lost
 drain arrival and read on one place              a place is read only after its flit has arrived, and is rewritten only after the slot has drained and reopened, so the two never meet
 two slots reserved in one cycle                  launched one a cycle, lowest slot first
 ================================================ ===========================================================

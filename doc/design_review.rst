@@ -1,0 +1,139 @@
+Dazhou-TDR design review
+========================
+
+The plan was reviewed before design work by working concrete cases through it:
+ordinary operation, limits, errors and mode changes, and the budgets. A second
+reading of the plan later added cases 13 to 15. Each row gives the failing case
+as found, its severity, what the plan does about it, and the test or run that
+covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
+``tdr_top_tb`` likewise, and both are listed in the sign-off configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A descriptor delivered only its own tag, so a group could not name the
+       slot in its inject; slot 3 was never reserved and the next opening of
+       slot 3 blocked the queue.
+     - high
+     - The eject tag carries slot, round parity and direction; the
+       descriptor keeps a 2-bit operand kind.
+     - top ``workload`` and every other top run: the group models build the
+       inject tag from the eject tag alone
+   * - 2
+     - A stop named in both masks received the two halves interleaved with
+       identical tags, and two stops saw them in opposite orders.
+     - medium
+     - Direction bit 5 in the eject tag; order is kept within a direction and
+       free between them.
+     - tile ``both_dirs``; top ``pairing``
+   * - 3
+     - A slot reopened with a mask that left out stop 7; stop 7's group never
+       saw the round, its early last partial was dropped on the held entry,
+       and the slot was never reserved again.
+     - high
+     - An opening descriptor must name every stop (dropped with
+       ``DESC_MASK`` otherwise); a group injects for a round only after a flit
+       of it.
+     - slot-protocol model, rule switch; top ``errors``
+   * - 4
+     - A descriptor naming slot 13 with ``ACC_DEPTH`` 12 waited for a slot
+       that does not exist, and the queue filled.
+     - medium
+     - Dropped at the head with its operand flits, error ``DESC_SLOT``.
+     - top ``errors`` (slot ``ACC_DEPTH`` and 15)
+   * - 5
+     - A duplicate partial after the return was added into the empty entry
+       and seeded the next round.
+     - medium
+     - A parity bit per slot in both tags, kept by the controller and every
+       stop; a partial of the wrong parity is dropped with an error.
+     - tile ``accumulate`` (late duplicate in the model's cases)
+   * - 6
+     - A core reset just after the core acknowledged let the register side
+       return read data 0 and raise ``cfg_ack``; a register-side reset could
+       zero the fields while the core sampled them.
+     - medium
+     - Holding registers without reset that change only through the
+       handshake; ``cfg_ack`` held low while a synchronized copy of the core
+       reset is asserted.
+     - top ``reset_core`` and ``reset_reg``
+   * - 7
+     - With ``cfg_req`` synchronized straight from the pin, the core sampled
+       the fields before they were registered, and read data driven from the
+       core domain could not meet its bound.
+     - medium
+     - The request is registered with its fields on ``reg_clk`` and only that
+       register is synchronized; read data is loaded into a ``reg_clk``
+       register before ``cfg_ack`` rises.
+     - top ``regs`` (back-to-back accesses at random phases); sign-off
+       crossings
+   * - 8
+     - Adding the top tree and tile insertion delay to the port budgets left
+       the output paths 100 to 230 ps short.
+     - rejected as stated
+     - Budgets count from the mean clock arrival at the level's registers, so
+       insertion cancels; port-register skew is bounded at 30 ps and the
+       controller is balanced to the tiles.
+     - sign-off clocks (port skew) at both levels; flat timing script
+   * - 9
+     - A register behind a clock gate whose enable leaves out the reset never
+       sees the reset.
+     - medium
+     - Every clock gate's enable includes the reset.
+     - four-state reset simulation; gate-level simulation from all ones
+   * - 10
+     - A group that holds ``grp_eject_ready`` low until the other half arrives
+       blocks the direction that would bring it.
+     - medium
+     - Eject ready depends only on the group's buffer space (contract rule 3).
+     - top ``stalls`` (random eject stalls by buffer space)
+   * - 11
+     - Rounds of a few flits cannot sustain two flits a cycle, since a round
+       takes about 90 cycles to turn round.
+     - medium
+     - The plan states the round time; the workload uses rounds of at least
+       16 flits; the interface gives the rate for shorter rounds.
+     - top ``workload`` (figure ``operand_flits_per_kcycle``)
+   * - 12
+     - Tile area underestimated; east turn overstated; normalize and round
+       may not fit one stage; the top grid must reach the controller and
+       channels.
+     - low
+     - Estimates corrected in the plan, and rederived from the first
+       synthesis.
+     - no separate test; the synthesis and placement records
+   * - 13
+     - Both masks name stop 0, whose group waits for both halves with a
+       16-flit buffer. Sixteen CW halves fill it while the CCW halves are 22
+       cycles behind, the eject register holds the next CW flit, and injection
+       stops in both directions for good.
+     - high
+     - The contract asks a group that pairs halves to buffer at least 40
+       flits, above the 38 that the opposite direction can hold
+       (plan, Group buffer depth).
+     - top ``pairing`` (groups of depth 40, both directions to the same stops,
+       random stalls); slot-protocol model, buffer switch
+   * - 14
+     - After a core reset in mid-round, a group that is not reset injects its
+       old partial with parity 0; the stop's parity was reset to 0, so the
+       partial is added into the next round of the slot.
+     - medium
+     - The contract requires every group to discard operands and pending
+       partials while ``rst_n`` is low (rule 5).
+     - top ``reset_core`` (group models reset with the core); slot-protocol
+       model, reset switch
+   * - 15
+     - An opening descriptor with a count of 0 opened the slot, sent nothing,
+       and the next opening of the slot waited at the head for ever with no
+       error.
+     - medium
+     - A count of 0 is invalid: the descriptor is dropped at the head, the
+       slot is unchanged, and ``DESC_COUNT`` is set.
+     - top ``errors``; slot-protocol model, count switch
