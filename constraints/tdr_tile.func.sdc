@@ -1,0 +1,52 @@
+# Ring stop, functional mode (ps, fF)
+
+# Core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Scan shift is off in functional mode, which also opens every clock gate's test enable
+set_case_analysis 0 [get_ports scan_en]
+
+# Port drivers and loads
+# Timing views are written with tdr_no_port_drivers set, since a driver on the clock port would count into every arc.
+if {![info exists tdr_no_port_drivers]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 3 [all_outputs]
+
+# Budgets count from the mean clock arrival at the tile's registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Group ports
+set_input_delay {*}$core -max 450 [get_ports -filter "direction == input" grp_*]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" grp_*]
+set_output_delay {*}$core -max 450 [get_ports -filter "direction == output" grp_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" grp_*]
+
+# Operand rings, return ring and status chain
+set ring_ports {cw_* ccw_* ret_* sts_*}
+set_input_delay {*}$core -max 700 [get_ports -filter "direction == input" $ring_ports]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" $ring_ports]
+set_output_delay {*}$core -max 700 [get_ports -filter "direction == output" $ring_ports]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" $ring_ports]
+
+# Reset from the top's register tree, synchronous to clk
+set_input_delay {*}$core -max 700 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+
+# Scan ports carry no function here and get half the period, as in shift mode
+set_input_delay {*}$core -max 500 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core -max 500 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
