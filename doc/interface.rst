@@ -181,8 +181,13 @@ keeps these rules.
 1. A group injects for a slot's round only after it has received at least one
    operand flit of that round (the same slot and parity).
 2. It sends exactly one partial with the last bit per round, after all other
-   partials of that round, and only on the strength of operands already
-   delivered. It may send any number of partials without the last bit first.
+   partials of that round, and only once it has received every half of the
+   round that names its stop. The tags carry no count, so the group knows from
+   its own program how many halves to expect. It may send any number of
+   partials without the last bit first. A group that sent its last partial on
+   one direction's half while the other direction's half was still on its way
+   would see that half arrive after the slot had drained and reopened, and take
+   it for the next round.
 3. ``grp_eject_ready`` depends only on the space in the group's own buffer,
    never on which flit comes next.
 4. A group that waits for both halves of one 256-bit flit before it frees buffer
@@ -195,6 +200,11 @@ keeps these rules.
    ring leaves reset. The stops forget their rounds in reset, so a partial of an
    old round that arrives later matches a parity of 0 and is added into the next
    round of its slot.
+
+A group takes a flit whose parity differs from the slot's current round as the
+first of the next round. The parity bit catches a late partial only until the
+slot's next round has passed through the stop on the return ring; a partial two
+rounds late has the right parity again and is added.
 
 Because every opening descriptor names every stop, every group sees each round
 begin. A round takes about 90 cycles from its last partial to the drain
@@ -334,7 +344,7 @@ Meeting                                          Outcome
 ================================================ ===========================================================
 both directions copy to one group                round-robin between the two eject buffers; order kept within a direction, free between them
 inject and return on one entry in one cycle      the return clears the entry and its held bit; a partial checked in that cycle sees the state before the clear, and a sum written back in that cycle is lost. Under the contract this never happens
-two partials for one slot back to back           the second waits in the inject skid buffer until the first has been written back (no bypass)
+two partials for one slot back to back           the second waits in the inject skid buffer until the first has been written back (no bypass); the skid buffer is in order, so partials behind it wait too
 descriptor push to a full queue                  refused: ``gb_desc_ready`` is low while the queue and its skid buffer are full
 push and pop on a full queue in one cycle        the pop frees a place that the push can take one cycle later, since ready is registered
 pop of an empty queue                            no pop; the injector waits
@@ -386,7 +396,7 @@ Port                   Dir   Width            Description
 ``ret_out_*``          out                    the same fields to the next stop
 ``sts_in_held``        in    ``ACC_DEPTH``    held bits of the earlier stops
 ``sts_in_err``         in    1                error of the earlier stops
-``sts_out_held``       out   ``ACC_DEPTH``    ``sts_in_held`` AND this stop's held bits, registered
+``sts_out_held``       out   ``ACC_DEPTH``    ``sts_in_held`` AND this stop's held bits, registered; 0 in reset
 ``sts_out_err``        out   1                ``sts_in_err`` OR this stop's error pulse, registered
 ``grp_eject_*``        as at the top, one stop
 ``grp_inject_*``       as at the top, one stop

@@ -1,0 +1,14 @@
+# Murphi models of the slot protocol and the tile pipeline
+
+MURPHI_DIR := $(dir $(lastword $(MAKEFILE_LIST)))murphi
+MURPHI_BUILD ?= build/murphi
+MURPHI_MODELS := $(MURPHI_DIR)/slot_protocol.m $(MURPHI_DIR)/tile_pipeline.m
+
+.PHONY: model model-cex
+
+model:
+	@$(MURPHI_DIR)/check.sh $(MURPHI_BUILD) $(MURPHI_MODELS)
+
+# every rule switch turned off must give its own counterexample
+model-cex:
+	@$(MURPHI_DIR)/check.sh --switches $(MURPHI_BUILD) $(MURPHI_MODELS)
