@@ -6,7 +6,7 @@ first.
 
 fp_add.txt holds lines ``a b sum``, the sum as a stop computes ``a + b``.
 
-tile_acc.txt drives one ``tdr_tile`` with ``ACC_DEPTH`` = 12, each command
+tile_acc.txt drives one ``tdr_tile`` with the package's ``ACC_DEPTH``, each command
 after the previous one has taken effect:
 
 ``I slot tag d0 d1 d2 d3``
@@ -263,7 +263,7 @@ def tile_cases(rng):
 
     # every drop cause
     tile.inject(8, lanes_of(rng))
-    for slot in (12, 13, 14, 15):
+    for slot in range(ring.ACC_DEPTH, 16):
         tile.inject(slot, lanes_of(rng))
         tile.errors()
     tile.inject(15, lanes_of(rng), last=1)

@@ -1,9 +1,23 @@
 """Ring stops, controller and whole rounds, modelled per transaction."""
 
+import os
+import re
+
 import fp32
 
-STOPS = 12
-ACC_DEPTH = 12
+
+def package_size(name):
+    """A size from the RTL's package, so that the model follows the RTL's choice."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "tdr_pkg.sv")
+    with open(path) as package:
+        found = re.search(r"localparam int %s = (\d+);" % name, package.read())
+    if not found:
+        raise SystemExit("model: %s not found in %s" % (name, path))
+    return int(found.group(1))
+
+
+STOPS = package_size("STOPS")
+ACC_DEPTH = package_size("ACC_DEPTH")
 LANES = 4
 FULL_MASK = (1 << STOPS) - 1
 

@@ -218,8 +218,8 @@ def test_stop(results):
     lanes = [ONE, 0x40000000, 0xBF800000, 0x00000001]
 
     # each drop cause raises one error and leaves the entry alone
-    causes = [stop.inject(tag, lanes) for tag in (0x0C, 0x0F, 0x21, 0x41, 0x11)]
-    results.check("stop drops slot 12, slot 15, bit 5, bit 6, wrong parity",
+    causes = [stop.inject(tag, lanes) for tag in (ring.ACC_DEPTH, 0x0F, 0x21, 0x41, 0x11)]
+    results.check("stop drops slot ACC_DEPTH, slot 15, bit 5, bit 6, wrong parity",
                   causes == ["slot", "slot", "reserved bits", "reserved bits", "parity"]
                   and stop.errors == 5 and stop.entries[1] == [fp32.NEGATIVE_ZERO] * 4,
                   str(causes))
@@ -251,9 +251,9 @@ def test_controller(results):
 
     # the first failed check wins
     cases = [
-        (encode(0x000, 0x000, 0, 13, True, 0), "DESC_COUNT"),
-        (encode(0x001, 0x000, 0, 13, True, 4), "DESC_SLOT"),
-        (encode(0x0FF, 0xF00, 0, 12, False, 4), "DESC_SLOT"),
+        (encode(0x000, 0x000, 0, 15, True, 0), "DESC_COUNT"),
+        (encode(0x001, 0x000, 0, 15, True, 4), "DESC_SLOT"),
+        (encode(0x0FF, 0xF00, 0, ring.ACC_DEPTH, False, 4), "DESC_SLOT"),
         (encode(0x0FF, 0xE00, 0, 3, True, 4), "DESC_MASK"),
         (encode(0x0FF, 0xE00, 0, 3, False, 4), "DESC_CLOSED"),
         (encode(0x0FF, 0xF00, 0, 3, True, 4), None),
@@ -293,7 +293,8 @@ def test_controller(results):
                   controller.reserve(0xFFF) == [3] and controller.drain(3) == 0x03
                   and controller.parity[3] == 1 and controller.slots[3] == ring.FREE)
 
-    rates = [round(ring.sustained_rate(n), 4) for n in (1, 8, 9, 16, 64)]
+    # with 12 slots: 12/91 at one flit a round, 96/98 at eight, full rate from nine
+    rates = [round(ring.sustained_rate(n, acc_depth=12), 4) for n in (1, 8, 9, 16, 64)]
     results.check("sustained-rate formula", rates == [0.1319, 0.9796, 1.0, 1.0, 1.0], str(rates))
 
 
@@ -412,8 +413,8 @@ def test_ring_files(results, folder):
     rules = {
         "ring_sustained.txt": lambda r, h: len(r) >= 200 and all(
             x[2] >= 16 and x[3] & x[4] == 0 and x[3] and x[4] for x in h)
-        and set(x[0] for x in h) == set(range(12)) and len(set((x[3], x[4]) for x in h)) == 1,
-        "ring_drain.txt": lambda r, h: sorted(x[0] for x in h) == list(range(12)) and all(
+        and set(x[0] for x in h) == set(range(ring.ACC_DEPTH)) and len(set((x[3], x[4]) for x in h)) == 1,
+        "ring_drain.txt": lambda r, h: sorted(x[0] for x in h) == list(range(ring.ACC_DEPTH)) and all(
             x[2] == 1 for x in h),
         "ring_mixed.txt": lambda r, h: len(r) >= 200 and all(1 <= x[2] <= 40 for x in h)
         and sum(1 for x in h if x[3] & x[4]) > len(h) // 2,

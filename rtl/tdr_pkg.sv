@@ -4,7 +4,7 @@ package tdr_pkg;
   localparam int STOPS = 12;
 
   // Set from the first synthesis to bring the tile nearest its planned size (8 to 14 allowed)
-  localparam int ACC_DEPTH = 12;
+  localparam int ACC_DEPTH = 14;
 
   localparam int LANES = 4;
   localparam int DESC_DEPTH = 16;
