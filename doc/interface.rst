@@ -16,15 +16,16 @@ Parameters
 Name           Value   Meaning
 ============== ======= ==========================================================
 ``STOPS``      12      ring stops, one per group
-``ACC_DEPTH``  12      slots, and accumulator entries per lane in each stop
+``ACC_DEPTH``  14      slots, and accumulator entries per lane in each stop
 ``LANES``      4       FP32 lanes in a 128-bit flit
 ``DESC_DEPTH`` 16      descriptor queue entries
 ``SCAN_TOP``   52      scan chains at the top (48 from the tiles, 4 of its own)
 ============== ======= ==========================================================
 
-``ACC_DEPTH`` may lie between 8 and 14; the value built is the one above. Slot
-numbers are 4 bits wide, so a slot at or above ``ACC_DEPTH`` can be named and is
-an error wherever it arrives.
+``ACC_DEPTH`` may lie between 8 and 14; the value built is the one above, set
+from the first synthesis to bring the stop nearest its planned size. Slot
+numbers are 4 bits wide, so a slot at or above ``ACC_DEPTH`` (14 and 15) can be
+named and is an error wherever it arrives.
 
 Clocks and resets
 -----------------
@@ -397,7 +398,7 @@ Port                   Dir   Width            Description
 ``sts_in_held``        in    ``ACC_DEPTH``    held bits of the earlier stops
 ``sts_in_err``         in    1                error of the earlier stops
 ``sts_out_held``       out   ``ACC_DEPTH``    ``sts_in_held`` AND this stop's held bits, registered; 0 in reset
-``sts_out_err``        out   1                ``sts_in_err`` OR this stop's error pulse, registered
+``sts_out_err``        out   1                ``sts_in_err`` OR this stop's error pulse, registered; 0 in reset
 ``grp_eject_*``        as at the top, one stop
 ``grp_inject_*``       as at the top, one stop
 ``scan_en``            in    1

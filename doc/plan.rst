@@ -136,9 +136,9 @@ Round time
 
 From the last partial of a round to its drain takes the status chain (12
 cycles), the return ring (12 x 5 = 60 cycles), the launch and the drain, about
-90 cycles in all. With ``ACC_DEPTH`` = 12 slots in flight, rounds of n flits
-sustain ``min(1, 12 n / (n + 90))`` 256-bit flits a cycle, which reaches one a
-cycle, two ring flits, from n = 9. The workload uses rounds of at least 16 to
+90 cycles in all. With ``ACC_DEPTH`` = 14 slots in flight, rounds of n flits
+sustain ``min(1, 14 n / (n + 90))`` 256-bit flits a cycle, which reaches one a
+cycle, two ring flits, from n = 7. The workload uses rounds of at least 16 to
 keep a margin for the groups' own latency.
 
 Group buffer depth
