@@ -208,11 +208,15 @@ slot's next round has passed through the stop on the return ring; a partial two
 rounds late has the right parity again and is added.
 
 Because every opening descriptor names every stop, every group sees each round
-begin. A round takes about 90 cycles from its last partial to the drain
-(12 x 5 cycles on the return ring, the status chain and the drain), so sustained
-injection at one 256-bit flit a cycle needs rounds of at least 16 flits spread
-over the slots. With rounds of n flits over ``ACC_DEPTH`` slots, the sustained
-rate is about ``min(1, ACC_DEPTH x n / (n + 90))`` 256-bit flits a cycle.
+begin. A slot is free again about 93 cycles after the last flit of its round
+leaves the controller (the groups' own latency, the inject pipeline and status
+chain, 12 x 5 cycles on the return ring, and the drain), so sustained injection
+at one 256-bit flit a cycle needs rounds of at least 16 flits spread over the
+slots. With rounds of n flits over ``ACC_DEPTH`` slots taken in turn, the
+sustained rate is about ``min(1, ACC_DEPTH x n / (n + 93))`` 256-bit flits a
+cycle. An opening descriptor for a slot that is still in use waits at the head
+of the queue and holds up every flit behind it, so the rounds sent between two
+rounds of one slot must carry at least about 93 flits.
 
 That rate also needs each stop to receive from one direction at a time. A stop
 that both directions copy to shares its eject register between them, so each

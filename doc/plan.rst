@@ -134,12 +134,20 @@ cycle. They check ownership, data, order and deadlock.
 Round time
 ~~~~~~~~~~
 
-From the last partial of a round to its drain takes the status chain (12
-cycles), the return ring (12 x 5 = 60 cycles), the launch and the drain, about
-90 cycles in all. With ``ACC_DEPTH`` = 14 slots in flight, rounds of n flits
-sustain ``min(1, 14 n / (n + 90))`` 256-bit flits a cycle, which reaches one a
-cycle, two ring flits, from n = 7. The workload uses rounds of at least 16 to
-keep a margin for the groups' own latency.
+A slot turns round in about 93 cycles from the last flit of its round leaving
+the controller to the slot being free again. The workload's trace of slot 12
+gave 15 cycles to the groups' last partial, 13 through the inject pipeline and
+status chain, 1 to launch, 60 on the return ring (12 x 5), 3 to drain and 1 to
+reopen. With ``ACC_DEPTH`` = 14 slots taken in turn, rounds of n flits sustain
+``min(1, 14 n / (n + 93))`` 256-bit flits a cycle, which reaches one a cycle,
+two ring flits, from n = 8. The workload uses rounds of at least 16.
+
+The formula assumes the slots are taken in turn. An opening descriptor whose
+slot is still in use waits at the head of the queue and stops every flit behind
+it. The first sustained workload drew the slots in a fresh random order for
+every block of 14 rounds, so a slot sometimes came back two rounds later, and
+467 cycles of waiting held the rate at 1873 ring flits per 1000 cycles. With the
+slots in turn the same rounds gave 2000.
 
 Group buffer depth
 ~~~~~~~~~~~~~~~~~~

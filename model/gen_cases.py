@@ -414,10 +414,13 @@ def sustained_cases(rng):
     # The split of stops between the directions stays fixed, because a stop
     # that changes direction between rounds shares its eject register for a
     # while and slows both rings.
+    # Slots also take turns, so that each slot's round has drained before the
+    # slot comes back: an opening descriptor for a slot still in use waits at
+    # the head of the queue and holds up every flit behind it.
     cw_mask, ccw_mask = 0x03F, 0xFC0
     writer = RoundWriter()
     for _ in range(20):
-        for slot in rng.sample(range(ring.ACC_DEPTH), ring.ACC_DEPTH):
+        for slot in range(ring.ACC_DEPTH):
             partials = random_partials(rng, 2, lambda: random_normal(rng, 115, 139))
             writer.round(slot, rng.randrange(4), rng.randint(16, 48), cw_mask, ccw_mask, partials)
     return writer.lines, writer.rounds
