@@ -1,0 +1,69 @@
+include = "signoff/tdr_tile.limits.toml"
+design = "designs/tdr_tile.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tdr_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tdr_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# the project's tile budgets: group ports 450 ps, ring, return and status links 700 ps
+[[timing.port]]
+name = "grp_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "cw_*"
+modes = ["func"]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = "ccw_*"
+modes = ["func"]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = "ret_*"
+modes = ["func"]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
