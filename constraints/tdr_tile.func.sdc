@@ -15,7 +15,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Scan shift is off in functional mode, which also opens every clock gate's test enable
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow sets tdr_scan_free to leave scan_en free, so that its hold repair also
+# covers the shift paths.
+if {![info exists tdr_scan_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Port drivers and loads
 # Timing views are written with tdr_no_port_drivers set, since a driver on the clock port would count into every arc.

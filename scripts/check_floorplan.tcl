@@ -175,6 +175,90 @@ expect "scan enables" [expr {[llength $open_enables] == 0}] "[llength $open_enab
 expect "clock gates" [expr {$gates > 0 && [llength $gates_off_scan] == 0}] \
   "$gates gates, [llength $gates_off_scan] with test enable off scan_en [lrange $gates_off_scan 0 4]"
 
+# Scan chains
+# Each chain is traced from scan_in[c] through the scan inputs of its flops to scan_out[c],
+# across the buffers and inverters that repair may have put on its links. Every scan flop
+# must lie on exactly one chain, the chains must be balanced to one flop, and where the
+# stitching's record is given, lengths and inversions must be as recorded.
+proc chain_loads {net} {
+  set flops {}
+  set ends {}
+  set queue [list [list $net 0]]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend ends [list [$bterm getName] $inverted] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops [list $inst $inverted]
+      } elseif {[string match BUF* $master] || [string match HB* $master]} {
+        lappend queue [list [[$inst findITerm Y] getNet] $inverted]
+      } elseif {[string match INV* $master]} {
+        lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+      }
+    }
+  }
+  return [list $flops $ends]
+}
+set on_chain {}
+set chain_faults {}
+set lengths {}
+set inversions {}
+for {set c 0} {[$block findBTerm "scan_in\[$c\]"] ne "NULL"} {incr c} {
+  # inverted is the polarity of the current net against the bit shifted in
+  set net [[$block findBTerm "scan_in\[$c\]"] getNet]
+  set length 0
+  set inverted 0
+  while 1 {
+    lassign [chain_loads $net] flops ends
+    if {[llength $flops] + [llength $ends] != 1} {
+      lappend chain_faults "chain $c forks or stops after $length flops"
+      break
+    }
+    if {[llength $ends]} {
+      lassign [lindex $ends 0] port extra
+      if {$port ne "scan_out\[$c\]"} { lappend chain_faults "chain $c ends at $port" }
+      set inverted [expr {$inverted ^ $extra}]
+      break
+    }
+    lassign [lindex $flops 0] inst extra
+    if {[dict exists $on_chain [$inst getName]]} {
+      lappend chain_faults "chain $c meets [$inst getName] again"
+      break
+    }
+    dict set on_chain [$inst getName] $c
+    incr length
+    set inverted [expr {$inverted ^ $extra ^ 1}]
+    set net [[$inst findITerm QN] getNet]
+  }
+  lappend lengths $length
+  lappend inversions $inverted
+}
+set off_chain [expr {$scan_flops - [dict size $on_chain]}]
+set sorted [lsort -integer $lengths]
+set balanced [expr {[llength $lengths] > 0 && [lindex $sorted end] - [lindex $sorted 0] <= 1}]
+set recorded 1
+if {[info exists ::env(SCAN_RECORD)]} {
+  set record [open $::env(SCAN_RECORD)]
+  set rows [lrange [split [string trim [read $record]] \n] 1 end]
+  close $record
+  set recorded [expr {[llength $rows] == [llength $lengths]}]
+  foreach row $rows length $lengths inverted $inversions {
+    lassign [split $row \t] chain want_length want_inverted
+    if {$want_length != $length || $want_inverted != $inverted} { set recorded 0 }
+  }
+}
+expect "scan chains" [expr {[llength $chain_faults] == 0 && $off_chain == 0 && $balanced && $recorded}] \
+  "[llength $lengths] chains of [join $lengths /] flops, inverted [join $inversions /], $off_chain scan flops off them[expr {$recorded ? "" : ", not as recorded"}] [lrange $chain_faults 0 2]"
+
 puts [join $results \n]
 if {[llength $misses]} {
   puts "floorplan check: [llength $misses] misses"

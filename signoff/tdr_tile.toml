@@ -1,6 +1,16 @@
 include = "signoff/tdr_tile.limits.toml"
 design = "designs/tdr_tile.json"
 
+[files]
+synth = "build/tdr_tile/synth/tdr_tile.v"
+def = "build/tdr_tile/6_final.def"
+gds = "build/tdr_tile/6_final.gds"
+
+[[allow]]
+what = "constant_output"
+names = ["cw_out_mask[11]", "ccw_out_mask[11]"]
+reason = "a stop shifts the destination mask right by one as it forwards a flit, so bit 11 of an outgoing mask is always 0"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tdr_tile.func.sdc"]

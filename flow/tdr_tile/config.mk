@@ -7,7 +7,12 @@ export DESIGN_NICKNAME = tdr_tile
 export PLATFORM = asap7
 
 export VERILOG_FILES = $(TILE_ROOT)/rtl/tdr_pkg.sv $(filter-out %/tdr_pkg.sv,$(wildcard $(TILE_ROOT)/rtl/*.sv))
-export SDC_FILE = $(TILE_ROOT)/constraints/tdr_tile.func.sdc
+# The flow reads the functional constraints with scan_en free, so that hold repair also
+# covers the shift paths. The file sources the functional SDC by the path given here,
+# because the flow reads it from a copy among its results.
+export SDC_FILE = $(TILE_ROOT)/constraints/tdr_tile.flow.sdc
+export TILE_FUNC_SDC = $(TILE_ROOT)/constraints/tdr_tile.func.sdc
+export TILE_FLOW_SDC = $(SDC_FILE)
 
 # Libraries and corners
 # The slow corner (SS, 0.63 V, 100 C) sets the clock, the fast one (FF, 0.77 V, 25 C) hold.
@@ -23,14 +28,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 
 # Outline
-# First synthesis: 2,978 um2 of cells, 5,117 of them flops. The swap to SDFHx1 adds
-# 0.073 um2 a flop, 373 um2 in all, so the placed netlist starts at about 3,351 um2.
-# At 60% that needs 5,585 um2 of core, and a core twice as tall as wide gives
-# 52.8 x 105.7 um. Rounded up to 980 sites of 0.054 um and 392 rows of 0.27 um this is
-# 52.92 x 105.84 um (59.8%). A margin of 4 rows (1.08 um) all round keeps the rows
-# clear of the pins, so the die is 55.08 x 108.00 um.
-export DIE_AREA = 0 0 55.08 108.0
-export CORE_AREA = 1.08 1.08 54.0 106.92
+# Synthesis with ACC_DEPTH 14 gives 3,139.8 um2 of cells, 5,377 of them flops. Each swap to
+# SDFH adds one 0.27 um column (0.0729 um2), 392.0 um2 in all, so the placed netlist starts
+# at about 3,531.8 um2. At 60% that needs 5,886 um2 of core, and a core twice as tall as
+# wide gives 54.25 x 108.50 um. Rounded up to 1005 sites of 0.054 um and 402 rows of
+# 0.27 um this is 54.27 x 108.54 um (60.0%). A margin of 4 rows (1.08 um) all round keeps
+# the rows clear of the pins, so the die is 56.43 x 110.70 um.
+export DIE_AREA = 0 0 56.43 110.7
+export CORE_AREA = 1.08 1.08 55.35 109.62
 
 # Floorplan hooks
 export FOOTPRINT_TCL = $(TILE_FLOW_DIR)/pins.tcl
@@ -48,3 +53,18 @@ export PIN_LAYER_NORTH_SOUTH = M5
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+
+# Clock tree
+# Timing is repaired in the hook after the tree, once the port budgets count from the
+# propagated clock.
+export PRE_CTS_TCL = $(TILE_FLOW_DIR)/clock_wires.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW_DIR)/post_cts.tcl
+
+# Timing repair
+# Hold is repaired at both corners with 10 ps in hand, because flat timing at the top reads
+# hold inside a tile 4 to 6 ps worse than the tile alone.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

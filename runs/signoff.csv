@@ -1,0 +1,15 @@
+name,figure,value
+tdr_tile,bench_operand_hop_cycles,2
+tdr_tile,bench_return_hop_cycles,5
+tdr_tile,cell_area_um2,3964.61
+tdr_tile,core_area_um2,5890.47
+tdr_tile,die_area_um2,6246.8
+tdr_tile,excepted_endpoints,0
+tdr_tile,exceptions,2
+tdr_tile,hold_slack_ns,0.008791
+tdr_tile,period_ns,1
+tdr_tile,power_mw,12.8419
+tdr_tile,setup_slack_ns,0.016975
+tdr_tile,synth_cells,21264
+tdr_tile,timed_endpoints,22712
+tdr_tile,wire_length_um,133758

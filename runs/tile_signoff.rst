@@ -1,0 +1,101 @@
+Tile sign-off
+=============
+
+The routed tile of the flow run (``ACC_DEPTH`` 14, build folder ``tdr_tile``)
+went through two whole sign-off runs, every mode at the slow, typical and fast
+corners with extracted parasitics. Both read a copy of the tile's configuration
+with the ``[files]`` and ``[[allow]]`` entries below added, and an earlier copy
+of ``designs/tdr_tile.json`` that lacked its ``flow`` and ``goal`` entries. The
+first run took 18 min on its own on the machine, the second 22 min.
+
+First run
+---------
+
+Every check of the layout, timing and function passed. Two failed on the
+configuration alone:
+
+::
+
+  FAIL  structure    5 of 6 items passed, 64 s
+          fail constant_output: 2 constant outputs not listed under [[allow]] what = "constant_output": ccw_out_mask[11], cw_out_mask[11]
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for tdr_tile: run once with --record, and commit it
+  SIGNOFF FAIL tdr_tile (not signed off): 26 passed; failed: structure, record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+A stop shifts the destination mask right by one as it forwards a flit, so bit
+11 of ``cw_out_mask`` and ``ccw_out_mask`` is always 0. Both are now listed
+under ``[[allow]]`` with that reason. The record check needs a row of the main
+figures in ``runs/signoff.csv``, which the second run wrote with ``--record``.
+
+Figures
+-------
+
+============================== ================================================
+Figure                         First run
+============================== ================================================
+setup slack, func              +17.0 ps SS, +87.0 ps TT, +123.2 ps FF
+hold slack, func and shift     +27.3 ps SS, +18.0 ps TT, +8.8 ps FF
+setup slack, shift             +4,581 ps SS
+clock latency, skew            235.8 ps mean at SS, 9.2 ps skew
+port-register skew             4.5 ps (sign-off limit 50 ps, plan 30 ps)
+clock slew                     36.9 ps at TT (limit 60 ps)
+slew and capacitance           no pin over its limit in either mode
+cells                          21,257 synthesized (limit 75,000), 25,997 placed
+cell area, utilization         3,964.6 um2, 67.9% of 5,890.5 um2 of core
+wire                           133,758 um, 245,534 vias, 0 router markers
+DRC                            0 markers outside the stock rules (36 of 72 windows)
+LVS                            0 opens, 0 shorts, every port labelled
+power at TT                    12.84 mW (leakage 0.027 mW), forward test
+static IR drop                 0.25% on VDD, 0.26% on VSS (limit 1%)
+equivalence, RTL               pass, with ``scan_en`` at 0
+gate-level simulation          8 runs on both netlists from 4 starts each, pass
+bench, coverage, mutants       pass; 100% of lines and branches; 30 of 30 and
+                               20 of 20 mutants caught
+crossings                      none in the tile
+============================== ================================================
+
+Second run
+----------
+
+With the two outputs listed, the second run (``--record``) passed every check
+and wrote the main figures to ``runs/signoff.csv``:
+
+::
+
+  PASS  structure    7 of 7 items passed, 95 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS tdr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its figures equal the first run's. The DRC deck checks 36 of the die's 72
+windows in each run, so it was run twice more alone with other draws
+(``--seed 2`` and ``--seed 3``). Neither found a marker outside the rules that
+stock blocks break (16,009 and 16,270 stock markers, against 15,667 in the
+whole run). Which windows the three draws share was not worked out.
+
+The configuration proposed for ``signoff/tdr_tile.toml`` adds only these
+entries to the committed one:
+
+::
+
+  [files]
+  synth = "build/tdr_tile/synth/tdr_tile.v"
+  def = "build/tdr_tile/6_final.def"
+  gds = "build/tdr_tile/6_final.gds"
+
+  [[allow]]
+  what = "constant_output"
+  names = ["cw_out_mask[11]", "ccw_out_mask[11]"]
+  reason = "a stop shifts the destination mask right by one as it forwards a flit, so bit 11 of an outgoing mask is always 0"
+
+With the committed ``designs/tdr_tile.json`` it passed design, size, structure
+and record when run alone (``--only``), and it has not been run whole.
+
+What sign-off does not cover
+----------------------------
+
+The DRC deck runs on a sample of the die's windows, 36 of 72 here. Equivalence
+and the RTL check compare the tile with ``scan_en`` held at 0 and leave the scan
+outputs out, so the chains rest on our shift simulation and on the shift mode's
+timing. Power comes from the testbench's forward test at TT, without glitches.
+Hold at the inputs is judged with a minimum input delay of 0 ps, and hold inside
+the tile only by the tile alone; flat timing across the top has not been run.
