@@ -63,30 +63,152 @@ tile-synth: $(TILE_NETLIST)
 # Layout through placement
 # The stock flow runs on the layout tool with the synthesized netlist in place of its own
 # synthesis. It is started afresh whenever the stamp moves, because its own stages go by date.
+# The clock tree builder bounds skew at 20 ps, reserve for routing included, and builds
+# from strong buffers, which keep insertion and clock slew low on this platform.
+TILE_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 60 \
+  -buf_list {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 LAYOUT_VERSION := $(shell $(LAYOUT) -version 2>/dev/null | tail -1)
 $(eval $(call content_stamp,$(TILE_BUILD)/layout.sha256,\
-  $(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG) $(wildcard $(PROJECT_ROOT)/flow/tdr_tile/*.tcl) $(PROJECT_ROOT)/flow/write_def.tcl,\
-  $(LAYOUT_VERSION) $(TILE_DONT_USE),$(TILE_NETLIST)))
+  $(TILE_NETLIST) $(TILE_SDC) constraints/tdr_tile.flow.sdc $(TILE_CONFIG) $(wildcard $(PROJECT_ROOT)/flow/tdr_tile/*.tcl) $(PROJECT_ROOT)/flow/write_def.tcl,\
+  $(LAYOUT_VERSION) $(TILE_DONT_USE) $(TILE_CTS_ARGS),$(TILE_NETLIST)))
 
-TILE_STAGES := 2_floorplan 3_3_place_gp 3_place
+TILE_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(abspath $(TILE_ORFS)) \
+  OPENROAD_EXE=$(LAYOUT) SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) \
+  DONT_USE_CELLS='$$(TILE_DONT_USE)' NUM_CORES=$(FLOW_THREADS) CTS_ARGS='$(TILE_CTS_ARGS)'
 
-$(TILE_PLACED): $(TILE_BUILD)/layout.sha256
-	rm -rf $(TILE_ORFS)
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(abspath $(TILE_ORFS)) \
-	  OPENROAD_EXE=$(LAYOUT) SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) \
-	  DONT_USE_CELLS='$$(TILE_DONT_USE)' NUM_CORES=$(FLOW_THREADS) place \
-	  > $(TILE_BUILD)/layout.log 2>&1 || { tail -30 $(TILE_BUILD)/layout.log; exit 1; }
-	for stage in $(TILE_STAGES); do \
+# $(call save_stages,STAGES): each stage's .odb and its DEF in the build folder
+define save_stages
+	for stage in $(1); do \
 	  cp $(TILE_RESULTS)/$$stage.odb $(TILE_BUILD)/$$stage.odb && \
 	  DESIGN_DB=$(abspath $(TILE_RESULTS))/$$stage.odb OUT=$(abspath $(TILE_BUILD))/$$stage.def \
 	    $(LAYOUT) -exit $(PROJECT_ROOT)/flow/write_def.tcl >> $(TILE_BUILD)/write_def.log 2>&1 \
 	    || { tail -20 $(TILE_BUILD)/write_def.log; exit 1; }; \
 	done
+endef
+
+$(TILE_PLACED): $(TILE_BUILD)/layout.sha256
+	rm -rf $(TILE_ORFS)
+	$(TILE_ORFS_MAKE) place > $(TILE_BUILD)/layout.log 2>&1 || { tail -30 $(TILE_BUILD)/layout.log; exit 1; }
+	$(call save_stages,2_floorplan 3_3_place_gp 3_place)
+	cp $(TILE_RESULTS)/scan_chains.tsv $(TILE_BUILD)/scan_chains.tsv
 	cp $(TILE_BUILD)/3_place.def $@
+
+$(TILE_BUILD)/3_place.def: $(TILE_PLACED)
+	@:
 
 .PHONY: tile-place
 tile-place: $(TILE_PLACED)
+
+# Clock tree, routing and finish
+# Each stage goes on from the one before in the same run folder, through the stock flow's
+# targets that skip its date checks, and runs again only when the saved stage before it
+# has changed.
+# $(call tile_stage,STAGE,PREVIOUS,TARGETS,SAVED)
+define tile_stage
+$$(eval $$(call content_stamp,$(TILE_BUILD)/$(1).sha256,$(TILE_BUILD)/$(2).odb,,$(TILE_BUILD)/$(2).def))
+
+$(TILE_BUILD)/$(1).def: $(TILE_BUILD)/$(1).sha256
+	$$(TILE_ORFS_MAKE) -o $(abspath $(TILE_RESULTS))/1_2_yosys.v -o $(abspath $(TILE_RESULTS))/1_2_yosys.sdc \
+	  $(3) > $(TILE_BUILD)/$(1).log 2>&1 || { tail -30 $(TILE_BUILD)/$(1).log; exit 1; }
+	$$(call save_stages,$(4))
+endef
+
+$(eval $(call tile_stage,4_cts,3_place,do-cts,4_cts))
+$(eval $(call tile_stage,5_1_grt,4_cts,do-grt,5_1_grt))
+$(eval $(call tile_stage,5_route,5_1_grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_2_route 5_route))
+$(eval $(call tile_stage,6_final,5_route,do-finish do-gds,6_final))
+
+TILE_FINAL := $(TILE_BUILD)/6_final.def
+TILE_GDS := $(TILE_BUILD)/6_final.gds
+TILE_FINAL_NETLIST := $(TILE_BUILD)/6_final.v
+
+TILE_SPEF := $(TILE_BUILD)/6_final.spef
+
+$(TILE_GDS) $(TILE_FINAL_NETLIST) $(TILE_SPEF) &: $(TILE_FINAL)
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_GDS)
+	cp $(TILE_RESULTS)/6_final.v $(TILE_FINAL_NETLIST)
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_SPEF)
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_BUILD)/6_final.sdc
+
+.PHONY: tile-cts tile-grt tile-route tile-final
+tile-cts: $(TILE_BUILD)/4_cts.def
+tile-grt: $(TILE_BUILD)/5_1_grt.def
+tile-route: $(TILE_BUILD)/5_route.def
+tile-final: $(TILE_GDS) $(TILE_FINAL_NETLIST) $(TILE_SPEF)
+
+# Routed timing, one session for each mode and corner, with the flow's extracted parasitics
+TILE_CORNER_LIBS = $(subst _SS_,_$(1)_,$(TILE_SLOW_LIBS))
+TILE_ROUTED_TIMING := $(foreach mode,func shift,$(foreach corner,SS FF,$(TILE_BUILD)/reports/routed_$(mode)_$(corner).rpt))
+
+$(TILE_ROUTED_TIMING): $(TILE_BUILD)/reports/routed_%.rpt: $(TILE_SPEF) $(PROJECT_ROOT)/flow/tdr_tile/routed_timing.tcl
+	mkdir -p $(@D)
+	DESIGN_DB=$(abspath $(TILE_BUILD))/6_final.odb SPEF=$(abspath $(TILE_SPEF)) \
+	  SDC=$(PROJECT_ROOT)/constraints/tdr_tile.$(word 1,$(subst _, ,$*)).sdc \
+	  LIBS="$(call TILE_CORNER_LIBS,$(word 2,$(subst _, ,$*)))" \
+	  $(LAYOUT) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/tdr_tile/routed_timing.tcl > $@ 2>&1 \
+	  || { tail -20 $@; exit 1; }
+	grep -H -E '^(wns|tns|hold|hold_tns) ' $@
+
+.PHONY: tile-routed-timing
+tile-routed-timing: $(TILE_ROUTED_TIMING)
+
+# Views for the top
+# The abstract and one timing view a corner, each corner in a session of its own, from the
+# routed tile with its extracted parasitics.
+TILE_VIEWS := $(TILE_BUILD)/views
+TILE_VIEW_SDC := constraints/tdr_tile.views.sdc
+TILE_VIEW_FILES := $(TILE_VIEWS)/tdr_tile.lef $(foreach corner,slow typical fast,$(TILE_VIEWS)/tdr_tile_$(corner).lib)
+view_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
+$(TILE_VIEWS)/tdr_tile_%.lib: $(TILE_SPEF) $(TILE_VIEW_SDC) $(TILE_SDC) $(PROJECT_ROOT)/flow/tdr_tile/views.tcl
+	mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_LIB=$(abspath $@) $(if $(filter slow,$*),VIEW_LEF=$(abspath $(@D))/tdr_tile.lef) \
+	  VIEW_LIBERTY="$(call TILE_CORNER_LIBS,$(call view_corner,$*))" DESIGN_DB=$(abspath $(TILE_BUILD))/6_final.odb \
+	  VIEW_SPEF=$(abspath $(TILE_SPEF)) VIEW_SDC=$(abspath $(TILE_VIEW_SDC)) \
+	  $(LAYOUT) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/tdr_tile/views.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; exit 1; }
+
+$(TILE_VIEWS)/tdr_tile.lef: $(TILE_VIEWS)/tdr_tile_slow.lib
+	test -s $@
+
+.PHONY: tile-views
+tile-views: $(TILE_VIEW_FILES)
+
+# Scan shift simulation of the routed netlist
+# The kit's simulation models cover its RVT cells alone, so the simulated copy of the
+# netlist names each cell by its RVT twin, which has the same function. The chains'
+# lengths and inversions come from the record that stitching wrote.
+TILE_SCAN_SIM := $(TILE_BUILD)/scan_shift
+ASAP7_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+SCAN_SIM_NETLIST ?= $(TILE_FINAL_NETLIST)
+scan_chain_args = $$(awk 'NR > 1 { printf "+length%s=%s +inverted%s=%s ", $$1, $$2, $$1, $$3 }' $(TILE_BUILD)/scan_chains.tsv)
+# $(call scan_shift,NETLIST,LOG)
+scan_shift = poppy sim --top tile_scan_shift_tb --timescale 1ns/1ps -nospecify --threads $(FLOW_THREADS) \
+  --build-threads $(FLOW_THREADS) $(PROJECT_ROOT)/scripts/tile_scan_shift_tb.sv $(1) $(ASAP7_MODELS) \
+  $(scan_chain_args) > $(2) 2>&1
+
+.PHONY: tile-scan-shift
+tile-scan-shift: $(SCAN_SIM_NETLIST) $(TILE_PLACED)
+	mkdir -p $(TILE_SCAN_SIM)
+	sed -E 's/(_ASAP7_75t_)(SL|L)\b/\1R/g' $(SCAN_SIM_NETLIST) > $(TILE_SCAN_SIM)/netlist.v
+	$(call scan_shift,$(TILE_SCAN_SIM)/netlist.v,$(TILE_SCAN_SIM)/shift.log); status=$$?; \
+	  grep -E '^chain|SCAN' $(TILE_SCAN_SIM)/shift.log; \
+	  test $$status -eq 0 && tail -n 1 $(TILE_SCAN_SIM)/shift.log | grep -q '^SCAN PASS'
+
+# The same simulation must fail on a netlist in which one flop's scan input is moved to
+# its own output, which cuts its chain.
+SCAN_BROKEN_FLOP ?= 1000
+.PHONY: tile-scan-shift-broken
+tile-scan-shift-broken: $(SCAN_SIM_NETLIST) $(TILE_PLACED)
+	mkdir -p $(TILE_SCAN_SIM)
+	sed -E 's/(_ASAP7_75t_)(SL|L)\b/\1R/g' $(SCAN_SIM_NETLIST) | awk -v n=$(SCAN_BROKEN_FLOP) \
+	  '/^ *SDF/ { qn = "" } /\.QN\(/ { qn = $$0; sub(/.*\.QN\(/, "", qn); sub(/\).*/, "", qn) } \
+	   /\.SI\(/ && ++seen == n && qn != "" { sub(/\.SI\([^)]*\)/, ".SI(" qn ")"); broken = 1 } { print } \
+	   END { if (!broken) exit 1 }' > $(TILE_SCAN_SIM)/broken.v
+	$(call scan_shift,$(TILE_SCAN_SIM)/broken.v,$(TILE_SCAN_SIM)/broken.log); status=$$?; \
+	  grep -E '^chain [0-9]+:|SCAN' $(TILE_SCAN_SIM)/broken.log; \
+	  test $$status -ne 0 && grep -q '^chain [0-9]*: .*, [1-9][0-9]* wrong' $(TILE_SCAN_SIM)/broken.log
 
 # Placed timing at the slow corner
 TILE_TIMING := $(TILE_BUILD)/reports/placed_timing.rpt
@@ -113,8 +235,13 @@ tile-check: $(TILE_PLACED)
 
 .PHONY: tile-floorplan-check
 tile-floorplan-check: $(TILE_PLACED)
-	DESIGN_DB=$(abspath $(TILE_RESULTS)/3_place.odb) FLOW_CONFIG=$(TILE_CONFIG) \
+	DESIGN_DB=$(abspath $(TILE_RESULTS)/3_place.odb) FLOW_CONFIG=$(TILE_CONFIG) SCAN_RECORD=$(abspath $(TILE_BUILD))/scan_chains.tsv \
 	  $(LAYOUT) -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+# Sign-off of the routed tile, with the project's own scan check beside it
+.PHONY: tile-signoff
+tile-signoff: tile-final tile-scan-shift
+	$(SIGNOFF) run signoff/tdr_tile.toml
 
 .PHONY: tile-early
 tile-early: $(TILE_PLACED)
@@ -123,7 +250,7 @@ tile-early: $(TILE_PLACED)
 # Equivalence of the placed netlist with the RTL
 # The checker refuses paths through symbolic links and inputs in its own folder, so it runs
 # in the real folder with its inputs one level down. Scan outputs are not compared, since
-# the chains are not stitched yet, and scan_en is held low.
+# the RTL has no chains, and scan_en is held low.
 TILE_EQUIV := $(TILE_BUILD)/equivalence
 EQUIVALENCE_WALL_S ?= 1800
 comma := ,
@@ -168,6 +295,17 @@ doc/images/tdr_tile_placed.png: $(TILE_BUILD)/image.sha256
 
 .PHONY: tile-image
 tile-image: doc/images/tdr_tile_placed.png
+
+# Picture of the routed tile
+$(eval $(call content_stamp,$(TILE_BUILD)/routed_image.sha256,\
+  $(TILE_FINAL) $(PROJECT_ROOT)/scripts/layout_image.tcl,,$(TILE_FINAL)))
+
+doc/images/tdr_tile_routed.png: $(TILE_BUILD)/routed_image.sha256
+	mkdir -p $(@D)
+	DEF=$(abspath $(TILE_FINAL)) OUT=$(abspath $@) $(PICTURE) $(PROJECT_ROOT)/scripts/layout_image.tcl
+
+.PHONY: tile-image-routed
+tile-image-routed: doc/images/tdr_tile_routed.png
 
 .PHONY: tile-ci
 tile-ci: tile-check tile-floorplan-check tile-equivalence tile-early
