@@ -1,0 +1,25 @@
+Runs
+====
+
+One row for each run that reached a stage worth comparing. Slack is in ps at
+SS for setup and at FF for hold (placement: ideal clocks and placement
+parasitics; later stages: propagated clocks, and from the final stage on,
+extracted parasitics). DRC counts the router's markers. Area is standard-cell
+area without taps and fill. Each run's record is named in the last column.
+
+============================ ===================== ======= ===== ====== ======== ===== ========== ================
+Run                          Stage reached         WNS     TNS   Hold   Overflow DRC   Area (um2) Record
+============================ ===================== ======= ===== ====== ======== ===== ========== ================
+tile, ACC_DEPTH 12           detailed placement    +59.7   0     +21.0  --       --    3,553      tile_synthesis
+tile, ACC_DEPTH 14           detailed placement    +29.1   0     +15.4  --       --    3,734      tile_layout
+tile, ACC_DEPTH 14           clock tree and repair +0.8    0     +10.0  --       --    3,952      tile_layout
+tile, ACC_DEPTH 14           global route          +10.3   0     +10.2  0        --    4,001      tile_layout
+tile, ACC_DEPTH 14           final, extracted      +12.5   0     +7.7   0        0     --         tile_layout
+tile, ACC_DEPTH 14           whole sign-off        +17.0   0     +8.8   --       0     3,965      tile_signoff
+top on placed tile views     repaired placement    +93.1   0     +11.7  --       --    2,280      (below)
+============================ ===================== ======= ===== ====== ======== ===== ========== ================
+
+The top's first placement (ACC_DEPTH 12, tile views written from a placed tile,
+so an estimate) missed setup by 112.4 ps before repair, on ``gb_drain_ready``,
+which fans out to 46 loads in the drain buffer; one repair step brought it to
++93.1 ps with 141 cells added.
