@@ -232,8 +232,8 @@ register ports sit.
 
 The first estimate was about 5,000 scan flip-flops (1,800 um2) and 20,000 other
 cells, about 3,900 um2 of cells in a tile, or 6,500 um2 at 60% utilization,
-which gives a tile of about 57 x 114 um. The outline is rederived from the
-first synthesis (see Sizes).
+which gives a tile of about 57 x 114 um. The outline was rederived from the
+first synthesis as 56.43 x 110.70 um (see Sizes).
 
 ============================== ==============================================
 Item                           Size
@@ -260,6 +260,27 @@ across the middle, and the eject and inject registers sit along the outer edge.
 
 The global-buffer ports sit in the middle of the west edge, opposite the
 controller's injection and drain logic, which face stops 0 and 11.
+
+Sizes
+-----
+
+The first synthesis (tile synthesis and first placement record) gave the tile
+20,317 cells at ``ACC_DEPTH`` 12, about a fifth under its planned 25,000, so
+the depth was raised to 14, the largest allowed, which gives 21,264 cells, 5,377
+of them flip-flops, and 3,139.8 um2 of cells. Each entry adds an FP32 word in
+each lane, a clock gate, a held bit and a parity bit, about 470 cells. Half the
+tile's area is flip-flops, where the first estimate had about a third.
+
+The swap to scan flip-flops adds 0.0729 um2 to each flip-flop, so the placed
+netlist starts at about 3,532 um2. At 60% utilization that needs 5,886 um2 of
+core, and a core twice as tall as wide is 54.27 x 108.54 um on the site grid,
+inside a tile of 56.43 x 110.70 um with a margin of four rows for the pins. The
+clock tree, hold buffers and repair then bring the routed tile to 67.9%
+(3,965 um2 of cells), which routed with no violation.
+
+The controller synthesized to 8,657 cells of the top's own (3,883
+flip-flops), about half of the 16,000 estimated, mostly because its payload
+registers (descriptor fields, flit halves and drain places) have no reset.
 
 Power
 -----
