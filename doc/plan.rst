@@ -279,8 +279,9 @@ clock tree, hold buffers and repair then bring the routed tile to 67.9%
 (3,965 um2 of cells), which routed with no violation.
 
 The controller synthesized to 8,657 cells of the top's own (3,883
-flip-flops), about half of the 16,000 estimated, mostly because its payload
-registers (descriptor fields, flit halves and drain places) have no reset.
+flip-flops), about half of the 16,000 estimated. Its payload registers
+(descriptor fields, flit halves and drain places) have no reset, since their
+valid bits qualify them, which saves about 3,000 cells.
 
 Power
 -----
