@@ -3,7 +3,8 @@ Dazhou-TDR design review
 
 The plan was reviewed before design work by working concrete cases through it:
 ordinary operation, limits, errors and mode changes, and the budgets. A second
-reading of the plan later added cases 13 to 15. Each row gives the failing case
+reading of the plan later added cases 13 to 15, and the slot-protocol model
+found case 16. Each row gives the failing case
 as found, its severity, what the plan does about it, and the test or run that
 covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
 ``tdr_top_tb`` likewise, and both are listed in the sign-off configurations.
@@ -41,7 +42,7 @@ covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
      - An opening descriptor must name every stop (dropped with
        ``DESC_MASK`` otherwise); a group injects for a round only after a flit
        of it.
-     - slot-protocol model, rule switch; top ``errors``
+     - slot-protocol model, switch ``CHECK_MASK``; top ``errors``
    * - 4
      - A descriptor naming slot 13 with ``ACC_DEPTH`` 12 waited for a slot
        that does not exist, and the queue filled.
@@ -54,7 +55,8 @@ covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
      - medium
      - A parity bit per slot in both tags, kept by the controller and every
        stop; a partial of the wrong parity is dropped with an error.
-     - tile ``accumulate`` (late duplicate in the model's cases)
+     - tile ``accumulate`` and ``errors`` (late duplicate); slot-protocol
+       model, switch ``CHECK_PARITY``
    * - 6
      - A core reset just after the core acknowledged let the register side
        return read data 0 and raise ``cfg_ack``; a register-side reset could
@@ -119,7 +121,7 @@ covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
        flits, above the 38 that the opposite direction can hold
        (plan, Group buffer depth).
      - top ``pairing`` (groups of depth 40, both directions to the same stops,
-       random stalls); slot-protocol model, buffer switch
+       random stalls); slot-protocol model, switch ``LARGE_PAIR_BUFFER``
    * - 14
      - After a core reset in mid-round, a group that is not reset injects its
        old partial with parity 0; the stop's parity was reset to 0, so the
@@ -128,7 +130,7 @@ covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
      - The contract requires every group to discard operands and pending
        partials while ``rst_n`` is low (rule 5).
      - top ``reset_core`` (group models reset with the core); slot-protocol
-       model, reset switch
+       model, switch ``RESET_GROUPS``
    * - 15
      - An opening descriptor with a count of 0 opened the slot, sent nothing,
        and the next opening of the slot waited at the head for ever with no
@@ -136,4 +138,14 @@ covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
      - medium
      - A count of 0 is invalid: the descriptor is dropped at the head, the
        slot is unchanged, and ``DESC_COUNT`` is set.
-     - top ``errors``; slot-protocol model, count switch
+     - top ``errors``; slot-protocol model, switch ``CHECK_COUNT``
+   * - 16
+     - A group sent its last partial on the CW half alone while the CCW half
+       was held behind traffic to a slow group; the slot drained and reopened,
+       and the old CCW half arrived with the other parity and was taken as the
+       next round's.
+     - medium
+     - Contract rule 2 now asks for every half that names the stop before the
+       last partial.
+     - slot-protocol model, switch ``LAST_AFTER_ALL_OPERANDS``; top
+       ``pairing`` and ``stalls`` (the group models wait for every half)
