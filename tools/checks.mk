@@ -189,3 +189,20 @@ flat-timing: $(FLAT_INPUTS)
 	$(call flat_run,shift,slow) \
 	$(call flat_run,shift,fast) \
 	exit $$status
+
+# Top floorplan against its targets, and the same check on a damaged copy, which must fail
+TOP_CHECK_STAGE ?= 3_place
+
+.PHONY: top-floorplan-check top-floorplan-check-damaged
+top-floorplan-check: $(TOP_PLACED)
+	DESIGN_DB=$(abspath $(TOP_BUILD))/$(TOP_CHECK_STAGE).odb FLOW_CONFIG=$(TOP_CONFIG) \
+	  $(LAYOUT) -exit $(PROJECT_ROOT)/scripts/check_top_floorplan.tcl
+
+top-floorplan-check-damaged: $(TOP_PLACED)
+	mkdir -p $(CHECKS_BUILD)
+	DESIGN_DB=$(abspath $(TOP_BUILD))/$(TOP_CHECK_STAGE).odb DAMAGED_DB=$(abspath $(CHECKS_BUILD))/top_damaged.odb \
+	  $(LAYOUT) -exit $(PROJECT_ROOT)/scripts/damage_top_floorplan.tcl > $(CHECKS_BUILD)/top_damaged.log 2>&1
+	if DESIGN_DB=$(abspath $(CHECKS_BUILD))/top_damaged.odb FLOW_CONFIG=$(TOP_CONFIG) \
+	  $(LAYOUT) -exit $(PROJECT_ROOT)/scripts/check_top_floorplan.tcl > $(CHECKS_BUILD)/top_damaged_check.log 2>&1; then \
+	  echo "top floorplan check passed a damaged floorplan"; exit 1; fi
+	grep MISS $(CHECKS_BUILD)/top_damaged_check.log
