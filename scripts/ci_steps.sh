@@ -11,6 +11,8 @@ steps=(
   "tile-floorplan-check"
   "tile-equivalence"
   "tile-early"
+  "top-place"
+  "top-floorplan-check"
   "top-early"
 )
 
