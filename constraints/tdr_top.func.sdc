@@ -21,7 +21,15 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Scan shift is off in functional mode, which also opens every clock gate's test enable
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow sets tdr_scan_free to leave scan_en free, so that its hold repair also
+# covers the shift paths.
+if {![info exists tdr_scan_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Each stop shifts the mask once, so its top bit leaves every tile as a constant 0 that the
+# tile's timing view gives no arc. Stating it keeps the next stop's mask inputs timed.
+set_case_analysis 0 [get_pins {*u_tile/cw_out_mask[11] *u_tile/ccw_out_mask[11]}]
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

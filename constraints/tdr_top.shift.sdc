@@ -21,6 +21,10 @@ set_timing_derate -late -net_delay 1.05
 # Scan enable is held for the whole shift, so every flop loads from its scan input
 set_case_analysis 1 [get_ports scan_en]
 
+# Each stop shifts the mask once, so its top bit leaves every tile as a constant 0 that the
+# tile's timing view gives no arc. Stating it keeps the next stop's mask inputs timed.
+set_case_analysis 0 [get_pins {*u_tile/cw_out_mask[11] *u_tile/ccw_out_mask[11]}]
+
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]

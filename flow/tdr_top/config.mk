@@ -7,13 +7,21 @@ export PLATFORM = asap7
 TDR_TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 TDR_ROOT ?= $(abspath $(TDR_TOP_FLOW)/../..)
 
-export SDC_FILE ?= $(TDR_ROOT)/constraints/tdr_top.func.sdc
+# The flow reads the functional constraints with scan_en free, so that hold repair also
+# covers the shift paths. The file sources the functional SDC by the path given here,
+# because the flow reads it from a copy among its results.
+export TOP_FUNC_SDC ?= $(TDR_ROOT)/constraints/tdr_top.func.sdc
+export SDC_FILE ?= $(TDR_ROOT)/constraints/tdr_top.flow.sdc
+export TOP_FLOW_SDC := $(SDC_FILE)
 
-# The tile is a hardened block, read as its abstract and one timing view a corner
-TILE_LEF ?= $(TDR_ROOT)/build/tdr_top/tile/tdr_tile.lef
-TILE_LIB_SLOW ?= $(TDR_ROOT)/build/tdr_top/tile/tdr_tile_slow.lib
-TILE_LIB_FAST ?= $(TDR_ROOT)/build/tdr_top/tile/tdr_tile_fast.lib
+# The tile is a hardened block, read as its abstract and one timing view a corner, and
+# its layout is merged into the GDS
+TILE_LEF ?= $(TDR_ROOT)/build/tdr_tile/views/tdr_tile.lef
+TILE_LIB_SLOW ?= $(TDR_ROOT)/build/tdr_tile/views/tdr_tile_slow.lib
+TILE_LIB_FAST ?= $(TDR_ROOT)/build/tdr_tile/views/tdr_tile_fast.lib
+TILE_GDS ?= $(TDR_ROOT)/build/tdr_tile/6_final.gds
 export ADDITIONAL_LEFS += $(TILE_LEF)
+export ADDITIONAL_GDS += $(TILE_GDS)
 
 # Libraries and corners, as for the tile
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -67,8 +75,25 @@ export DONT_BUFFER_PORTS = 1
 # moved them into the strips, which cost a link 250 ps.
 export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_TCL = $(TDR_TOP_FLOW)/port_buffers.tcl
-export POST_GLOBAL_PLACE_TCL = $(TDR_TOP_FLOW)/release_port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(TDR_TOP_FLOW)/placed_report.tcl
+
+# Scan chains 48 to 51 are stitched by location once the cells have their first places.
+# The record of every chain takes the tiles' chains from the tile's own record.
+export POST_GLOBAL_PLACE_TCL = $(TDR_TOP_FLOW)/post_global_place.tcl
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+export TILE_SCAN_RECORD ?= $(TDR_ROOT)/build/tdr_tile/scan_chains.tsv
 
 # Timing repair after detailed placement, reported again
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TDR_TOP_FLOW)/placed_report.tcl
+
+# Clock tree
+# Timing is repaired in the hook after the tree, once the port budgets count from the
+# propagated clock.
+export PRE_CTS_TCL = $(TDR_TOP_FLOW)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TDR_TOP_FLOW)/post_cts.tcl
+
+# Timing repair
+# Hold is repaired at both corners with 10 ps in hand, as in the tile.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

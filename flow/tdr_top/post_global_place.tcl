@@ -1,0 +1,3 @@
+# Port buffers freed, then the top's scan chains stitched by location
+source [file join [file dirname [info script]] release_port_buffers.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
