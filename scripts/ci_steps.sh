@@ -11,6 +11,7 @@ steps=(
   "tile-floorplan-check"
   "tile-equivalence"
   "tile-early"
+  "tile-views"
   "top-place"
   "top-floorplan-check"
   "top-early"
