@@ -17,9 +17,19 @@ tile, ACC_DEPTH 14           global route          +10.3   0     +10.2  0       
 tile, ACC_DEPTH 14           final, extracted      +12.5   0     +7.7   0        0     --         tile_layout
 tile, ACC_DEPTH 14           whole sign-off        +17.0   0     +8.8   --       0     3,965      tile_signoff
 top on placed tile views     repaired placement    +93.1   0     +11.7  --       --    2,280      (below)
+top, routed tile views       repaired placement    +3.6    0     +6.2   --       --    --         top_layout
+top, routed tile views       clock tree, repaired  -55.8   -561  -11.0  --       --    --         top_layout
+top, routed tile views       global route          +14.2   0     --     0        --    --         top_layout
+top, routed tile views       final                 +24.7   0     --     --       0     --         top_layout
+top, routed tile views       routed, extracted     +21.1   0     +2.4   --       0     --         top_layout
+both levels, flat            routed, extracted     -74.0   -263  -2.9   --       --    --         flat_timing
 ============================ ===================== ======= ===== ====== ======== ===== ========== ================
 
 The top's first placement (ACC_DEPTH 12, tile views written from a placed tile,
 so an estimate) missed setup by 112.4 ps before repair, on ``gb_drain_ready``,
 which fans out to 46 loads in the drain buffer; one repair step brought it to
 +93.1 ps with 141 cells added.
+
+The flat row is ``make flat-timing`` on the netlists and parasitics of the
+tile's and the top's whole sign-off runs, in functional mode at SS (record
+``flat_timing``).
