@@ -278,6 +278,13 @@ inside a tile of 56.43 x 110.70 um with a margin of four rows for the pins. The
 clock tree, hold buffers and repair then bring the routed tile to 67.9%
 (3,965 um2 of cells), which routed with no violation.
 
+The top's outline follows from the tile and the channels: six tiles of 56.43 um
+with five channels of about 5 um, the 30 um controller column and the 12 um
+east channel give 405.54 um, and two tiles of 110.70 um with the 12 um centre
+channel and the port strips give 245.16 um, a die of 99,422 um2 that is 1.65
+times as wide as tall. The plan's 1.7 to 1.8 would need a wider controller
+column than the controller needs, so the shape is left as the parts give it.
+
 The controller synthesized to 8,657 cells of the top's own (3,883
 flip-flops), about half of the 16,000 estimated. Its payload registers
 (descriptor fields, flit halves and drain places) have no reset, since their
