@@ -47,10 +47,10 @@ signoff:
 
 # Hand-off views of both levels
 HANDOFF ?= build/handoff
-TOP_HANDOFF_FILES = $(TOP_GDS) $(TOP_FINAL_NETLIST) $(TOP_SPEF)
+TOP_HANDOFF_FILES = $(TOP_GDS) $(TOP_FINAL_NETLIST) $(TOP_SPEF) $(TOP_VIEW_FILES)
 
 .PHONY: handoff
-handoff: tile-final tile-views top-final
+handoff: tile-final tile-views top-final top-views
 	mkdir -p $(HANDOFF)/tdr_tile $(HANDOFF)/tdr_top
 	cp $(TILE_GDS) $(TILE_FINAL_NETLIST) $(TILE_SPEF) $(HANDOFF)/tdr_tile/
 	cp $(TILE_VIEWS)/* $(HANDOFF)/tdr_tile/

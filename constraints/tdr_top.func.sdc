@@ -32,7 +32,10 @@ if {![info exists tdr_scan_free]} {
 set_case_analysis 0 [get_pins {*u_tile/cw_out_mask[11] *u_tile/ccw_out_mask[11]}]
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written with tdr_no_port_drivers set, since a driver on the clock port would count into every arc.
+if {![info exists tdr_no_port_drivers]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3 [all_outputs]
 
 # Budgets count from the mean clock arrival at the block's registers

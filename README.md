@@ -65,7 +65,7 @@ check, and early sign-off of the top's netlist, and ends with a
 sign-off of each, and runs the project's own checks: the scan shift simulations,
 the four-state reset simulation, the Vt mix and leakage, the floorplan figures
 and flat timing across both levels. `make handoff` collects the GDS, netlist,
-SPEF and SDC of both levels and the tile's LEF and Liberty views. `make model`
+SPEF, SDC, abstract LEF and per-corner Liberty views of both levels. `make model`
 runs the Murphi models (`make deps` installs rumur), `make tb-tile tb-top` runs
 every testbench run in the simulator, and `make cases` regenerates the model's
 test cases. The layout targets are listed in `tools/README.rst`.
@@ -95,8 +95,9 @@ cells in a 56.43 x 110.70 um outline at 60% utilization, the top's own
 - The block is 1.65 times as wide as tall, against about 1.8 in the statement
   of work, because the plan's channels and controller column around the
   measured tile give that shape.
-- The top has no LEF or Liberty view of its own yet, so `make handoff` gives
-  the top's GDS, netlist, SPEF and SDC only.
+- The top's timing views leave out the register port's crossing bounds
+  (`set_max_delay` with `-to`), which the timing model cannot hold, so those
+  arcs may be tighter than the block needs.
 
 ## Layout of the repository
 
