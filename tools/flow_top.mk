@@ -267,3 +267,24 @@ doc/images/tdr_top_small.png: $(TOP_FINAL) $(PROJECT_ROOT)/scripts/top_image.tcl
 .PHONY: top-image top-image-routed
 top-image: doc/images/tdr_top_placed.png
 top-image-routed: doc/images/tdr_top_routed.png doc/images/tdr_top_small.png
+
+# The top's own views for hand-off
+# One timing view a corner, each in a session of its own with that corner's tile view, and
+# the abstract, from the routed top and its extracted parasitics.
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_VIEW_SDC := constraints/tdr_top.views.sdc
+TOP_VIEW_FILES := $(TOP_VIEWS)/tdr_top.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/tdr_top_$(corner).lib)
+
+$(TOP_VIEWS)/tdr_top_%.lib: $(TOP_SPEF) $(TOP_VIEW_SDC) $(TOP_SDC) $(PROJECT_ROOT)/flow/tdr_top/views.tcl
+	mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_LIB=$(abspath $@) $(if $(filter slow,$*),VIEW_LEF=$(abspath $(@D))/tdr_top.lef) \
+	  VIEW_LIBERTY="$(call top_corner_libs,$(call view_corner,$*))" \
+	  DESIGN_DB=$(abspath $(TOP_BUILD))/6_final.odb VIEW_SPEF=$(abspath $(TOP_SPEF)) VIEW_SDC=$(abspath $(TOP_VIEW_SDC)) \
+	  $(LAYOUT) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/tdr_top/views.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; exit 1; }
+
+$(TOP_VIEWS)/tdr_top.lef: $(TOP_VIEWS)/tdr_top_slow.lib
+	test -s $@
+
+.PHONY: top-views
+top-views: $(TOP_VIEW_FILES)
