@@ -99,3 +99,49 @@ outputs out, so the chains rest on our shift simulation and on the shift mode's
 timing. Power comes from the testbench's forward test at TT, without glitches.
 Hold at the inputs is judged with a minimum input delay of 0 ps, and hold inside
 the tile only by the tile alone; flat timing across the top has not been run.
+
+Third run, committed configuration
+----------------------------------
+
+The committed ``signoff/tdr_tile.toml`` and ``designs/tdr_tile.json`` were run
+in full once more on the same routed tile (build folder ``final_tile_signoff``,
+21 min, while the top's run went on beside it). Every check passed, and the
+figures lay within the record's 2%:
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   macros       the layout holds no macro
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 22 s
+  PASS  grid         7 of 7 items passed, 39 s
+  PASS  design       14 of 14 items passed, 50 s
+  PASS  size         2 of 2 items passed, 58 s
+  PASS  structure    7 of 7 items passed, 65 s
+  PASS  bench        11 of 11 items passed, 88 s
+  PASS  coverage     3 of 3 items passed, 97 s
+  PASS  crossings    2 of 2 items passed, 159 s
+  PASS  equiv        5 of 5 items passed, 180 s
+  PASS  rtl          5 of 5 items passed, 212 s
+  PASS  parasitics   3 of 3 items passed, 216 s
+  PASS  electrical   13 of 13 items passed, 219 s
+  PASS  slack        30 of 30 items passed, 225 s
+  PASS  corners      11 of 11 items passed, 228 s
+  PASS  lvs          7 of 7 items passed, 262 s
+  PASS  routing      6 of 6 items passed, 270 s
+  PASS  gatesim      16 of 16 items passed, 513 s
+  PASS  mutants      2 of 2 items passed, 540 s
+  PASS  drc          3 of 3 items passed, 599 s
+  PASS  power        3 of 3 items passed, 619 s
+  PASS  ir           2 of 2 items passed, 653 s
+  PASS  exceptions   3 of 3 items passed, 886 s
+  PASS  constrained  19 of 19 items passed, 886 s
+  PASS  clocks       10 of 10 items passed, 886 s
+  PASS  sdc          20 of 20 items passed, 889 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS tdr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
