@@ -105,7 +105,7 @@ Third run, committed configuration
 
 The committed ``signoff/tdr_tile.toml`` and ``designs/tdr_tile.json`` were run
 in full once more on the same routed tile (build folder ``final_tile_signoff``,
-21 min, while the top's run went on beside it). Every check passed, and the
+15 min, while the top's run went on beside it). Every check passed, and the
 figures lay within the record's 2%:
 
 ::
