@@ -22,6 +22,7 @@ top, routed tile views       clock tree, repaired  -55.8   -561  -11.0  --      
 top, routed tile views       global route          +14.2   0     --     0        --    --         top_layout
 top, routed tile views       final                 +24.7   0     --     --       0     --         top_layout
 top, routed tile views       routed, extracted     +21.1   0     +2.4   --       0     --         top_layout
+top, routed tile views       whole sign-off        +26.8   0     +1.5   --       0     3,078      top_signoff
 both levels, flat            routed, extracted     -74.0   -263  -2.9   --       --    --         flat_timing
 ============================ ===================== ======= ===== ====== ======== ===== ========== ================
 

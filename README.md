@@ -10,23 +10,25 @@ the banks in stop order and drains each reduced flit back to the global buffer.
 
 ![routed top, 405.5 x 245.2 um](doc/images/tdr_top_small.png)
 
-**Status: not signed off.** The tile's whole sign-off run passed; the top has
-reached GDS and its whole run is open on the items in `signoff/pending`. The
-RTL is frozen (see RTL freeze below).
+**Status: not signed off.** The tile's whole sign-off run gives SIGNOFF PASS.
+The top has reached GDS, and its whole run fails on LVS (12 shorts from a tie
+cell shared by two tile outputs) and on levels; flat timing across both levels
+misses setup by 74 ps inside one stop. Each miss stands in `signoff/pending`
+with its figure. The RTL is frozen (see RTL freeze below).
 
 ## Targets
 
 Figures name the run that made them: *tile sign-off* and *top sign-off* are the
 whole `signoff run` of each level recorded in `runs/tile_signoff.rst` and
-`runs/top_layout.rst`; *bench* is the testbench run named; *checks* are the
+`runs/top_signoff.rst`; *bench* is the testbench run named; *checks* are the
 project's own scripts (`make vt-mix floorplan-figures reset-check flat-timing`)
 on the routed databases. All were made on the RTL of commit `7f38075`, which
 has not changed since, with the flow scripts of commit `b7e5fd2`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C), 5% OCV, setup | 1.0 ns, 30 ps uncertainty | tile +17.0 ps, top +21.1 ps | tile sign-off; top routed timing |
-| hold at FF, 10 ps uncertainty | met | tile +8.8 ps, top +2.4 ps | tile sign-off; top routed timing |
+| core clock at SS (0.63 V, 100 C), 5% OCV, setup | 1.0 ns, 30 ps uncertainty | tile +17.0 ps, top +26.8 ps; flat -74.0 ps | tile and top sign-off; flat timing |
+| hold at FF, 10 ps uncertainty | met | tile +8.8 ps, top +1.5 ps; flat -2.9 ps at SS | tile and top sign-off; flat timing |
 | register clock | 4.0 ns, asynchronous | met, crossings bounded by 1.0 ns | top sign-off (slack, crossings) |
 | global-buffer, group, register ports | 650, 400, 2000 ps | sdc check passes | top sign-off (sdc) |
 | operand hop | at most 3 cycles | 2 | tile bench `forward` |
@@ -39,7 +41,8 @@ has not changed since, with the flow scripts of commit `b7e5fd2`.
 | tile utilization | 60% | 60.7% at the floorplan, 67.9% routed | checks |
 | channels | at most 12 um | 4.914 to 5.346 um in rows, 11.880 between rows, 11.718 east | checks, top `6_final` |
 | static IR drop, tile | 1% of the 3% per rail | 0.26% | tile sign-off |
-| static IR drop, top | 2% of the 3% per rail | 0.60% VDD, 0.78% VSS | top layout record |
+| static IR drop, top | 2% of the 3% per rail | 1.00% VDD, 0.96% VSS with the tiles' power | top sign-off, partial rerun |
+| DRC, LVS | no marker beyond a stock block's; clean | tile clean; top DRC clean, LVS 12 shorts | tile and top sign-off |
 | tile size | about 25,000 cells (limit 50,000) | 21,264 synthesized, 25,997 placed | tile sign-off |
 | top's own size | about 16,000 cells (limit 32,000) | 8,657 synthesized, 21,076 placed | top layout record |
 | block outline | about 1.8 : 1 | 405.54 x 245.16 um, 1.65 : 1, 99,422 um2 | checks |
@@ -90,8 +93,13 @@ cells in a 56.43 x 110.70 um outline at 60% utilization, the top's own
 
 ## Open items
 
-- The top's whole sign-off run is open: see `signoff/pending` for each item
-  and its figure.
+- The top's whole sign-off run is open on LVS and levels, and flat timing
+  misses setup and hold: see `signoff/pending` for each item and its figure.
+  The next steps are a tie cell for each constant tile output, a faster add in
+  the return stage, and a hold ECO on the routed top.
+- Six mutants survive at the top (86.7% and 90% caught, above the bars), among
+  them the drain place's clock-gate reset term and the eject arbiter's
+  preference at one stop; no better test was written for them yet.
 - The block is 1.65 times as wide as tall, against about 1.8 in the statement
   of work, because the plan's channels and controller column around the
   measured tile give that shape.
