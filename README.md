@@ -44,7 +44,7 @@ has not changed since, with the flow scripts of commit `b7e5fd2`.
 | static IR drop, top | 2% of the 3% per rail | 1.00% VDD, 0.96% VSS with the tiles' power | top sign-off, partial rerun |
 | DRC, LVS | no marker beyond a stock block's; clean | tile clean; top DRC clean, LVS 12 shorts | tile and top sign-off |
 | tile size | about 25,000 cells (limit 50,000) | 21,264 synthesized, 25,997 placed | tile sign-off |
-| top's own size | about 16,000 cells (limit 32,000) | 8,657 synthesized, 21,076 placed | top layout record |
+| top's own size | about 16,000 cells (limit 32,000) | 9,151 synthesized, 21,076 placed | top sign-off |
 | block outline | about 1.8 : 1 | 405.54 x 245.16 um, 1.65 : 1, 99,422 um2 | checks |
 
 The tile is 56.43 x 110.70 um (6,246.8 um2), with 3,139.8 um2 of synthesized
@@ -89,7 +89,7 @@ line and branch covered, 30 of 30 and 20 of 20 mutants caught at the tile and
 change needs a reason from a report, a review or a failing test. The measured
 figures at the freeze are in the table above: tile 3,139.8 um2 of synthesized
 cells in a 56.43 x 110.70 um outline at 60% utilization, the top's own
-8,657 synthesized cells, and a die of 405.54 x 245.16 um (99,422 um2).
+9,151 synthesized cells, and a die of 405.54 x 245.16 um (99,422 um2).
 
 ## Open items
 
