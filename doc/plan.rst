@@ -285,8 +285,8 @@ channel and the port strips give 245.16 um, a die of 99,422 um2 that is 1.65
 times as wide as tall. The plan's 1.7 to 1.8 would need a wider controller
 column than the controller needs, so the shape is left as the parts give it.
 
-The controller synthesized to 8,657 cells of the top's own (3,883
-flip-flops), about half of the 16,000 estimated. Its payload registers
+The controller synthesized to 8,657 cells of the top's own at ``ACC_DEPTH`` 12
+(3,883 flip-flops) and 9,151 at 14, about half of the 16,000 estimated. Its payload registers
 (descriptor fields, flit halves and drain places) have no reset, since their
 valid bits qualify them, which saves about 3,000 cells.
 
