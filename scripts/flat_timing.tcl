@@ -39,6 +39,11 @@ if {$::env(CLOCKS) eq "propagated"} {
 }
 read_sdc $::env(SDC)
 
+# Settings that only the timer in use knows, if the flow names any
+if {[info exists ::env(TIMER_TOOL_TCL)] && $::env(TIMER_TOOL_TCL) ne ""} {
+  source $::env(TIMER_TOOL_TCL)
+}
+
 # Read the top's parasitics again, or the output loads that the constraints set are timed wrongly
 if {$top_spef ne ""} {
   read_spef $top_spef
@@ -124,7 +129,7 @@ if {$hold_slack < 0} {
 }
 set result [expr {[llength $problems] ? "error" : ([llength $misses] ? "miss" : "pass")}]
 write_figures $::env(OUT) [list check flat_timing mode $mode corner $corner estimate [expr {$estimate ? "yes" : "no"}] \
-  basis $basis clocks $::env(CLOCKS) top_netlist $::env(TOP_NETLIST) tile_netlist $::env(TILE_NETLIST) \
+  basis $basis clocks $::env(CLOCKS) timer_settings [expr {[info exists ::env(TIMER_TOOL_TCL)] ? $::env(TIMER_TOOL_TCL) : ""}] top_netlist $::env(TOP_NETLIST) tile_netlist $::env(TILE_NETLIST) \
   top_spef $top_spef tile_spef $tile_spef tiles [llength $tiles] unannotated_drivers $unannotated partly_unannotated_drivers $partly_unannotated \
   setup_slack_ns $setup_slack setup_tns_ns $setup_tns setup_failing_endpoints $setup_failing \
   hold_slack_ns $hold_slack hold_tns_ns $hold_tns hold_failing_endpoints $hold_failing \
