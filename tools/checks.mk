@@ -172,7 +172,7 @@ define flat_run
 	  MODE=$(1) CORNER=$(2) LIBS="$(call flat_libs,$(2))" SDC=constraints/tdr_top.$(1).sdc \
 	    TOP_NETLIST=$(flat_top_netlist) TILE_NETLIST=$(flat_tile_netlist) \
 	    TOP_SPEF=$(call flat_top_spef,$(2)) TILE_SPEF=$(call flat_tile_spef,$(2)) \
-	    CLOCKS=$(FLAT_CLOCKS) ESTIMATE="$(FLAT_ESTIMATE)" \
+	    CLOCKS=$(FLAT_CLOCKS) ESTIMATE="$(FLAT_ESTIMATE)" TIMER_TOOL_TCL=$(PROJECT_ROOT)/tools/flat_timing.tcl \
 	    OUT=$(FLAT_TIMING)/$(1)_$(2).json REPORT=$(FLAT_TIMING)/$(1)_$(2).rpt \
 	    timeout $(CHECK_TIMEOUT) $(LAYOUT) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl \
 	    > $(FLAT_TIMING)/$(1)_$(2).log 2>&1 || status=1; \
