@@ -39,7 +39,7 @@ export CORE_AREA = 1.08 1.08 55.35 109.62
 
 # Floorplan hooks
 export FOOTPRINT_TCL = $(TILE_FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/post_floorplan.tcl
 export TAPCELL_TCL = $(TILE_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
 
