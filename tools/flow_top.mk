@@ -53,6 +53,7 @@ top-synth: $(TOP_NETLIST)
 # hook sources. The clock tree builder bounds skew at 10 ps, reserve for routing included,
 # and builds from strong RVT buffers, as in the tile.
 TOP_LAYOUT_TCL := $(TOOLS_DIR)/top_layout.tcl
+TOP_ROUTE_ECO_TCL := $(TOOLS_DIR)/top_route_eco.tcl
 TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 10 -max_slew 60 \
   -buf_list {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 $(eval $(call content_stamp,$(TOP_BUILD)/layout.sha256,\
@@ -67,6 +68,7 @@ TOP_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(abspath $(TOP_FLOW_SDC)) TOP_FUNC_SDC=$(abspath $(TOP_SDC)) \
   TILE_LEF=$(abspath $(TILE_LEF)) TILE_LIB_SLOW=$(abspath $(TILE_LIB_SLOW)) TILE_LIB_FAST=$(abspath $(TILE_LIB_FAST)) \
   TILE_GDS=$(abspath $(TOP_TILE_GDS)) TILE_SCAN_RECORD=$(abspath $(TOP_TILE_SCAN)) LAYOUT_TOOL_TCL=$(abspath $(TOP_LAYOUT_TCL)) \
+  POST_DETAIL_ROUTE_TCL=$(abspath $(TOP_ROUTE_ECO_TCL)) \
   DONT_USE_CELLS='$$(TOP_DONT_USE)' NUM_CORES=$(FLOW_THREADS) CTS_ARGS='$(TOP_CTS_ARGS)'
 
 # $(call save_top_stages,STAGES): each stage's .odb and its DEF in the build folder
@@ -100,9 +102,9 @@ top-place: $(TOP_PLACED)
 # Each stage goes on from the one before in the same run folder, through the stock flow's
 # targets that skip its date checks, and runs again only when the saved stage before it
 # has changed.
-# $(call top_stage,STAGE,PREVIOUS,TARGETS,SAVED)
+# $(call top_stage,STAGE,PREVIOUS,TARGETS,SAVED[,HOOKS])
 define top_stage
-$$(eval $$(call content_stamp,$(TOP_BUILD)/$(1).sha256,$(TOP_BUILD)/$(2).odb,,$(TOP_BUILD)/$(2).def))
+$$(eval $$(call content_stamp,$(TOP_BUILD)/$(1).sha256,$(TOP_BUILD)/$(2).odb $(5),,$(TOP_BUILD)/$(2).def))
 
 $(TOP_BUILD)/$(1).def: $(TOP_BUILD)/$(1).sha256
 	$$(TOP_ORFS_MAKE) -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc \
@@ -112,7 +114,8 @@ endef
 
 $(eval $(call top_stage,4_cts,3_place,do-cts,4_cts))
 $(eval $(call top_stage,5_1_grt,4_cts,do-grt,5_1_grt))
-$(eval $(call top_stage,5_route,5_1_grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_2_route 5_route))
+# Detailed routing ends with the timing ECO, whose starting point is saved as 5_2_route_pre_eco
+$(eval $(call top_stage,5_route,5_1_grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_2_route_pre_eco 5_2_route 5_route,$(TOP_ROUTE_ECO_TCL)))
 $(eval $(call top_stage,6_final,5_route,do-finish do-gds,6_final))
 
 TOP_FINAL := $(TOP_BUILD)/6_final.def
