@@ -3,8 +3,10 @@
 # through a buffer each, and placement's repair takes the buffers out, which leaves both
 # ports on one net. Inside the tile that is one net, but the top joins each port to a
 # different neighbour, and so the two neighbours would be shorted through the tile. Each
-# constant output gets a tie cell of its own here, kept from later repairs. The scan outputs
-# are left alone, since the chains take them off their ties when they are stitched.
+# constant output gets a tie cell of its own here, kept from later repairs. The cell and its
+# net take different names, since a netlist may not give an instance and a wire one name.
+# The scan outputs are left alone, since the chains take them off their ties when they are
+# stitched.
 
 set block [ord::get_db_block]
 
@@ -56,7 +58,7 @@ foreach port [$block getBTerms] {
   $net setDoNotTouch $kept
   set port_net [odb::dbNet_create $block port_tie_$name]
   $port connect $port_net
-  set inst [odb::dbInst_create $block [[$tie getInst] getMaster] port_tie_$name]
+  set inst [odb::dbInst_create $block [[$tie getInst] getMaster] port_tie_cell_$name]
   [$inst findITerm [[$tie getMTerm] getName]] connect $port_net
   set_dont_touch [list [get_cells [$inst getName]] [get_nets [$port_net getName]]]
   incr given
@@ -67,7 +69,7 @@ set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|TIEHI|TIELO)} [[$inst getMaster] getName]] || [string match port_tie_* [$inst getName]]} {
+    if {![regexp {^(BUF|TIEHI|TIELO)} [[$inst getMaster] getName]] || [string match port_tie_cell_* [$inst getName]]} {
       continue
     }
     set loads 0

@@ -106,7 +106,17 @@ for {set c 0} {$c < $chains} {incr c} {
   }
 
   # Output buffer, which takes the port off the tie that held it low
+  # A tie left with no load goes too, or a netlist written from the layout would give it the
+  # port's net name and so a second driver on the port.
+  set tie_net [$out_port getNet]
   $out_port disconnect
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    if {[regexp {^TIE(HI|LO)} [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+  }
   set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$c]
   [$buffer findITerm A] connect $link
   set port_net [odb::dbNet_create $block scan_out_chain_$c]
