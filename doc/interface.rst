@@ -152,7 +152,9 @@ Port                      Dir   Per stop     Description
 Flits of one direction reach a group in ring order, which is the order in which
 the controller sent them. Between the two directions the order is free: when
 both eject buffers of a stop hold a flit, a round-robin arbiter alternates
-between them, and a group sorts the halves by tag bit 5.
+between them, and a group sorts the halves by tag bit 5. The arbiter grants the
+direction that was not granted last, and a grant counts as the last one even
+when the other direction had nothing to offer.
 
 Inject tag
 ~~~~~~~~~~
@@ -320,8 +322,8 @@ ring stage, eject and inject buffer and the drain buffer, frees every slot,
 clears every parity, held bit and error, sets every entry to -0.0, and resets
 the registers. Flits in flight are lost. While the core is in reset, every ready that the
 block drives and ``grp_eject_valid``, ``gb_drain_valid`` and ``cfg_ack`` are
-low. The groups must be reset with it
-(contract rule 5).
+low. ``gb_drain_data`` reads 0 from the core reset until the first drain flit
+is offered. The groups must be reset with it (contract rule 5).
 
 ``cfg_ack`` follows the core reset through a synchronizer on ``reg_clk``: it
 falls at most 6 ``reg_clk`` cycles after ``rst_n`` falls, and stays low until

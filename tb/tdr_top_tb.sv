@@ -222,6 +222,7 @@ module tdr_top_tb;
   logic [STOPS-1:0] previous_eject_ready = '0;
   logic [136*STOPS-1:0] previous_eject = '0;
   bit core_armed = 1'b0;
+  bit drain_unused = 1'b0;
 
   // Core-clock checks and drivers
   always @(posedge clk) begin
@@ -242,6 +243,7 @@ module tdr_top_tb;
       core_low = 1'b0;
       core_release_cycle = cycle;
       first_descriptor_after_release = 0;
+      drain_unused = 1'b1;
     end
 
     // nothing is taken or offered while the core is in reset
@@ -277,6 +279,15 @@ module tdr_top_tb;
         last_progress = cycle;
       end else if (gb_drain_valid !== 1'b0 && gb_drain_valid !== 1'b1 && core_armed) begin
         fail("drain valid is unknown");
+      end
+
+      // The core reset empties the drain buffer, so no sum from before it may show on the
+      // port, valid or not. The bench takes the data to read 0 until the first flit is offered.
+      if (gb_drain_valid === 1'b1)
+        drain_unused = 1'b0;
+      else if (drain_unused && gb_drain_data !== '0) begin
+        fail($sformatf("gb_drain_data reads %h after a core reset, before any flit was offered", gb_drain_data));
+        drain_unused = 1'b0;
       end
 
       // groups
@@ -642,6 +653,89 @@ module tdr_top_tb;
     @(posedge clk);
   endtask
 
+  task automatic wait_stop_received(int stop, int plan_index, int flits, longint limit);
+    longint start = cycle;
+    while (plan.groups[stop].round_received[plan_index] < flits) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("stop %0d never received flit %0d of its round", stop, flits));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_eject_offered(int stop, longint limit);
+    longint start = cycle;
+    while (grp_eject_valid[stop] !== 1'b1) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("stop %0d never offered its next flit", stop));
+        return;
+      end
+    end
+  endtask
+
+  // Rounds written by the bench
+
+  // A round in the plan's case list, with two partials from every stop, the second one last
+  function automatic int add_case_round(logic [11:0] cw_mask, logic [11:0] ccw_mask, int flits,
+                                        logic [127:0] first [STOPS], logic [127:0] second [STOPS],
+                                        logic [127:0] sum);
+    plan.case_slot.push_back(plan.case_slot.size() % ACC_DEPTH);
+    plan.case_kind.push_back($urandom_range(3));
+    plan.case_flits.push_back(flits);
+    plan.case_cw.push_back(cw_mask);
+    plan.case_ccw.push_back(ccw_mask);
+    for (int stop = 0; stop < STOPS; stop++) begin
+      plan.case_part_start.push_back(plan.case_part_data.size());
+      plan.case_part_count.push_back(2);
+      plan.case_part_data.push_back(first[stop]);
+      plan.case_part_last.push_back(1'b0);
+      plan.case_part_data.push_back(second[stop]);
+      plan.case_part_last.push_back(1'b1);
+    end
+    plan.case_sum.push_back(sum);
+    return plan.case_sum.size() - 1;
+  endfunction
+
+  // Every vector through every adder of every lane, placed as load_adder_rounds places the
+  // file's vectors, with one adder of each lane in a round. Returns the first new case round.
+  function automatic int add_adder_vectors(logic [31:0] a [$], logic [31:0] b [$], logic [31:0] sum [$]);
+    int adders = 2 * STOPS - 1;
+    int tests = a.size() * adders;
+    int first_round = plan.case_sum.size();
+    int test;
+    int vector;
+    int stop;
+    logic [127:0] first [STOPS];
+    logic [127:0] second [STOPS];
+    logic [127:0] lane_sum;
+    logic [11:0] cw_mask;
+
+    for (int round = 0; round < tests; round++) begin
+      for (int index = 0; index < STOPS; index++) begin
+        first[index] = {4{32'h8000_0000}};
+        second[index] = {4{32'h8000_0000}};
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        test = (round + 7 * lane) % tests;
+        vector = test / adders;
+        stop = (1 + test % adders) / 2;
+        lane_sum[32*lane +: 32] = sum[vector];
+        if ((1 + test % adders) % 2 == 0) begin
+          first[stop - 1][32*lane +: 32] = a[vector];
+          first[stop][32*lane +: 32] = b[vector];
+        end else begin
+          first[stop][32*lane +: 32] = a[vector];
+          second[stop][32*lane +: 32] = b[vector];
+        end
+      end
+      cw_mask = 12'($urandom_range(ALL_STOPS - 1, 1));
+      void'(add_case_round(cw_mask, ~cw_mask, 1, first, second, lane_sum));
+    end
+    return first_round;
+  endfunction
+
   // Runs
 
   // sustained workload: disjoint masks, rounds of 16 flits or more, eject always ready
@@ -794,7 +888,76 @@ module tdr_top_tb;
       wait_cycles(200);
     end
     wait_traffic("the stalled traffic");
+    for (int stop = 0; stop < STOPS; stop++)
+      check_eject_turns(stop);
     check_registers("after the stalled traffic");
+  endtask
+
+  // Round-robin after a grant without contention. The stop's group takes one flit at a time.
+  // A clockwise flit waits in the eject register while a counterclockwise one arrives, which
+  // is then granted alone as the first leaves. With a flit waiting in each direction after
+  // that, the clockwise one must come next, since the counterclockwise side was granted last.
+  task automatic check_eject_turns(int stop);
+    // On an idle ring a flit reached the eject register of the farthest stop (clockwise to
+    // stop 11) 31 cycles after its descriptor was queued, so every flit sent has arrived
+    // after this wait.
+    localparam int ARRIVAL_CYCLES = 100;
+    logic [127:0] first [STOPS];
+    logic [127:0] second [STOPS];
+    logic [11:0] only;
+    int case_index;
+    int plan_index;
+    int slot;
+    int kind;
+    bit parity;
+    bit direction [$];
+    longint start;
+
+    plan.set_group_rates(100, 100, 0);
+    descriptor_gap_percent = 0;
+    operand_gap_percent = 0;
+    plan.groups[stop].buffer_flits = 1;
+    plan.groups[stop].consume_percent = 0;
+
+    // an opening flit to every stop, which fills the group's one place
+    for (int index = 0; index < STOPS; index++) begin
+      first[index] = {4{32'h8000_0000}};
+      second[index] = {4{32'h8000_0000}};
+    end
+    second[stop] = {4{32'h3F80_0000}};
+    case_index = add_case_round(ALL_STOPS, 12'h000, 1, first, second, {4{32'h3F80_0000}});
+    plan_index = plan.plan_round(case_index, 1'b0, 1'b0, 1'b0);
+    plan.groups[stop].round_expected[plan_index] += 4;
+    slot = plan.plan_slot[plan_index];
+    parity = plan.plan_parity[plan_index];
+    kind = plan.case_kind[case_index];
+    only = 12'h1 << stop;
+    wait_stop_received(stop, plan_index, 1, 400);
+
+    // clockwise flit into the eject register, then a counterclockwise one behind it
+    plan.add_descriptor(only, 12'h000, kind, slot, 1'b0, 1, parity);
+    wait_eject_offered(stop, 400);
+    plan.add_descriptor(12'h000, only, kind, slot, 1'b0, 1, parity);
+    wait_cycles(ARRIVAL_CYCLES);
+
+    // one place freed: the clockwise flit leaves and the counterclockwise one is granted alone
+    plan.groups[stop].buffered = 0;
+    wait_stop_received(stop, plan_index, 2, 400);
+
+    // one flit in each direction waits behind it
+    plan.add_descriptor(only, only, kind, slot, 1'b0, 1, parity);
+    wait_cycles(ARRIVAL_CYCLES);
+    plan.groups[stop].consume_percent = 100;
+    start = cycle;
+    while (direction.size() < 3 && cycle - start < 400) begin
+      @(posedge clk);
+      if (grp_eject_valid[stop] === 1'b1 && grp_eject_ready[stop] === 1'b1)
+        direction.push_back(grp_eject_tag[8*stop + 5]);
+    end
+    if (direction.size() != 3 || direction[0] != 1'b1 || direction[1] != 1'b0 || direction[2] != 1'b1)
+      fail($sformatf("stop %0d ejected directions %p after a counterclockwise grant alone, expected ccw, cw, ccw",
+                     stop, direction));
+    wait_traffic("the round-robin check");
   endtask
 
   // groups that free buffer space only for both halves of a flit, with both masks naming every stop
@@ -814,14 +977,33 @@ module tdr_top_tb;
 
   // fp_add.txt through the return adders and the accumulators of every stop and lane
   task automatic run_adders();
+    logic [31:0] a [$];
+    logic [31:0] b [$];
+    logic [31:0] sum [$];
+    int file_rounds;
+    int first;
+
     plan.load_adder_rounds({case_dir, "/fp_add.txt"});
+    file_rounds = case_rounds();
     $display("fp_add.txt: %0d rounds of four vectors", plan.case_sum.size());
+
+    // Vectors that reach single bits the file's categories can miss, each with its mirror:
+    // operands of one exponent whose fractions differ only below bit 3, a sticky bit from
+    // fraction bit 19 at an exponent distance of 23 that breaks a tie, and a cancellation that
+    // leaves bit 13 of the raw sum on top. The sums are the reference model's (model/fp32.py).
+    a = '{32'h3F80_0000, 32'hBF80_0004, 32'h3F80_0001, 32'h3448_0000, 32'h3F80_0000, 32'hBF80_0400};
+    b = '{32'hBF80_0004, 32'h3F80_0000, 32'h3448_0000, 32'h3F80_0001, 32'hBF80_0400, 32'h3F80_0000};
+    sum = '{32'hB500_0000, 32'hB500_0000, 32'h3F80_0003, 32'h3F80_0003, 32'hB900_0000, 32'hB900_0000};
+    first = add_adder_vectors(a, b, sum);
+    $display("%0d rounds of directed vectors", plan.case_sum.size() - first);
+
     plan.set_groups(2, 6, 60, 100, 10, 1'b1);
     descriptor_gap_percent = 10;
     operand_gap_percent = 10;
     drain_ready_percent = 80;
     traffic_on = 1'b1;
-    plan.plan_rounds(0, case_rounds());
+    plan.plan_rounds(0, file_rounds);
+    plan.plan_rounds(first, plan.case_sum.size() - first);
     wait_traffic("the adder vectors");
     check_registers("after the adder vectors");
   endtask
@@ -1164,6 +1346,25 @@ module tdr_top_tb;
     check_first_offer();
     wait_traffic("traffic after the shortest reset");
     check_registers("after the shortest reset");
+
+    // Each slot in turn drains first after one reset and last before the next, whose check
+    // on gb_drain_data then shows whether that slot's sum was cleared.
+    for (int slot = 0; slot < ACC_DEPTH; slot++) begin
+      int chosen = -1;
+      for (int index = 0; index < plan.case_sum.size() && chosen < 0; index++)
+        if (plan.case_slot[index] == slot && plan.case_sum[index] != '0)
+          chosen = index;
+      if (chosen < 0) begin
+        fail($sformatf("ring_mixed.txt has no round of slot %0d with a sum other than 0", slot));
+        continue;
+      end
+      void'(plan.plan_round(chosen, 1'b0, 1'b0, 1'b0));
+      wait_traffic($sformatf("the round of slot %0d before a reset", slot));
+      core_reset_begin(CORE_RESET_CYCLES);
+      core_reset_end();
+    end
+    wait_cycles(20);
+    check_registers("after a reset behind each slot");
   endtask
 
   task automatic check_first_offer();
