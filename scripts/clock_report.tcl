@@ -106,6 +106,12 @@ foreach inst [get_cells *] {
   }
 }
 
+# A top whose block views were not read would show no block pins at all
+set expected_blocks [expr {[info exists ::env(BLOCK_PINS)] ? $::env(BLOCK_PINS) : 0}]
+if {[llength $block_pins] != $expected_blocks} {
+  miss "[llength $block_pins] clock pins of hardened blocks, not $expected_blocks"
+}
+
 # Input ports that carry data, and outputs, by clock; constants and asynchronous resets aside
 set skip_ports {scan_en rst_n reg_rst_n}
 
