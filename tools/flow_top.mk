@@ -68,7 +68,7 @@ TOP_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(abspath $(TOP_FLOW_SDC)) TOP_FUNC_SDC=$(abspath $(TOP_SDC)) \
   TILE_LEF=$(abspath $(TILE_LEF)) TILE_LIB_SLOW=$(abspath $(TILE_LIB_SLOW)) TILE_LIB_FAST=$(abspath $(TILE_LIB_FAST)) \
   TILE_GDS=$(abspath $(TOP_TILE_GDS)) TILE_SCAN_RECORD=$(abspath $(TOP_TILE_SCAN)) LAYOUT_TOOL_TCL=$(abspath $(TOP_LAYOUT_TCL)) \
-  POST_DETAIL_ROUTE_TCL=$(abspath $(TOP_ROUTE_ECO_TCL)) \
+  POST_DETAIL_ROUTE_TCL=$(abspath $(TOP_ROUTE_ECO_TCL)) TOP_CLOCK_TRIM_ROUTED=$(PROJECT_ROOT)/flow/tdr_top/clock_trim_routed.tcl \
   DONT_USE_CELLS='$$(TOP_DONT_USE)' NUM_CORES=$(FLOW_THREADS) CTS_ARGS='$(TOP_CTS_ARGS)'
 
 # $(call save_top_stages,STAGES): each stage's .odb and its DEF in the build folder
@@ -185,7 +185,7 @@ clock_block_lib = $(abspath $(if $(filter slow,$(1)),$(TILE_LIB_SLOW),$(if $(fil
 
 # $(call clock_run,LEVEL,CORNER,DATABASE,SDC,SPEF)
 define clock_run
-	LEVEL=$(1) CORNER=$(2) DESIGN_DB=$(abspath $(3)) SDC=$(abspath $(4)) SPEF=$(if $(5),$(abspath $(5))) \
+	LEVEL=$(1) BLOCK_PINS=$(if $(filter tdr_top,$(1)),12,0) CORNER=$(2) DESIGN_DB=$(abspath $(3)) SDC=$(abspath $(4)) SPEF=$(if $(5),$(abspath $(5))) \
 	  LIBS="$(call top_corner_libs,$(call clock_corner,$(2)))" BLOCK_LIB=$(call clock_block_lib,$(2)) \
 	  BLOCK_PIN_SPREAD_PS=$(BLOCK_PIN_SPREAD_PS) PORT_SKEW_PS=$(PORT_SKEW_PS) BALANCE_PS=$(BALANCE_PS) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 OUT=$(abspath $(CLOCK_REPORT))/$(1)_$(2).json \
