@@ -18,8 +18,11 @@ proc tile_clock_arrival {pin scene} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# On a routed top the extracted wires stay, and new nets are timed without wire
 proc tile_clock_arrivals {scene} {
-  estimate_parasitics -placement
+  if {![info exists ::tdr_trim_routed] || !$::tdr_trim_routed} {
+    estimate_parasitics -placement
+  }
   set arrivals {}
   foreach inst [get_cells -filter "ref_name == tdr_tile" *] {
     set pin [get_pins -of_objects $inst -filter "name == clk"]
@@ -128,6 +131,9 @@ for {set round 0} {$round < 6} {incr round} {
   if {[lindex $best 0] eq "resize"} {
     replace_cell $driver_inst [lindex $best 1]
     incr resized
+    lappend ::tdr_trim_nets $net [get_name [get_nets -of_objects [get_pins $driver_inst/A]]]
+  } else {
+    lappend ::tdr_trim_nets $net [get_name [get_nets -of_objects [get_pins $buffer/Y]]]
   }
   puts [format "Tile clock pins: %s %s %s, %.1f ps from the latest" [join $pins] \
     [expr {[lindex $best 0] eq "resize" ? "driven by a" : "behind a"}] [lindex $best 1] [lindex $best 2]]
