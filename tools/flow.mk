@@ -105,8 +105,10 @@ tile-place: $(TILE_PLACED)
 # targets that skip its date checks, and runs again only when the saved stage before it
 # has changed.
 # $(call tile_stage,STAGE,PREVIOUS,TARGETS,SAVED)
+# A stage's stamp also covers the hook scripts, which it may source.
+TILE_HOOKS := $(wildcard $(PROJECT_ROOT)/flow/tdr_tile/*.tcl)
 define tile_stage
-$$(eval $$(call content_stamp,$(TILE_BUILD)/$(1).sha256,$(TILE_BUILD)/$(2).odb,,$(TILE_BUILD)/$(2).def))
+$$(eval $$(call content_stamp,$(TILE_BUILD)/$(1).sha256,$(TILE_BUILD)/$(2).odb $(TILE_HOOKS),,$(TILE_BUILD)/$(2).def))
 
 $(TILE_BUILD)/$(1).def: $(TILE_BUILD)/$(1).sha256
 	$$(TILE_ORFS_MAKE) -o $(abspath $(TILE_RESULTS))/1_2_yosys.v -o $(abspath $(TILE_RESULTS))/1_2_yosys.sdc \

@@ -103,8 +103,10 @@ top-place: $(TOP_PLACED)
 # targets that skip its date checks, and runs again only when the saved stage before it
 # has changed.
 # $(call top_stage,STAGE,PREVIOUS,TARGETS,SAVED[,HOOKS])
+# A stage's stamp also covers the hook scripts, which it may source.
+TOP_HOOKS := $(wildcard $(PROJECT_ROOT)/flow/tdr_top/*.tcl $(PROJECT_ROOT)/flow/tdr_tile/*.tcl)
 define top_stage
-$$(eval $$(call content_stamp,$(TOP_BUILD)/$(1).sha256,$(TOP_BUILD)/$(2).odb $(5),,$(TOP_BUILD)/$(2).def))
+$$(eval $$(call content_stamp,$(TOP_BUILD)/$(1).sha256,$(TOP_BUILD)/$(2).odb $(TOP_HOOKS) $(5),,$(TOP_BUILD)/$(2).def))
 
 $(TOP_BUILD)/$(1).def: $(TOP_BUILD)/$(1).sha256
 	$$(TOP_ORFS_MAKE) -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc \

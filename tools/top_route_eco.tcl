@@ -8,6 +8,9 @@
 # at the controller than the top alone.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 
+# Tile clock pins to one arrival on the routed wires, before timing is repaired against them
+source $::env(TOP_CLOCK_TRIM_ROUTED)
+
 puts "Before the ECO"
 report_worst_slack -max
 report_worst_slack -min
