@@ -396,7 +396,8 @@ Port                   Dir   Width            Description
 ``cw_in_mask``         in    12               bit 0 names this stop
 ``cw_in_tag``          in    8
 ``cw_out_*``           out                    the same fields to the next stop, ``cw_out_ready`` in
-``ccw_in_*``, ``ccw_out_*``                   the same for the counterclockwise ring
+``ccw_in_*``                                  the same for the counterclockwise ring
+``ccw_out_*``                                 the same for the counterclockwise ring
 ``ret_in_valid``       in    1                return flit, no ready
 ``ret_in_slot``        in    4
 ``ret_in_data``        in    128              four FP32 lanes
@@ -405,8 +406,8 @@ Port                   Dir   Width            Description
 ``sts_in_err``         in    1                error of the earlier stops
 ``sts_out_held``       out   ``ACC_DEPTH``    ``sts_in_held`` AND this stop's held bits, registered; 0 in reset
 ``sts_out_err``        out   1                ``sts_in_err`` OR this stop's error pulse, registered; 0 in reset
-``grp_eject_*``        as at the top, one stop
-``grp_inject_*``       as at the top, one stop
+``grp_eject_*``                               as at the top, one stop
+``grp_inject_*``                              as at the top, one stop
 ``scan_en``            in    1
 ``scan_in``            in    4
 ``scan_out``           out   4                0 in the RTL

@@ -17,13 +17,13 @@ why its sizes and margins are what they are.
 Levels
 ------
 
-========== ============================================== ===================
-Level      Contents                                       Planned cells
-========== ============================================== ===================
-``tdr_tile`` one ring stop, hardened once, placed 12 times 25,000
-``tdr_top``  the controller ``u_ctrl``, the reset tree     16,000 of its own
+============ ============================================== ===================
+Level        Contents                                       Planned cells
+============ ============================================== ===================
+``tdr_tile`` one ring stop, hardened once, placed 12 times  25,000
+``tdr_top``  the controller ``u_ctrl``, the reset tree      16,000 of its own
              and the twelve tile instances
-========== ============================================== ===================
+============ ============================================== ===================
 
 The tile is hardened as a block with its own abstract and timing views, and
 the top places it twelve times as a macro. Both levels are signed off at full
