@@ -43,7 +43,7 @@ early: tile-early top-early
 signoff:
 	$(MAKE) --no-print-directory tile-signoff
 	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory top-scan-shift reset-check vt-mix floorplan-figures flat-timing
+	$(MAKE) --no-print-directory top-scan-shift reset-check vt-mix floorplan-figures top-clock-report flat-timing
 
 # Hand-off views of both levels
 HANDOFF ?= build/handoff

@@ -24,6 +24,16 @@ top, routed tile views       final                 +24.7   0     --     --      
 top, routed tile views       routed, extracted     +21.1   0     +2.4   --       0     --         top_layout
 top, routed tile views       whole sign-off        +26.8   0     +1.5   --       0     3,078      top_signoff
 both levels, flat            routed, extracted     -74.0   -263  -2.9   --       --    --         flat_timing
+tile, own tie per output     final, flow report    +17.7   0     --     --       0     --         tile_signoff
+tile, own tie per output     whole sign-off        +20.5   0     +5.6   --       0     3,897      tile_signoff
+top on rebuilt tile, no ECO  final, flow report    -4.7    -18   -1.6   --       0     --         top_layout
+top, ECO margin 5 ps         partial sign-off      -3.5    -14   --     --       --    --         top_layout
+top, ECO margin 15 ps        partial sign-off      +19.7   0     +5.8   --       --    --         top_layout
+top, trunk trim, ECO 15 ps   whole sign-off        +22.1   0     +5.8   --       0     3,175      top_signoff
+both levels, flat, ECO 15 ps routed, extracted     -18.3   -39   +5.8   --       --    --         flat_timing
+top, trunk trim, ECO 40 ps   final, flow report    +21.2   0     --     --       0     --         top_layout
+top, trunk trim, ECO 40 ps   whole sign-off        +26.0   0     +5.8   --       0     3,202      top_signoff
+both levels, flat, ECO 40 ps routed, extracted     +16.6   0     +5.8   --       --    --         flat_timing
 ============================ ===================== ======= ===== ====== ======== ===== ========== ================
 
 The top's first placement (ACC_DEPTH 12, tile views written from a placed tile,
@@ -31,6 +41,9 @@ so an estimate) missed setup by 112.4 ps before repair, on ``gb_drain_ready``,
 which fans out to 46 loads in the drain buffer; one repair step brought it to
 +93.1 ps with 141 cells added.
 
-The flat row is ``make flat-timing`` on the netlists and parasitics of the
-tile's and the top's whole sign-off runs, in functional mode at SS (record
-``flat_timing``).
+The flat rows are ``make flat-timing`` on the netlists and parasitics of the
+tile's and the top's whole sign-off runs, in functional mode at SS for setup
+and the worst of both corners for hold (record ``flat_timing``). The first flat
+row carries the layout tool's joint-input delay, which later rows leave out.
+"No ECO" is the flow's final report at SS for setup and hold, as the flow reads
+it; "partial sign-off" is ``signoff run --only slack,electrical``.

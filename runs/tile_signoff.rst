@@ -145,3 +145,97 @@ figures lay within the record's 2%:
   N/A   faults       no [[fault]] is listed for this run
   PASS  record       16 of 16 items passed, 0 s
   SIGNOFF PASS tdr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Rebuilt tile, one tie cell for each constant output
+---------------------------------------------------
+
+The top's LVS found 12 shorts because the two constant mask outputs shared one
+tie cell inside the tile. The tile was rebuilt with a tie cell for each (the
+hook ``flow/tdr_tile/port_ties.tcl`` after the floorplan). Its first whole run
+(build folder ``signoff/tdr_tile``) then failed two checks that the shared tie
+had hidden:
+
+::
+
+  FAIL  structure    6 of 7 items passed, 55 s
+          fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0]
+  FAIL  electrical   12 of 13 items passed, 162 s
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: grp_eject_ready
+
+The tie that held the scan outputs low until the chains were stitched had been
+kept alive by the mask outputs. Left with no load, it kept the net name
+``scan_out[0]``, and the netlist written from the layout then drove that port
+twice. Stitching now removes a tie that it leaves unloaded. The second miss came
+from placement's repair, which in this run left ``grp_eject_ready`` on an OR2x6
+with no buffer. The hook after the tree now puts a buffer at every input port
+that lacks one (one port in this run). A tie cell and its net also take
+different names now, since the gate-level check's netlist reader refused an
+instance and a wire of one name.
+
+The next run passed every check but ``record``, since the power at TT moved by
+2.7% (12.495 mW against 12.842 mW). It was run again with ``--record`` to renew
+``runs/signoff.csv``, and the tile was then rebuilt once more, to the same
+database, when the stage stamps began to cover the hook scripts. The GDS is
+streamed with the time in its header, so the last whole run was made on that
+GDS (35 min, beside the top's layout run):
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  N/A   macros       the layout holds no macro
+  PASS  placement    4 of 4 items passed, 22 s
+  PASS  grid         7 of 7 items passed, 35 s
+  PASS  size         2 of 2 items passed, 55 s
+  PASS  design       14 of 14 items passed, 60 s
+  PASS  structure    7 of 7 items passed, 62 s
+  PASS  bench        11 of 11 items passed, 91 s
+  PASS  coverage     3 of 3 items passed, 93 s
+  PASS  crossings    2 of 2 items passed, 145 s
+  PASS  equiv        5 of 5 items passed, 155 s
+  PASS  parasitics   3 of 3 items passed, 174 s
+  PASS  electrical   13 of 13 items passed, 175 s
+  PASS  slack        30 of 30 items passed, 184 s
+  PASS  corners      11 of 11 items passed, 186 s
+  PASS  rtl          5 of 5 items passed, 213 s
+  PASS  mutants      2 of 2 items passed, 217 s
+  PASS  routing      6 of 6 items passed, 233 s
+  PASS  lvs          7 of 7 items passed, 255 s
+  PASS  gatesim      16 of 16 items passed, 425 s
+  PASS  power        3 of 3 items passed, 479 s
+  PASS  ir           2 of 2 items passed, 525 s
+  PASS  drc          3 of 3 items passed, 544 s
+  PASS  exceptions   3 of 3 items passed, 788 s
+  PASS  clocks       10 of 10 items passed, 788 s
+  PASS  constrained  19 of 19 items passed, 788 s
+  PASS  sdc          20 of 20 items passed, 790 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS tdr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+============================== ================================================
+Figure                         Rebuilt tile, last whole run
+============================== ================================================
+setup slack, func              +20.5 ps SS, +91.9 ps TT, +127.6 ps FF
+hold slack, func and shift     +18.5 ps SS, +10.6 ps TT, +5.6 ps FF
+setup slack, shift             +4,603 ps SS
+clock latency, skew            237.5 ps at SS, 21.5 ps skew
+port-register skew             9.8 ps (sign-off limit 50 ps, plan 30 ps)
+clock slew                     41.2 ps (limit 60 ps)
+cells                          21,264 synthesized, 25,249 placed
+cell area, utilization         3,897.1 um2, 66.8% of 5,890.5 um2 of core
+wire                           132,350 um, 243,125 vias, 0 router markers
+DRC                            0 markers outside the stock rules (36 of 72 windows)
+power at TT                    12.50 mW (leakage 0.022 mW), forward test
+static IR drop                 0.30% (limit 1%)
+bench, coverage, mutants       pass; 100% of lines and branches; 30 of 30 and
+                               20 of 20 mutants caught
+============================== ================================================
+
+Hold at FF fell from +8.8 to +5.6 ps with this layout. The flow repairs hold
+to a 10 ps margin by its own reading after the tree, and sign-off reads 5.6 ps
+at FF on the routed tile. The difference was not looked into.

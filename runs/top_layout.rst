@@ -149,7 +149,8 @@ Stage                  WNS     TNS    Hold    Overflow        Router DRC Top's c
 placement, repaired    +3.6    0      +6.2    --              --         13,584
 clock tree, repaired   -55.8   -561   -11.0   --              --         --
 global route           +14.2   0      --      0 (53,717 at    --         --
-                                              first, 5 passes)
+                                              first, 5
+                                              passes)
 detailed route         --      --     --      --              0          --
 final                  +24.7   0      --      --              0          21,076
 routed, extracted SS   +21.1   0      +2.4    --              --         --
@@ -179,3 +180,59 @@ without delays and with every cell as its RVT twin, so it checks the chains'
 connections and order, not their timing, which sign-off's shift mode covers. No
 capture test or ATPG was run at the top. Flat timing across both levels was not
 run in this record.
+
+Rebuild on the corrected tile, routed ECO and trunk trim
+---------------------------------------------------------
+
+The tile with a tie cell for each constant output gave new views, and the top
+was laid out again on them. The flow's final report then missed setup by
+4.7 ps at SS, from ``gb_op_data[153]`` into the operand skid buffer, a path that
+carried three hold buffers, and hold by 1.6 ps at ``gb_drain_ready`` (read at
+SS). These port paths sit between the 650 ps outside budget and a zero hold
+budget, both counted from the mean clock arrival at the end of a tree of about
+500 ps, and the 5% derates on that unshared tree take about 55 ps off each side.
+
+The route stage now ends with a timing ECO (see the tools page). It saves the
+routed database as ``5_2_route_pre_eco`` first. The tile clock pins also spread
+over 17.1 ps at SS on the routed wires (20.3 ps with sign-off's parasitics), the
+stops by the controller (0 and 11) late at 223.6 ps and stops 5 and 6 early at
+206.6 ps, while the trim after the tree had left them within 3 ps by placement
+estimates. The same trim now runs again at the start of the ECO on extracted
+wires. Its first version read the extraction without annotating the timer
+(31,677 unannotated drivers), trimmed by arrivals without wire and left
+22.8 ps; reading the extraction back from SPEF mended that.
+
+=============================== ============= ============= =========== ============= =============
+Run                             ECO in,       ECO out,      flow final, sign-off,     tile clock
+                                setup / hold  setup / hold  setup       setup / hold  pins at SS
+=============================== ============= ============= =========== ============= =============
+no ECO                          --            --            -4.7        --            --
+ECO, margins 5 and 5 ps         -1.2 / -12.9  +6.1 / +7.4   +0.8        -3.5 / --     --
+ECO, margins 15 and 5 ps        +40.1 / -12.2 +17.3 / +5.0  +12.7       +19.7 / +5.8  17.1 ps
+trim on routed wires, then ECO  +12.7 / +6.1  +17.6 / +6.1  +17.6       +22.1 / +5.8  4.4 ps
+=============================== ============= ============= =========== ============= =============
+
+Slack is in ps; the ECO columns are the router's own reading.
+
+The sign-off column is ``signoff run --only slack,electrical`` (with ``clocks``
+in the last row) on each layout. The margin-5 run missed at five global-buffer
+input paths, ``gb_op_data[172]`` the worst. The last row's trim put in three
+buffers and resized three leaf drivers, and the clock report then gave the tile
+clock pins within 4.4 ps at SS, 4.9 at TT and 6.9 at FF, with the controller's
+registers 5.5 ps early on the tiles' at SS (limit 30 ps) and the port registers
+within 16.2 ps of the mean::
+
+  clock-report tdr_top slow clk block pins 12 spread 4.4 ps (limit 10), block registers mean 439.0 ps, own registers -5.5 ps from them (limit 30)
+  clock-report tdr_top slow clk port registers 792, farthest 16.2 ps from the mean (limit 30) at u_ctrl.u_desc_skid.skid_data[13]$_DFFE_PP_/CLK
+
+Each stage's stamp now also covers the hook scripts. Before, a changed trim did
+not rerun the tree, because placement came out the same and the stamp looked
+only at the database before it.
+
+With the ECO's setup margin raised to 40 ps, for the flat-timing miss at the
+``gb_drain_data`` outputs (record ``flat_timing``), the ECO took setup from
++12.7 to +21.2 ps by its own reading, where the port paths stop it, and the flow's
+final report read +21.2 ps. The trim is unchanged, and the clock report gave
+4.4 ps at SS, 4.8 at TT and 6.9 at FF across the tile clock pins, with the
+controller's registers 5.4 ps early at SS. The top's own cells are now 5.9%
+SLVT and 89.4% RVT, against 4.1% and 91.1% at a margin of 15 ps.

@@ -139,3 +139,162 @@ need the tile rebuilt with a tie cell for each mask output, and the top then
 routed on its new views. The DRC deck ran on a fifth of the windows, as sign-off
 draws them, not on the whole die. No ``[[fault]]`` of the project's own was
 planted at the top.
+
+Third run, on the rebuilt tile, with the routed ECO
+---------------------------------------------------
+
+The tile was rebuilt with a tie cell for each constant output and signed off on
+its own (record ``tile_signoff``), and the top was laid out again on its views,
+with the timing ECO and the trunk trim after detailed routing (record
+``top_layout``, ECO setup margin 15 ps). A first run, on this layout before the
+routed trunk trim, passed every check but the two pending rows, which sign-off
+then asks to remove: LVS found no short and levels found the tile's run. The
+run on the trimmed layout, with both rows gone (``--record``, about 50 min with
+other work beside it), passed every check:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 34 s
+  PASS  size         2 of 2 items passed, 52 s
+  PASS  design       14 of 14 items passed, 52 s
+  PASS  structure    7 of 7 items passed, 60 s
+  PASS  grid         7 of 7 items passed, 99 s
+  PASS  crossings    9 of 9 items passed, 127 s
+  PASS  rtl          6 of 6 items passed, 140 s
+  PASS  equiv        6 of 6 items passed, 141 s
+  PASS  parasitics   3 of 3 items passed, 145 s
+  PASS  electrical   13 of 13 items passed, 147 s
+  PASS  slack        36 of 36 items passed, 154 s
+  PASS  corners      11 of 11 items passed, 155 s
+  PASS  macros       7 of 7 items passed, 185 s
+  PASS  bench        14 of 14 items passed, 190 s
+  PASS  coverage     3 of 3 items passed, 443 s
+  PASS  routing      6 of 6 items passed, 470 s
+  PASS  gatesim      20 of 20 items passed, 472 s
+  PASS  power        4 of 4 items passed, 577 s
+  PASS  ir           2 of 2 items passed, 841 s
+  PASS  lvs          7 of 7 items passed, 991 s
+  PASS  exceptions   3 of 3 items passed, 1600 s
+  PASS  clocks       16 of 16 items passed, 1600 s
+  PASS  constrained  19 of 19 items passed, 1601 s
+  PASS  sdc          23 of 23 items passed, 1614 s
+  PASS  mutants      2 of 2 items passed, 1648 s
+  PASS  drc          3 of 3 items passed, 2863 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS tdr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================ ================================================
+Figure                           Third run
+================================ ================================================
+setup slack, func                +22.1 ps SS, +105.8 ps TT, +147.8 ps FF
+hold slack, func and shift       +16.6 ps SS, +16.4 ps TT, +5.8 ps FF
+setup slack, shift               +475.6 ps SS
+clock latency, skew              440.1 ps at SS, 61.9 ps over the top's own
+                                 registers
+port-register skew               16.3 ps (sign-off limit 50 ps, plan 30 ps)
+clock slew                       48.0 ps (limit 60 ps)
+cells                            9,044 synthesized, 22,749 placed; 264,122 with
+                                 the tiles
+cell area, utilization           3,174.7 um2 of the top's own, 78.9% with the
+                                 tiles
+wire                             220,739 um, 190,380 vias, 0 router markers
+DRC                              0 markers outside the stock rules
+LVS                              clean
+power at TT                      157.7 mW with each tile at its own run's power
+static IR drop                   0.98% with the tiles' power (limit 2%)
+bench, coverage, mutants         100% of lines and branches; 29 of 30 and
+                                 20 of 20 mutants caught
+================================ ================================================
+
+The one surviving mutant holds ``underflow_carried`` at 0 in the inject adder of
+stop 9, lane 1. It can't be seen at the ports: a carry out of rounding that
+reaches the exponent needs a normalizing shift of at most two, and the exponent
+is then at least that of the larger operand, which is at least 1, so it never
+underflows. A k-induction proof of the adder against its mutated copy passed in
+about 14 minutes in a scratch folder; the proof is not part of the repository,
+and sign-off still counts the mutant as a survivor.
+
+Flat timing on this run's netlists and parasitics missed setup by 18.3 ps at six
+``gb_drain_data`` outputs (record ``flat_timing``), which led to the fourth run.
+
+Fourth run, ECO margin 40 ps
+----------------------------
+
+The routed ECO's setup margin was raised from 15 to 40 ps for the flat-timing
+miss, and the top was laid out again from the same tile (record
+``top_layout``). Its whole run (``--record``, about 46 min) passed every check:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 46 s
+  PASS  size         2 of 2 items passed, 68 s
+  PASS  structure    7 of 7 items passed, 78 s
+  PASS  design       14 of 14 items passed, 100 s
+  PASS  grid         7 of 7 items passed, 139 s
+  PASS  crossings    9 of 9 items passed, 156 s
+  PASS  rtl          6 of 6 items passed, 207 s
+  PASS  parasitics   3 of 3 items passed, 218 s
+  PASS  electrical   13 of 13 items passed, 221 s
+  PASS  slack        36 of 36 items passed, 224 s
+  PASS  corners      11 of 11 items passed, 224 s
+  PASS  macros       7 of 7 items passed, 248 s
+  PASS  equiv        6 of 6 items passed, 260 s
+  PASS  bench        14 of 14 items passed, 323 s
+  PASS  coverage     3 of 3 items passed, 536 s
+  PASS  routing      6 of 6 items passed, 566 s
+  PASS  gatesim      20 of 20 items passed, 568 s
+  PASS  power        4 of 4 items passed, 696 s
+  PASS  ir           2 of 2 items passed, 890 s
+  PASS  lvs          7 of 7 items passed, 1073 s
+  PASS  mutants      2 of 2 items passed, 1585 s
+  PASS  clocks       16 of 16 items passed, 1723 s
+  PASS  exceptions   3 of 3 items passed, 1723 s
+  PASS  constrained  19 of 19 items passed, 1724 s
+  PASS  sdc          23 of 23 items passed, 1732 s
+  PASS  drc          3 of 3 items passed, 2608 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS tdr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================ ===================== ======================
+Figure                           Third run (15 ps)     Fourth run (40 ps)
+================================ ===================== ======================
+setup slack, func SS / TT / FF   +22.1 / +105.8 /      +26.0 / +116.3 /
+                                 +147.8 ps             +155.0 ps
+hold slack, func SS / TT / FF    +16.6 / +16.4 / +5.8  +12.1 / +14.3 / +5.8
+setup slack, shift SS            +475.6 ps             +474.6 ps
+clock latency, skew at SS        440.1 ps, 61.9 ps     440.3 ps, 61.9 ps
+port-register skew               16.3 ps               16.2 ps
+clock slew                       48.0 ps               48.1 ps
+placed cells, top's own          22,749                22,990
+cell area, top's own             3,174.7 um2           3,201.7 um2
+wire                             220,739 um            221,334 um
+IR drop with the tiles' power    0.98%                 0.98%
+power at TT, all levels          157.7 mW              157.7 mW
+mutants, all and control         29 of 30, 20 of 20    29 of 30, 20 of 20
+DRC, LVS                         clean                 clean
+================================ ===================== ======================
+
+Flat timing on this run's netlists and parasitics met setup and hold in both
+modes at both corners: +16.6 ps setup at SS and +5.8 ps hold at FF (record
+``flat_timing``).
+
+What was not run
+----------------
+
+The DRC deck ran on the windows that sign-off draws (a fifth of the die), not
+on the whole die. No ``[[fault]]`` of the project's own was planted at the top.
+The one surviving mutant's proof of equivalence is not in the repository.
