@@ -22,7 +22,10 @@ last whole `signoff run` of each level, recorded in `runs/tile_signoff.rst`
 (rebuilt tile) and `runs/top_signoff.rst` (fourth run); *bench* is the
 testbench run named; *checks* are the project's own scripts (`make vt-mix
 floorplan-figures reset-check top-clock-report flat-timing`) on the routed
-databases of those runs. The RTL has not changed since commit `7f38075`.
+databases of those runs. All were made on the RTL of commit `7f38075`, which
+has not changed since, with the flow scripts, constraints and sign-off
+configuration of commit `25b5989` (later commits change only documents and
+records).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
