@@ -455,6 +455,88 @@ proc fanin_cells {pin levels} {
   return $cells
 }
 
+# Coupling on the nets of a path, from a parasitics file: for each named net, the coupling
+# capacitance in fF to each other net. A node on a cell pin counts for the net on that pin.
+proc coupling_of {spef nets} {
+  set wanted [dict create]
+  foreach net $nets { dict set wanted $net 1 }
+  set names [dict create]
+  set coupling [dict create]
+  set section ""
+  set current ""
+  set file [open $spef r]
+  while {[gets $file line] >= 0} {
+    if {[string index $line 0] eq "*" && ![string is digit [string index $line 1]]} {
+      set section [lindex $line 0]
+      if {$section eq "*D_NET"} {
+        set current [lindex $line 1]
+        if {[string index $current 0] eq "*"} {
+          set current [dict get $names [string range $current 1 end]]
+        }
+        set current [string map {\\ {}} $current]
+        if {![dict exists $wanted $current]} { set current "" }
+      }
+      continue
+    }
+    if {$section eq "*NAME_MAP"} {
+      dict set names [string range [lindex $line 0] 1 end] [lindex $line 1]
+    } elseif {$section eq "*CAP" && $current ne "" && [llength $line] == 4} {
+      set node [lindex $line 2]
+      lassign [split $node :] name pin
+      if {[string index $name 0] eq "*"} {
+        set name [dict get $names [string range $name 1 end]]
+      }
+      set other [get_nets -quiet $name]
+      if {$other eq ""} {
+        set other [get_nets -quiet -of_objects [get_pins -quiet $name/$pin]]
+      }
+      if {$other eq ""} continue
+      set other [get_full_name $other]
+      set sum [expr {[dict exists $coupling $current $other] ? [dict get $coupling $current $other] : 0.0}]
+      dict set coupling $current $other [expr {$sum + 1e3 * [lindex $line 3]}]
+    }
+  }
+  close $file
+  return $coupling
+}
+
+# Resized cells on nets that the new wires couple to the path's nets by more than before.
+# Once routed, a resized cell's nets can take the tracks beside a long net of a path that
+# no move touched, and the coupling slows that path; the resize is then taken back. The
+# first such case was an output whose 70 um net gained 3.1 fF from a rerouted neighbour,
+# which cost it 19 ps of setup at SS.
+set coupling_growth_ff 0.5
+set routed_spef ""
+proc moved_beside {pins} {
+  set nets {}
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      set net [get_nets -quiet -of_objects [get_ports [get_full_name $pin]]]
+    } else {
+      set net [get_nets -quiet -of_objects $pin]
+    }
+    if {$net ne ""} { lappend nets [get_full_name $net] }
+  }
+  set nets [lsort -unique $nets]
+  set before [coupling_of $::out_dir/closed.spef $nets]
+  set after [coupling_of $::routed_spef $nets]
+  set near {}
+  dict for {net others} $after {
+    dict for {other cap} $others {
+      set old [expr {[dict exists $before $net $other] ? [dict get $before $net $other] : 0.0}]
+      if {$cap - $old < $::coupling_growth_ff} continue
+      foreach cell [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets $other]]] {
+        set name [get_full_name $cell]
+        if {[dict exists $::moves $name] && [lindex [dict get $::moves $name] 2] eq "resize"} {
+          puts "  $net couples [format %.2f $old] to [format %.2f $cap] fF to $other, resized $name"
+          lappend near $name
+        }
+      }
+    }
+  }
+  return $near
+}
+
 proc take_back_near_misses {kinds} {
   set resizes_back {}
   for {set round 1} {$round <= 10} {incr round} {
@@ -472,6 +554,9 @@ proc take_back_near_misses {kinds} {
         set pins [lmap point [get_property $path points] {get_property $point pin}]
         set registers [get_cells -quiet -of_objects [list [lindex $pins 0] [lindex $pins end]]]
         lappend found {*}[moved_near [concat $pins [clock_pins_of $registers]]]
+        if {![llength $found] && $::routed_spef ne "" && "resize" in $kinds} {
+          lappend found {*}[moved_beside $pins]
+        }
       }
       if {![llength $found] && $kind eq "pin"} {
         foreach cell [fanin_cells $endpoint 3] {
@@ -573,6 +658,7 @@ proc extract {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::out_dir/6_final.spef
   read_spef $::out_dir/6_final.spef
+  set ::routed_spef $::out_dir/6_final.spef
 }
 
 # Endpoints that the new wires take below their margin get back the moves near them.
