@@ -141,4 +141,5 @@ from. On this run's pre-ECO database it leaves 4.4 ps at SS and 4.3 ps at FF
 after routing, and on that of the ``bee45eb`` build 7.1 and 8.1 ps, where a
 near group's own buffers are all SLVT already. Not run on the new top: its
 whole sign-off, the other checks of ``make signoff``, the leakage recovery and
-the hand-off views.
+the hand-off views. All of these ran later in the release run of
+``c09bb23`` (``runs/release.rst``), on the same top.

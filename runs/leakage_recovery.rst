@@ -1,6 +1,11 @@
 Leakage recovery
 ================
 
+The figures of version 1.0 are those of the release run (``runs/release.rst``),
+in which the recovery ran on the top with the tile clock trim at both corners,
+and after routing also takes back a resize whose new wires couple to a missed
+path (first attempt there). The sections below are the runs before it.
+
 The leakage recovery ECO (``make tile-eco tile-eco-views top-eco top-eco-views
 eco-checks``) first ran as a trial on copies of the closed databases of the old
 outline (tile 56.43 x 110.70 um, die 405.54 x 245.16 um), and then on the closed

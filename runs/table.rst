@@ -45,6 +45,12 @@ top, recovery, 1.65 : 1      partial sign-off      +26.8   0     +5.8   --      
 flat, recovered, 1.65 : 1    routed, extracted     +22.2   0     +5.8   --       --    --         leakage_recovery
 top, trim at both corners    partial sign-off      +19.1   0     +8.7   --       --    --         clean_checkout
 flat, trim at both corners   routed, extracted     +12.1   0     +8.7   --       --    --         clean_checkout
+release, tile                whole sign-off        +14.7   0     +10.8  --       0     3,946      release
+release, top                 whole sign-off        +19.1   0     +8.7   --       0     3,158      release
+release, flat                routed, extracted     +12.1   0     +8.7   --       --    --         release
+release, tile recovered      whole sign-off        +13.2   0     +10.9  --       0     3,950      release
+release, top recovered       whole sign-off        +18.9   0     +8.7   --       0     3,166      release
+release, flat recovered      routed, extracted     +11.8   0     +8.7   --       --    --         release
 ============================ ===================== ======= ===== ====== ======== ===== ========== ================
 
 The top's first placement (ACC_DEPTH 12, tile views written from a placed tile,
