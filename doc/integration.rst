@@ -164,18 +164,20 @@ within 1 ns.
 
 As an example, take a global-buffer flop that drives ``gb_op_data[7]``. Its bit
 must reach the pin within 650 ps of the clock edge as the ring's registers see
-it, and at SS those see it 463.5 ps after it reaches ``clk``. If the chip's tree
-delivers ``clk`` to the block 463.5 ps ahead of the global buffer's own flops,
-the 650 ps belong to the global buffer alone. The worst global-buffer input kept
-+18.5 ps of setup in the top sign-off (``gb_desc_data[28]``) and the worst
-``gb_drain_data`` output +67.4 ps (``gb_drain_data[118]``), both at SS.
+it, and at SS those see it 456.7 ps after it reaches ``clk``. If the chip's tree
+delivers ``clk`` to the block 456.7 ps ahead of the global buffer's own flops,
+the 650 ps belong to the global buffer alone. In the recovered top's sign-off
+of the release run (``runs/release.rst``), the worst global-buffer input kept
++18.9 ps of setup (``gb_op_data[177]``) and the worst ``gb_drain_data`` output
++71.2 ps (``gb_drain_data[88]``), both at SS.
 
-Flat timing across both levels (checks, ``make flat-timing``) on the netlists
-and parasitics of the two sign-off runs met setup by +0.2 ps at SS and hold by
-+9.0 ps at FF, in both modes. Its worst setup path is the same
-``gb_desc_data[28]`` input into ``u_ctrl.u_desc_skid.out_data[28]``, which
-keeps 0.2 ps flat against 18.5 ps in the top sign-off because the controller's
-registers see the clock 20.7 ps ahead of the tiles' at SS (Clocks).
+Flat timing across both levels (``make flat-timing``, and ``make eco-checks``
+for the recovered levels) on the netlists and parasitics of the sign-off runs
+met setup by +11.8 ps at SS and hold by +8.7 ps at FF on the recovered design,
+and by +12.1 and +8.7 ps on the closed one, in both modes. Its worst setup path
+is the same ``gb_op_data[177]`` input into ``u_ctrl.u_op_skid.out_data[177]``,
+which keeps about 7 ps less flat than in the top sign-off because the
+controller's registers see the clock 7.3 ps ahead of the tiles' at SS (Clocks).
 
 Clocks
 ------
@@ -188,41 +190,43 @@ are asynchronous and must come from the chip as such. The ring synchronizes
 everything that passes between them, and nothing at its ports is timed from one
 clock to the other. In shift mode both run at 100 MHz.
 
-Mean arrival at the block's registers, from the clock pin (top sign-off):
+Mean arrival at the block's port registers, from the clock pin (recovered
+top's sign-off; the closed top's differs by at most 0.2 ps):
 
 =========== ========== ========== ==========
 Clock       SS         TT         FF
 =========== ========== ========== ==========
-``clk``     463.5 ps   337.7 ps   264.7 ps
-``reg_clk`` 80.4 ps    56.0 ps    42.1 ps
+``clk``     456.7 ps   331.7 ps   259.6 ps
+``reg_clk`` 80.4 ps    56.1 ps    42.1 ps
 =========== ========== ========== ==========
 
-The port registers lie within 14.9 ps of that mean on ``clk`` and 0.8 ps on
+The port registers lie within 14.4 ps of that mean on ``clk`` and 0.8 ps on
 ``reg_clk`` at SS.
 
-The project's clock report (checks, ``make top-clock-report`` on the top
-sign-off's layout) holds the twelve tile clock pins within 10 ps of each other
-and the controller's registers within 30 ps of the tiles' registers. It missed
-the first bound at TT and FF. The routed trim of the tile clock pins balances
-them at SS alone, and its trim buffer and two resized drivers scale differently
-from the rest of the trunk at the faster corners. Sign-off's clocks check,
-which bounds the skew at the port registers, passed at every corner, and flat
-timing, which sees the spread on every link between tiles, met hold by 9.0 ps
-at FF (Port budgets). The miss is listed in ``signoff/pending``.
+The project's clock report (checks, ``make top-clock-report`` on the layout of
+the top sign-off) holds the twelve tile clock pins within 10 ps of each other
+and the controller's registers within 30 ps of the tiles' registers, at every
+corner. The release run met both. The tile clock trim
+(``flow/tdr_top/clock_trim.tcl``, after the tree and again on the routed wires)
+judges the slow and the fast corner together, with buffers of all three
+thresholds, so that the pins stay together as the corners scale.
 
 ====== ======================== ======= ================= ======================
 Corner Tile clock pins, from    Spread  Added inside each Controller's registers
        ``clk``                          tile              against the tiles'
 ====== ======================== ======= ================= ======================
-SS     233.2 to 235.0 ps        1.8 ps  239.5 to 252.7 ps 20.7 ps ahead
-TT     162.7 to 174.9 ps        12.2 ps 170.8 to 178.2 ps 11.7 ps ahead
-FF     122.9 to 139.3 ps        16.4 ps 131.8 to 135.9 ps 6.9 ps ahead
+SS     215.7 to 221.2 ps        5.4 ps  237.2 to 245.1 ps 7.3 ps ahead
+TT     158.5 to 161.7 ps        3.2 ps  169.8 to 173.9 ps 5.4 ps ahead
+FF     123.9 to 129.5 ps        5.6 ps  131.3 to 133.6 ps 4.8 ps ahead
 Bound                           10 ps                     30 ps
 ====== ======================== ======= ================= ======================
 
-At TT and FF the pins of stops 0, 1, 10 and 11 are the earliest and those of
-stops 4 to 7 the latest. The delay inside a tile follows its pin's slew, as the
-tile's view gives it. The top's timing views give the insertion at its clock
+At SS the pins of stops 4 to 7 are the earliest and those of stops 0, 1, 10 and
+11 the latest; at TT and FF it is the other way round. The delay inside a tile
+follows its pin's slew, as the tile's view gives it. The spread is the report's
+own figure and the ranges are rounded, so they may differ by 0.1 ps. The
+recovery keeps the closed clock tree (its sign-off's ``frozen`` check compares
+it), and the report was run on the closed top only. The top's timing views give the insertion at its clock
 pins as minimum and maximum clock-tree paths, which the chip's tree can balance
 against.
 
@@ -243,21 +247,22 @@ The static drop of 3% per rail is shared out between the levels because their
 drops add, 1% in the tile and 2% at the top. Both analyses hold their feeds at
 an ideal supply (the tile at its M6 pins, the top at the bump points), so the
 drop of the package and of the bumps themselves comes on top and is the
-chip's to budget.
+chip's to budget. The drops below are from the recovered levels' sign-off runs
+in the release run; the closed levels' differ by less than 0.01 points.
 
 ============================= ================ ================ =======
 Level                         VDD              VSS              Limit
 ============================= ================ ================ =======
 tile, from its M6 pins        0.45% (3.17 mV)  0.42% (2.94 mV)  1%
-top, from the bumps, with     0.90% (6.31 mV)  1.18% (8.25 mV)  2%
+top, from the bumps, with     0.90% (6.27 mV)  1.17% (8.20 mV)  2%
 each tile's power
 ============================= ================ ================ =======
 
-One ring drew 160.8 mW at TT on the top bench's sustained workload (top
-sign-off), each tile counted at the 12.69 mW of its own run, so eight rings draw
-about 1.29 W on that workload. Standard-cell leakage at TT is 0.2393 mW for the
-ring as a whole (checks, ``make vt-mix`` on both routed databases). The
-leakage-recovered design roughly halves it (Hand-off).
+One recovered ring drew 159.9 mW at TT on the top bench's sustained workload
+(recovered top's sign-off), each tile counted at the 12.61 mW of its own run, so
+eight rings draw about 1.28 W on that workload. Standard-cell leakage at TT is
+0.1164 mW for the recovered ring as a whole and was 0.2395 mW before the
+recovery (``make eco-checks`` on both routed databases of each level).
 
 Resets
 ------
@@ -323,8 +328,9 @@ Chains        Flops                             Clock       Length Inverted
 
 A full load takes 1,367 shift cycles, 13.67 us at 100 MHz. The shift simulation
 (checks, ``make top-scan-shift``) flushed all 52 chains of the routed top with
-the tiles' routed netlist. The top sign-off timed shift mode with +444.3 ps of
-setup at SS and +9.1 ps of hold at FF. Each mode holds ``scan_en`` constant, so
+the tiles' routed netlist, and ``make eco-checks`` did the same on the recovered
+netlists. The recovered top's sign-off timed shift mode with +452.0 ps of
+setup at SS and +8.7 ps of hold at FF. Each mode holds ``scan_en`` constant, so
 a change of ``scan_en`` itself is not timed. Capture was not timed as a mode of
 its own, and no ATPG was run.
 
@@ -409,13 +415,15 @@ to the closed design's, and its sign-off checks them against the closed DEF
 (``[frozen]`` in ``signoff/tdr_tile_eco.toml`` and
 ``signoff/tdr_top_eco.toml``). Sign-off's power check puts standard-cell
 leakage at TT as below, for the closed levels in the tile and top sign-off and
-for the recovered ones in the recovery.
+for the recovered ones in their own sign-off runs.
 
 =================== ========= =========
 Level               Closed    Recovered
 =================== ========= =========
 tile                0.0215 mW 0.0098 mW
-top's own cells     0.0182 mW 0.0095 mW
+top's own cells     0.0181 mW 0.0093 mW
 =================== ========= =========
 
-The recovered top's whole sign-off is not yet recorded.
+All figures are from the release run (``runs/release.rst``), in which the
+whole sign-off of each recovered level passed with ``--release``, its leakage
+goal of 0.012 mW included.
