@@ -1,6 +1,6 @@
 # Checks beside sign-off, on the build folders and libraries of flow.mk and flow_top.mk
 
-CHECKS_BUILD ?= build/checks
+CHECKS_BUILD ?= $(GRADE_BUILD)/checks
 CHECK_TIMEOUT ?= 1800
 TILE_STAGE ?= 6_final
 TOP_STAGE ?= 6_final
@@ -124,8 +124,8 @@ floorplan-figures:
 # parasitics estimated from placement instead, and marks its figures as an estimate. Clocks
 # stay ideal until both levels have a clock tree.
 FLAT_FROM ?= signoff
-TILE_SIGNOFF_OUT ?= build/signoff/tdr_tile
-TOP_SIGNOFF_OUT ?= build/signoff/tdr_top
+TILE_SIGNOFF_OUT ?= build/signoff/$(TILE_NAME)
+TOP_SIGNOFF_OUT ?= build/signoff/$(TOP_NAME)
 FLAT_TIMING := $(CHECKS_BUILD)/flat_timing
 FLAT_VIEWS := $(FLAT_TIMING)/views
 flat_corner_name = $(if $(filter slow,$(1)),SS,FF)
@@ -170,7 +170,7 @@ flat-timing-views:
 define flat_run
 	rm -f $(FLAT_TIMING)/$(1)_$(2).json $(FLAT_TIMING)/$(1)_$(2).log; \
 	if $(call require,flat-timing $(1) $(2),$(flat_top_netlist) $(flat_tile_netlist) $(call flat_top_spef,$(2)) $(call flat_tile_spef,$(2))); then \
-	  MODE=$(1) CORNER=$(2) LIBS="$(call flat_libs,$(2))" SDC=constraints/tdr_top.$(1).sdc \
+	  MODE=$(1) CORNER=$(2) LIBS="$(call flat_libs,$(2))" SDC=constraints/$(TOP_NAME).$(1).sdc \
 	    TOP_NETLIST=$(flat_top_netlist) TILE_NETLIST=$(flat_tile_netlist) \
 	    TOP_SPEF=$(call flat_top_spef,$(2)) TILE_SPEF=$(call flat_tile_spef,$(2)) \
 	    CLOCKS=$(FLAT_CLOCKS) ESTIMATE="$(FLAT_ESTIMATE)" TIMER_TOOL_TCL=$(PROJECT_ROOT)/tools/flat_timing.tcl \

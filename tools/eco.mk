@@ -2,7 +2,7 @@
 # Each level is recovered on a copy of its closed database, which the flow leaves as it was.
 # The rules depend on the closed database files alone, so they never start the flow again.
 
-ECO_BUILD ?= build/eco
+ECO_BUILD ?= $(GRADE_BUILD)/eco
 ECO_TILE := $(ECO_BUILD)/tdr_tile
 ECO_TOP := $(ECO_BUILD)/tdr_top
 # Setup and hold margins on the layout tool's reading, for sign-off's own extraction. The
@@ -117,7 +117,7 @@ $(foreach mode,func shift,$(foreach corner,SS FF,$(ECO_FIGURES)/slack-$(1)-$(2)-
     $(ECO_FIGURES)/slack-$(1)-$(2)-%.json: $(3) $(4) $(PROJECT_ROOT)/eco/slack.tcl
 	mkdir -p $$(@D)
 	LEVEL=$(1) STATE=$(2) MODE=$$(word 1,$$(subst -, ,$$*)) CORNER=$$(word 2,$$(subst -, ,$$*)) \
-	  DESIGN_DB=$(abspath $(3)) SPEF=$(abspath $(4)) SDC=$(PROJECT_ROOT)/constraints/$(1).$$(word 1,$$(subst -, ,$$*)).sdc \
+	  DESIGN_DB=$(abspath $(3)) SPEF=$(abspath $(4)) SDC=$(PROJECT_ROOT)/constraints/$(1)$(GRADE_SUFFIX).$$(word 1,$$(subst -, ,$$*)).sdc \
 	  LIBS="$$(call eco_corner_libs,$$(word 2,$$(subst -, ,$$*)),$(5))" TIMER_TOOL_TCL=$(ECO_TIMER_TCL) OUT=$$(abspath $$@) \
 	  $(LAYOUT) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/eco/slack.tcl > $$(@:.json=.log) 2>&1 \
 	  || { tail -5 $$(@:.json=.log); exit 1; }
@@ -146,10 +146,10 @@ eco-record: $(ECO_RECORD)
 # the recovered tile's run, so the tile goes first.
 .PHONY: tile-eco-signoff top-eco-signoff
 tile-eco-signoff: tile-eco
-	$(SIGNOFF) run signoff/tdr_tile_eco.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(TILE_NAME)_eco.toml $(SIGNOFF_FLAGS)
 
 top-eco-signoff: top-eco
-	$(SIGNOFF) run signoff/tdr_top_eco.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(TOP_NAME)_eco.toml $(SIGNOFF_FLAGS)
 
 # Views of the recovered top, one corner a session, with the recovered tile's view of that
 # corner, as top-views writes them
@@ -182,5 +182,5 @@ eco-checks: tile-eco top-eco top-eco-views
 	$(MAKE) --no-print-directory reset-check-tile-final reset-check-top-final \
 	  TILE_BUILD=$(ECO_TILE) TOP_BUILD=$(ECO_TOP) CHECKS_BUILD=$(ECO_BUILD)/checks
 	$(MAKE) --no-print-directory flat-timing CHECKS_BUILD=$(ECO_BUILD)/checks \
-	  TILE_SIGNOFF_OUT=build/signoff/tdr_tile_eco TOP_SIGNOFF_OUT=build/signoff/tdr_top_eco
+	  TILE_SIGNOFF_OUT=build/signoff/$(TILE_NAME)_eco TOP_SIGNOFF_OUT=build/signoff/$(TOP_NAME)_eco
 	$(MAKE) --no-print-directory eco-record

@@ -10,10 +10,10 @@ SIGNOFF := signoff
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 FLOW_THREADS ?= 4
 
-TILE_BUILD ?= build/tdr_tile
+TILE_BUILD ?= $(GRADE_BUILD)/tdr_tile
 TILE_CONFIG := $(PROJECT_ROOT)/flow/tdr_tile/config.mk
 TILE_RTL := rtl/tdr_pkg.sv $(filter-out rtl/tdr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-TILE_SDC := constraints/tdr_tile.func.sdc
+TILE_SDC ?= constraints/$(TILE_NAME).func.sdc
 TILE_NETLIST := $(TILE_BUILD)/synth/tdr_tile.v
 TILE_ORFS := $(TILE_BUILD)/orfs
 TILE_RESULTS := $(TILE_ORFS)/results/asap7/tdr_tile/base
@@ -74,7 +74,7 @@ $(eval $(call content_stamp,$(TILE_BUILD)/layout.sha256,\
   $(LAYOUT_VERSION) $(TILE_DONT_USE) $(TILE_CTS_ARGS),$(TILE_NETLIST)))
 
 TILE_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(abspath $(TILE_ORFS)) \
+  DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(abspath $(TILE_ORFS)) TILE_FUNC_SDC=$(abspath $(TILE_SDC)) \
   OPENROAD_EXE=$(LAYOUT) SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) \
   POST_DETAIL_ROUTE_TCL=$(abspath $(TILE_ROUTE_ECO_TCL)) \
   DONT_USE_CELLS='$$(TILE_DONT_USE)' NUM_CORES=$(FLOW_THREADS) CTS_ARGS='$(TILE_CTS_ARGS)'
@@ -149,7 +149,7 @@ TILE_ROUTED_TIMING := $(foreach mode,func shift,$(foreach corner,SS FF,$(TILE_BU
 $(TILE_ROUTED_TIMING): $(TILE_BUILD)/reports/routed_%.rpt: $(TILE_SPEF) $(PROJECT_ROOT)/flow/tdr_tile/routed_timing.tcl
 	mkdir -p $(@D)
 	DESIGN_DB=$(abspath $(TILE_BUILD))/6_final.odb SPEF=$(abspath $(TILE_SPEF)) \
-	  SDC=$(PROJECT_ROOT)/constraints/tdr_tile.$(word 1,$(subst _, ,$*)).sdc \
+	  SDC=$(PROJECT_ROOT)/constraints/$(TILE_NAME).$(word 1,$(subst _, ,$*)).sdc \
 	  LIBS="$(call TILE_CORNER_LIBS,$(word 2,$(subst _, ,$*)))" \
 	  $(LAYOUT) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/tdr_tile/routed_timing.tcl > $@ 2>&1 \
 	  || { tail -20 $@; exit 1; }
@@ -162,7 +162,7 @@ tile-routed-timing: $(TILE_ROUTED_TIMING)
 # The abstract and one timing view a corner, each corner in a session of its own, from the
 # routed tile with its extracted parasitics.
 TILE_VIEWS := $(TILE_BUILD)/views
-TILE_VIEW_SDC := constraints/tdr_tile.views.sdc
+TILE_VIEW_SDC ?= constraints/$(TILE_NAME).views.sdc
 TILE_VIEW_FILES := $(TILE_VIEWS)/tdr_tile.lef $(foreach corner,slow typical fast,$(TILE_VIEWS)/tdr_tile_$(corner).lib)
 view_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
@@ -258,12 +258,13 @@ tile-floorplan-check-damaged: $(TILE_PLACED)
 
 # Sign-off of the routed tile, with the project's own scan check beside it
 .PHONY: tile-signoff
+TILE_SIGNOFF_CONFIG ?= signoff/$(TILE_NAME).toml
 tile-signoff: tile-final tile-scan-shift
-	$(SIGNOFF) run signoff/tdr_tile.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(TILE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 .PHONY: tile-early
 tile-early: $(TILE_PLACED)
-	$(SIGNOFF) run signoff/tdr_tile.toml --early $(TILE_PLACED)
+	$(SIGNOFF) run signoff/$(TILE_NAME).toml --early $(TILE_PLACED)
 
 # Equivalence of the placed netlist with the RTL
 # The checker refuses paths through symbolic links and inputs in its own folder, so it runs

@@ -1,10 +1,10 @@
 # Tool layer of the top's flow: tile views, synthesis, layout to GDS, clock and scan checks, pictures.
 # Included after tools/flow.mk, whose tools, tile build and stamps it uses.
 
-TOP_BUILD ?= build/tdr_top
+TOP_BUILD ?= $(GRADE_BUILD)/tdr_top
 TOP_CONFIG := $(PROJECT_ROOT)/flow/tdr_top/config.mk
 TOP_RTL := rtl/tdr_pkg.sv $(filter-out rtl/tdr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-TOP_SDC ?= constraints/tdr_top.func.sdc
+TOP_SDC ?= constraints/$(TOP_NAME).func.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth/tdr_top.v
 TOP_ORFS := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_ORFS)/results/asap7/tdr_top/base
@@ -153,7 +153,7 @@ top-timing: $(TOP_TIMING)
 # Sign-off's early checks on the synthesized netlist
 .PHONY: top-early
 top-early: $(TOP_NETLIST)
-	$(SIGNOFF) run signoff/tdr_top.toml --early $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/$(TOP_NAME).toml --early $(TOP_NETLIST)
 
 # Routed timing, one session for each mode and corner, with the flow's extracted parasitics
 # and the tile's view of that corner
@@ -163,7 +163,7 @@ TOP_ROUTED_TIMING := $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP_BUIL
 $(TOP_ROUTED_TIMING): $(TOP_BUILD)/reports/routed_%.rpt: $(TOP_SPEF) $(PROJECT_ROOT)/flow/tdr_tile/routed_timing.tcl
 	mkdir -p $(@D)
 	DESIGN_DB=$(abspath $(TOP_BUILD))/6_final.odb SPEF=$(abspath $(TOP_SPEF)) \
-	  SDC=$(PROJECT_ROOT)/constraints/tdr_top.$(word 1,$(subst _, ,$*)).sdc \
+	  SDC=$(PROJECT_ROOT)/constraints/$(TOP_NAME).$(word 1,$(subst _, ,$*)).sdc \
 	  LIBS="$(call top_corner_libs,$(word 2,$(subst _, ,$*)))" \
 	  $(LAYOUT) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/flow/tdr_tile/routed_timing.tcl > $@ 2>&1 \
 	  || { tail -20 $@; exit 1; }
@@ -205,6 +205,22 @@ top-clock-report: $(TOP_BUILD)/$(CLOCK_STAGE).def
 	  $(call clock_run,tdr_top,$(corner),$(TOP_BUILD)/$(CLOCK_STAGE).odb,$(TOP_SDC),$(if $(filter 6_final,$(CLOCK_STAGE)),$(TOP_SPEF)))) \
 	exit $$status
 
+# The same report on the recovered levels, with the recovered tile's views. It reads the
+# recovery's files alone, so it never starts the flow.
+.PHONY: eco-clock-report
+eco-clock-report: CLOCK_REPORT = $(ECO_BUILD)/clock_report
+eco-clock-report: TILE_LIB_SLOW = $(ECO_BUILD)/tdr_tile/views/tdr_tile_slow.lib
+eco-clock-report: TILE_LIB_TYPICAL = $(ECO_BUILD)/tdr_tile/views/tdr_tile_typical.lib
+eco-clock-report: TILE_LIB_FAST = $(ECO_BUILD)/tdr_tile/views/tdr_tile_fast.lib
+eco-clock-report:
+	@mkdir -p $(CLOCK_REPORT)
+	@$(call require,eco-clock-report,$(addprefix $(ECO_BUILD)/,tdr_tile/6_final.odb tdr_tile/6_final.spef tdr_top/6_final.odb tdr_top/6_final.spef) $(TILE_LIB_SLOW) $(TILE_LIB_TYPICAL) $(TILE_LIB_FAST))
+	@status=0; \
+	$(foreach corner,slow typical fast,\
+	  $(call clock_run,tdr_tile,$(corner),$(ECO_BUILD)/tdr_tile/6_final.odb,$(TILE_SDC),$(ECO_BUILD)/tdr_tile/6_final.spef) \
+	  $(call clock_run,tdr_top,$(corner),$(ECO_BUILD)/tdr_top/6_final.odb,$(TOP_SDC),$(ECO_BUILD)/tdr_top/6_final.spef)) \
+	exit $$status
+
 # Scan shift simulation of the routed top with the tiles' routed netlist
 # As for the tile, every cell is simulated as its RVT twin, and the chains' lengths and
 # inversions come from the stitching record, which holds the tiles' chains too.
@@ -241,8 +257,8 @@ top-scan-shift-broken: $(TOP_SCAN_NETLIST) $(TOP_SCAN_SIM)/tile.v $(TOP_BUILD)/s
 	  test $$status -ne 0 && grep -q '^chain [0-9]*: .*, [1-9][0-9]* wrong' $(TOP_SCAN_SIM)/broken.log
 
 # Sign-off of the whole top, one run at a time
-TOP_SIGNOFF_CONFIG ?= signoff/tdr_top.toml
-TOP_SIGNOFF_OUT ?= build/signoff/tdr_top
+TOP_SIGNOFF_CONFIG ?= signoff/$(TOP_NAME).toml
+TOP_SIGNOFF_OUT ?= build/signoff/$(TOP_NAME)
 .PHONY: top-signoff
 top-signoff: top-final top-views
 	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) --out $(TOP_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(TOP_BUILD)/signoff.log 2>&1; status=$$?; \
@@ -277,7 +293,7 @@ top-image-routed: doc/images/tdr_top_routed.png doc/images/tdr_top_small.png
 # One timing view a corner, each in a session of its own with that corner's tile view, and
 # the abstract, from the routed top and its extracted parasitics.
 TOP_VIEWS := $(TOP_BUILD)/views
-TOP_VIEW_SDC := constraints/tdr_top.views.sdc
+TOP_VIEW_SDC ?= constraints/$(TOP_NAME).views.sdc
 TOP_VIEW_FILES := $(TOP_VIEWS)/tdr_top.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/tdr_top_$(corner).lib)
 
 $(TOP_VIEWS)/tdr_top_%.lib: $(TOP_SPEF) $(TOP_VIEW_SDC) $(TOP_SDC) $(PROJECT_ROOT)/flow/tdr_top/views.tcl \
@@ -294,3 +310,17 @@ $(TOP_VIEWS)/tdr_top.lef: $(TOP_VIEWS)/tdr_top_slow.lib
 
 .PHONY: top-views
 top-views: $(TOP_VIEW_FILES)
+
+# Delays of the links between stops on the routed top, at SS (longest) and FF (shortest),
+# from which the tile's ring budgets are derived
+LINK_DELAYS := $(TOP_BUILD)/link_delays
+.PHONY: top-link-delays
+top-link-delays: $(TOP_SPEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
+	mkdir -p $(LINK_DELAYS)
+	status=0; for corner in SS FF; do \
+	  LIBS="$(call top_corner_libs,$$corner)" CORNER=$$corner CHECK=$$([ $$corner = SS ] && echo max || echo min) \
+	    DESIGN_DB=$(abspath $(TOP_BUILD))/6_final.odb SPEF=$(abspath $(TOP_SPEF)) SDC=$(PROJECT_ROOT)/$(TOP_SDC) \
+	    TIMER_TOOL_TCL=$(PROJECT_ROOT)/tools/flat_timing.tcl OUT=$(abspath $(LINK_DELAYS))/$$corner.tsv \
+	    $(LAYOUT) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/scripts/link_delays.tcl > $(LINK_DELAYS)/$$corner.log 2>&1 || status=1; \
+	  grep '^link-delays' $(LINK_DELAYS)/$$corner.log || { status=1; tail -5 $(LINK_DELAYS)/$$corner.log; }; \
+	done; exit $$status

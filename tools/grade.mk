@@ -1,0 +1,17 @@
+# Grade of the block, chosen by GRADE: empty for the 1.0 GHz grade, 1g2 for the 1.2 GHz
+# grade. A grade has its own constraints, sign-off configurations and build folders, and
+# shares the RTL, the floorplan and the flow's hooks with the other.
+GRADE ?=
+
+ifeq ($(GRADE),)
+GRADE_SUFFIX :=
+GRADE_BUILD := build
+else ifeq ($(GRADE),1g2)
+GRADE_SUFFIX := _1g2
+GRADE_BUILD := build/1g2
+else
+$(error GRADE is empty or 1g2, not $(GRADE))
+endif
+
+TILE_NAME := tdr_tile$(GRADE_SUFFIX)
+TOP_NAME := tdr_top$(GRADE_SUFFIX)
