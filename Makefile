@@ -6,6 +6,7 @@ export PDK_ROOT ?= /opt/pdk
 
 .DEFAULT_GOAL := ci
 
+include tools/grade.mk
 include tools/flow.mk
 include tools/flow_top.mk
 include tools/checks.mk
@@ -78,9 +79,9 @@ signoff:
 # database, such as the leakage-recovery ECO's, by setting HANDOFF_FROM or single
 # variables. Nothing is built here. Every listed file must exist, and each level's GDS, DEF
 # and SDC must be the ones that its sign-off report judged.
-HANDOFF ?= build/handoff
+HANDOFF ?= $(GRADE_BUILD)/handoff
 HANDOFF_FROM ?= closed
-ECO_BUILD ?= build/eco
+ECO_BUILD ?= $(GRADE_BUILD)/eco
 
 ifeq ($(HANDOFF_FROM),closed)
 TILE_HANDOFF_BUILD ?= $(TILE_BUILD)
@@ -93,8 +94,8 @@ else ifeq ($(HANDOFF_FROM),eco)
 # Each ECO folder is read with the file names of the level's own build folder.
 TILE_HANDOFF_BUILD ?= $(ECO_BUILD)/tdr_tile
 TOP_HANDOFF_BUILD ?= $(ECO_BUILD)/tdr_top
-TILE_HANDOFF_REPORT ?= build/signoff/tdr_tile_eco/report.json
-TOP_HANDOFF_REPORT ?= build/signoff/tdr_top_eco/report.json
+TILE_HANDOFF_REPORT ?= build/signoff/$(TILE_NAME)_eco/report.json
+TOP_HANDOFF_REPORT ?= build/signoff/$(TOP_NAME)_eco/report.json
 TILE_HANDOFF_RECORDS ?= $(ECO_FIGURES)/vt-tdr_tile-closed.json $(ECO_FIGURES)/vt-tdr_tile-recovered.json $(ECO_RECORD)
 TOP_HANDOFF_RECORDS ?= $(ECO_FIGURES)/vt-tdr_top-closed.json $(ECO_FIGURES)/vt-tdr_top-recovered.json $(ECO_RECORD)
 else
@@ -110,8 +111,8 @@ TILE_HANDOFF_LIB_TYPICAL ?= $(TILE_HANDOFF_BUILD)/views/tdr_tile_typical.lib
 TILE_HANDOFF_LIB_FAST ?= $(TILE_HANDOFF_BUILD)/views/tdr_tile_fast.lib
 TILE_HANDOFF_NETLIST ?= $(TILE_HANDOFF_BUILD)/6_final.v
 TILE_HANDOFF_SPEF ?= $(TILE_HANDOFF_BUILD)/6_final.spef
-TILE_HANDOFF_SDC_FUNC ?= constraints/tdr_tile.func.sdc
-TILE_HANDOFF_SDC_SHIFT ?= constraints/tdr_tile.shift.sdc
+TILE_HANDOFF_SDC_FUNC ?= constraints/$(TILE_NAME).func.sdc
+TILE_HANDOFF_SDC_SHIFT ?= constraints/$(TILE_NAME).shift.sdc
 TILE_HANDOFF_SCAN ?= $(TILE_BUILD)/scan_chains.tsv
 
 TOP_HANDOFF_DB ?= $(TOP_HANDOFF_BUILD)/6_final.odb
@@ -123,8 +124,8 @@ TOP_HANDOFF_LIB_TYPICAL ?= $(TOP_HANDOFF_BUILD)/views/tdr_top_typical.lib
 TOP_HANDOFF_LIB_FAST ?= $(TOP_HANDOFF_BUILD)/views/tdr_top_fast.lib
 TOP_HANDOFF_NETLIST ?= $(TOP_HANDOFF_BUILD)/6_final.v
 TOP_HANDOFF_SPEF ?= $(TOP_HANDOFF_BUILD)/6_final.spef
-TOP_HANDOFF_SDC_FUNC ?= constraints/tdr_top.func.sdc
-TOP_HANDOFF_SDC_SHIFT ?= constraints/tdr_top.shift.sdc
+TOP_HANDOFF_SDC_FUNC ?= constraints/$(TOP_NAME).func.sdc
+TOP_HANDOFF_SDC_SHIFT ?= constraints/$(TOP_NAME).shift.sdc
 TOP_HANDOFF_SCAN ?= $(TOP_BUILD)/scan_chains.tsv
 
 HANDOFF_KINDS := DB DEF GDS LEF LIB_SLOW LIB_TYPICAL LIB_FAST NETLIST SPEF SDC_FUNC SDC_SHIFT SCAN RECORDS
