@@ -5,7 +5,7 @@ CHECK_TIMEOUT ?= 1800
 TILE_STAGE ?= 6_final
 TOP_STAGE ?= 6_final
 ASAP7_PLATFORM := $(FLOW_HOME)/platforms/asap7
-CHECK_RTL := rtl/tdr_pkg.sv $(filter-out rtl/tdr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CHECK_RTL := rtl/tdr_pkg.sv $(filter-out rtl/tdr_pkg.sv $(GRADE_REPLACED_RTL),$(sort $(wildcard rtl/*.sv))) $(GRADE_RTL)
 CHECK_TYPICAL_LIBS := $(subst _SS_,_TT_,$(TILE_SLOW_LIBS))
 CHECK_FAST_LIBS := $(subst _SS_,_FF_,$(TILE_SLOW_LIBS))
 
@@ -196,17 +196,42 @@ TOP_CHECK_STAGE ?= 3_place
 
 .PHONY: top-floorplan-check top-floorplan-check-damaged
 top-floorplan-check: $(TOP_PLACED)
-	DESIGN_DB=$(abspath $(TOP_BUILD))/$(TOP_CHECK_STAGE).odb FLOW_CONFIG=$(TOP_CONFIG) \
+	DESIGN_DB=$(abspath $(TOP_BUILD))/$(TOP_CHECK_STAGE).odb FLOW_CONFIG=$(TOP_BASE_CONFIG) \
 	  $(LAYOUT) -exit $(PROJECT_ROOT)/scripts/check_top_floorplan.tcl
 
 top-floorplan-check-damaged: $(TOP_PLACED)
 	mkdir -p $(CHECKS_BUILD)
 	DESIGN_DB=$(abspath $(TOP_BUILD))/$(TOP_CHECK_STAGE).odb DAMAGED_DB=$(abspath $(CHECKS_BUILD))/top_damaged.odb \
 	  $(LAYOUT) -exit $(PROJECT_ROOT)/scripts/damage_top_floorplan.tcl > $(CHECKS_BUILD)/top_damaged.log 2>&1
-	if DESIGN_DB=$(abspath $(CHECKS_BUILD))/top_damaged.odb FLOW_CONFIG=$(TOP_CONFIG) \
+	if DESIGN_DB=$(abspath $(CHECKS_BUILD))/top_damaged.odb FLOW_CONFIG=$(TOP_BASE_CONFIG) \
 	  $(LAYOUT) -exit $(PROJECT_ROOT)/scripts/check_top_floorplan.tcl > $(CHECKS_BUILD)/top_damaged_check.log 2>&1; then \
 	  echo "top floorplan check passed a damaged floorplan"; exit 1; fi
 	grep MISS $(CHECKS_BUILD)/top_damaged_check.log
 	for item in orientation 'channel north' 'block aspect' 'tile aspect'; do \
 	  grep -qE "^$$item.* MISS " $(CHECKS_BUILD)/top_damaged_check.log || { echo "no miss on $$item"; exit 1; }; \
 	done
+
+# Worst slack by class of path on a saved stage of each level: setup at SS and hold at FF,
+# with the flow's extracted parasitics at 6_final and placement estimates before
+PATH_CLASS_STAGE ?= 4_cts
+PATH_CLASSES := $(CHECKS_BUILD)/path_classes
+
+# $(call path_class_run,LEVEL,BUILD,SDC,CORNER,CHECK,LIBS)
+define path_class_run
+	LEVEL=$(1) STAGE=$(PATH_CLASS_STAGE) CORNER=$(4) CHECK=$(5) LIBS="$(6)" DESIGN_DB=$(abspath $(2))/$(PATH_CLASS_STAGE).odb \
+	  SDC=$(PROJECT_ROOT)/$(3) SPEF=$(if $(filter 6_final,$(PATH_CLASS_STAGE)),$(abspath $(2))/6_final.spef) \
+	  PLATFORM_DIR=$(ASAP7_PLATFORM) TIMER_TOOL_TCL=$(PROJECT_ROOT)/tools/flat_timing.tcl \
+	  timeout $(CHECK_TIMEOUT) $(LAYOUT) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/scripts/path_classes.tcl \
+	  > $(PATH_CLASSES)/$(1)_$(PATH_CLASS_STAGE)_$(4)_$(5).log 2>&1 || status=1; \
+	grep '^path-class' $(PATH_CLASSES)/$(1)_$(PATH_CLASS_STAGE)_$(4)_$(5).log || { status=1; tail -5 $(PATH_CLASSES)/$(1)_$(PATH_CLASS_STAGE)_$(4)_$(5).log; };
+endef
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(PATH_CLASSES)
+	@status=0; \
+	$(call path_class_run,tdr_tile,$(TILE_BUILD),$(TILE_SDC),SS,setup,$(call TILE_CORNER_LIBS,SS)) \
+	$(call path_class_run,tdr_tile,$(TILE_BUILD),$(TILE_SDC),FF,hold,$(call TILE_CORNER_LIBS,FF)) \
+	$(call path_class_run,tdr_top,$(TOP_BUILD),$(TOP_SDC),SS,setup,$(call top_corner_libs,SS)) \
+	$(call path_class_run,tdr_top,$(TOP_BUILD),$(TOP_SDC),FF,hold,$(call top_corner_libs,FF)) \
+	exit $$status

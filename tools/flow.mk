@@ -242,14 +242,14 @@ tile-check: $(TILE_PLACED)
 # reads the top's configuration too. On a copy cut to 1.65 : 1 it must miss both aspects.
 .PHONY: tile-floorplan-check tile-floorplan-check-damaged
 tile-floorplan-check: $(TILE_PLACED)
-	DESIGN_DB=$(abspath $(TILE_RESULTS)/3_place.odb) FLOW_CONFIG=$(TILE_CONFIG) TOP_FLOW_CONFIG=$(TOP_CONFIG) \
+	DESIGN_DB=$(abspath $(TILE_RESULTS)/3_place.odb) FLOW_CONFIG=$(TILE_CONFIG) TOP_FLOW_CONFIG=$(TOP_BASE_CONFIG) \
 	  SCAN_RECORD=$(abspath $(TILE_BUILD))/scan_chains.tsv $(LAYOUT) -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
 tile-floorplan-check-damaged: $(TILE_PLACED)
 	mkdir -p $(TILE_BUILD)/reports
 	DESIGN_DB=$(abspath $(TILE_RESULTS)/3_place.odb) DAMAGED_DB=$(abspath $(TILE_BUILD))/reports/floorplan_damaged.odb \
 	  $(LAYOUT) -exit $(PROJECT_ROOT)/scripts/damage_tile_floorplan.tcl > $(TILE_BUILD)/reports/floorplan_damaged.log 2>&1
-	if DESIGN_DB=$(abspath $(TILE_BUILD))/reports/floorplan_damaged.odb FLOW_CONFIG=$(TILE_CONFIG) TOP_FLOW_CONFIG=$(TOP_CONFIG) \
+	if DESIGN_DB=$(abspath $(TILE_BUILD))/reports/floorplan_damaged.odb FLOW_CONFIG=$(TILE_CONFIG) TOP_FLOW_CONFIG=$(TOP_BASE_CONFIG) \
 	  SCAN_RECORD=$(abspath $(TILE_BUILD))/scan_chains.tsv $(LAYOUT) -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl \
 	  > $(TILE_BUILD)/reports/floorplan_damaged_check.log 2>&1; then \
 	  echo "tile floorplan check passed a damaged outline"; exit 1; fi

@@ -2,15 +2,18 @@
 # Included after tools/flow.mk, whose tools, tile build and stamps it uses.
 
 TOP_BUILD ?= $(GRADE_BUILD)/tdr_top
-TOP_CONFIG := $(PROJECT_ROOT)/flow/tdr_top/config.mk
-TOP_RTL := rtl/tdr_pkg.sv $(filter-out rtl/tdr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_BASE_CONFIG := $(PROJECT_ROOT)/flow/tdr_top/config.mk
+TOP_CONFIG := $(if $(GRADE),$(PROJECT_ROOT)/flow/$(TOP_NAME)/config.mk,$(TOP_BASE_CONFIG))
+# A grade's own flow settings and hooks, beside the 1.0 GHz grade's
+TOP_GRADE_FILES := $(if $(GRADE),$(TOP_CONFIG) $(wildcard $(PROJECT_ROOT)/flow/$(TOP_NAME)/*.tcl))
+TOP_RTL := rtl/tdr_pkg.sv $(filter-out rtl/tdr_pkg.sv $(GRADE_REPLACED_RTL),$(sort $(wildcard rtl/*.sv))) $(GRADE_RTL)
 TOP_SDC ?= constraints/$(TOP_NAME).func.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth/tdr_top.v
 TOP_ORFS := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_ORFS)/results/asap7/tdr_top/base
 TOP_PLACED := $(TOP_BUILD)/placed.def
 
-top_setting = $(shell sed -n 's/^export $(1) *= *//p' $(TOP_CONFIG))
+top_setting = $(shell sed -n 's/^export $(1) *= *//p' $(TOP_BASE_CONFIG))
 TOP_DONT_USE := $(call top_setting,TOP_DONT_USE)
 TOP_FLOW_SDC := constraints/tdr_top.flow.sdc
 
@@ -57,9 +60,9 @@ TOP_ROUTE_ECO_TCL := $(TOOLS_DIR)/top_route_eco.tcl
 TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 10 -max_slew 60 \
   -buf_list {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 $(eval $(call content_stamp,$(TOP_BUILD)/layout.sha256,\
-  $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_SDC) $(TOP_CONFIG) $(wildcard $(PROJECT_ROOT)/flow/tdr_top/*.tcl) \
+  $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_SDC) $(TOP_BASE_CONFIG) $(wildcard $(PROJECT_ROOT)/flow/tdr_top/*.tcl) \
   $(PROJECT_ROOT)/flow/tdr_tile/scan_swap.tcl $(PROJECT_ROOT)/flow/tdr_tile/clock_wires.tcl $(PROJECT_ROOT)/flow/scan_chain.tcl \
-  $(PROJECT_ROOT)/flow/write_def.tcl $(TOP_LAYOUT_TCL) $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TOP_TILE_SCAN),\
+  $(PROJECT_ROOT)/flow/write_def.tcl $(TOP_LAYOUT_TCL) $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TOP_TILE_SCAN) $(TOP_GRADE_FILES),\
   $(LAYOUT_VERSION) $(TOP_DONT_USE) $(TOP_CTS_ARGS),$(TOP_NETLIST) $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TOP_TILE_SCAN)))
 
 TOP_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -104,7 +107,7 @@ top-place: $(TOP_PLACED)
 # has changed.
 # $(call top_stage,STAGE,PREVIOUS,TARGETS,SAVED[,HOOKS])
 # A stage's stamp also covers the hook scripts, which it may source.
-TOP_HOOKS := $(wildcard $(PROJECT_ROOT)/flow/tdr_top/*.tcl $(PROJECT_ROOT)/flow/tdr_tile/*.tcl)
+TOP_HOOKS := $(wildcard $(PROJECT_ROOT)/flow/tdr_top/*.tcl $(PROJECT_ROOT)/flow/tdr_tile/*.tcl) $(TOP_GRADE_FILES)
 define top_stage
 $$(eval $$(call content_stamp,$(TOP_BUILD)/$(1).sha256,$(TOP_BUILD)/$(2).odb $(TOP_HOOKS) $(5),,$(TOP_BUILD)/$(2).def))
 

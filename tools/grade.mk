@@ -15,3 +15,8 @@ endif
 
 TILE_NAME := tdr_tile$(GRADE_SUFFIX)
 TOP_NAME := tdr_top$(GRADE_SUFFIX)
+
+# The grade's own variants of RTL modules stand in rtl/GRADE/ and take the place of their
+# namesakes in rtl/ at the top, in synthesis and in the checks
+GRADE_RTL := $(if $(GRADE),$(sort $(wildcard rtl/$(GRADE)/*.sv)))
+GRADE_REPLACED_RTL := $(addprefix rtl/,$(notdir $(GRADE_RTL)))
