@@ -61,8 +61,10 @@ set_input_delay {*}$register_side -min 0 [get_ports -filter "direction == input"
 set_output_delay {*}$register_side -max 2000 [get_ports -filter "direction == output" cfg_*]
 set_output_delay {*}$register_side -min 0 [get_ports -filter "direction == output" cfg_*]
 
-# Scan ports carry no function here and get half the period of their chain's clock, as in
-# shift mode. Chain 51 runs through the register-clock flops, the others on the core clock.
+# Scan ports carry no function here. A chain's wire from the west edge to the farthest stop
+# takes up to 300 ps at SS, which half of the 833 ps period no longer leaves, so the core
+# chains' ports get 250 ps outside. Chain 51 runs through the register-clock flops and keeps
+# half of its clock's period.
 set register_chain 51
 set core_scan_in {}
 set core_scan_out {}
@@ -70,9 +72,9 @@ for {set chain 0} {$chain < $register_chain} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 416 [get_ports [concat scan_en $core_scan_in]]
+set_input_delay {*}$core -max 250 [get_ports [concat scan_en $core_scan_in]]
 set_input_delay {*}$core -min 0 [get_ports [concat scan_en $core_scan_in]]
-set_output_delay {*}$core -max 416 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 250 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$register_side -max 2000 [get_ports "scan_in\[$register_chain\]"]
 set_input_delay {*}$register_side -min 0 [get_ports "scan_in\[$register_chain\]"]

@@ -19,7 +19,7 @@
     "rtl/tdr_injector.sv",
     "rtl/tdr_operand_sink.sv",
     "rtl/tdr_slot_table.sv",
-    "rtl/tdr_drain_buffer.sv",
+    "rtl/1g2/tdr_drain_buffer.sv",
     "rtl/tdr_reg_file.sv",
     "rtl/tdr_cfg_port.sv",
     "rtl/tdr_ctrl.sv",

@@ -4,7 +4,8 @@ Dazhou-TDR design review
 The plan was reviewed before design work by working concrete cases through it:
 ordinary operation, limits, errors and mode changes, and the budgets. A second
 reading of the plan later added cases 13 to 15, and the slot-protocol model
-found case 16. Each row gives the failing case
+found case 16. The 1.2 GHz grade was reviewed against the released design's
+recorded paths, which gave cases 17 to 19. Each row gives the failing case
 as found, its severity, what the plan does about it, and the test or run that
 covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
 ``tdr_top_tb`` likewise, and both are listed in the sign-off configurations.
@@ -149,3 +150,38 @@ covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
        last partial.
      - slot-protocol model, switch ``LAST_AFTER_ALL_OPERANDS``; top
        ``pairing`` and ``stalls`` (the group models wait for every half)
+   * - 17
+     - At 833 ps with the statement of work's absolute budgets of 650 and
+       400 ps, the released worst global-buffer input (``gb_op_data[177]``,
+       +11.8 ps flat at 1.0 GHz) misses by about 155 ps, and by about 17 ps
+       even at FF, beyond any threshold swap.
+     - high
+     - The grade keeps the buffer's and the groups' share of the cycle,
+       65% and 40%: 542 and 334 ps, minimum 0, in the grade's own limits.
+     - sign-off of ``tdr_top_1g2`` (``sdc``, ``slack``) and the grade's flat
+       timing (``runs/grade_1g2.rst``)
+   * - 18
+     - The 5% derates on the top's tree of about 457 ps cost about 55 ps on
+       each global-buffer path at any period, so an input keeps about 206 ps
+       for cells, wire and setup, while hold at FF does not ease; the
+       ``gb_drain_ready`` enable tree (20 to 45 ps of window at 1.0 GHz) ends
+       near -48 ps setup or -16 ps hold.
+     - high
+     - The grade's drain buffer loads its port registers through a clock gate
+       that ``gb_drain_ready`` opens, and forms the queue count ahead of the
+       ready; the placed trial at 833 ps shows the classes before and after.
+       The minimum budget stays at 0.
+     - placed trial of the grade's top at SS and FF, its sign-off, flat timing
+       at FF, and the port-by-port proof ``make drain-equivalence``
+       (``runs/grade_1g2.rst``)
+   * - 19
+     - The tile's group budget scaled by the period (450 x 0.833 = 375 ps)
+       overlaps the top's 334 ps by 8 ps, since the top's 50 ps of port
+       buffer, wire and skew do not scale; the ring budget scaled alike cuts
+       the link's share while the east turn keeps its delay.
+     - low
+     - Tile group budget 384 ps; ring, return and status budget 480 ps,
+       derived from the longest link measured on the released top (116 ps at
+       SS), which leaves 157 ps for a link.
+     - flat timing of the grade (group and ring links at SS and FF), and
+       ``make top-link-delays GRADE=1g2`` on the grade's routed top

@@ -27,8 +27,8 @@ sdc = ["constraints/tdr_top_1g2.shift.sdc"]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.416]
-output_ns = [0.0, 0.416]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = "*"

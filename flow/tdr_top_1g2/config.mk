@@ -1,0 +1,7 @@
+# Top level, 1.2 GHz grade: the 1.0 GHz grade's floorplan, grid and hooks, with the grade's
+# constraints and its own timing repair after the clock tree
+TDR_TOP_GRADE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(TDR_TOP_GRADE_FLOW)/../tdr_top/config.mk
+
+export TOP_FUNC_SDC = $(TDR_ROOT)/constraints/tdr_top_1g2.func.sdc
+export POST_CTS_TCL = $(TDR_TOP_GRADE_FLOW)/post_cts.tcl
