@@ -56,7 +56,7 @@ top-synth: $(TOP_NETLIST)
 # hook sources. The clock tree builder bounds skew at 10 ps, reserve for routing included,
 # and builds from strong RVT buffers, as in the tile.
 TOP_LAYOUT_TCL := $(TOOLS_DIR)/top_layout.tcl
-TOP_ROUTE_ECO_TCL := $(TOOLS_DIR)/top_route_eco.tcl
+TOP_ROUTE_ECO_TCL := $(TOOLS_DIR)/top_route_eco$(GRADE_SUFFIX).tcl
 TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 10 -max_slew 60 \
   -buf_list {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 $(eval $(call content_stamp,$(TOP_BUILD)/layout.sha256,\

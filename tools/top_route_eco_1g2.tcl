@@ -1,0 +1,36 @@
+# Timing ECO on the routed top of the 1.2 GHz grade, sourced by the flow right after detailed routing
+# The top's port paths sit between a 650 ps outside budget for setup and a zero budget for
+# hold, measured from the mean clock arrival across a tree of about 500 ps, so hold buffers
+# from placement and the router's detours can cost setup, and setup repair can cost hold.
+# The routed database is saved first, then repaired on extracted wires at both corners,
+# routed again and extracted again, round by round; a round that makes things worse is
+# undone. The margins leave room for fill and for flat timing, which reads a few ps worse
+# at the controller than the top alone. The hold repair stops short of a margin wherever
+# it would take setup below the setup margin, so the setup margin is kept at 25 ps: the
+# enable fan-out from gb_drain_ready has about 20 ps of window at SS to share out.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+
+# Tile clock pins to one arrival on the routed wires, before timing is repaired against them
+source $::env(TOP_CLOCK_TRIM_ROUTED)
+
+# Constraints again, on the routed parasitics that the trim left loaded, so that the port
+# budgets' reference pin sits at the routed tree's mean arrival. Taken over from the tree
+# stage, it read hold at the global-buffer inputs 16 ps worse than sign-off does.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+
+puts "Before the ECO"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# At 833 ps the global-buffer inputs have about 20 ps between setup at SS and hold at FF,
+# and hold repair stops wherever it would take setup below the setup margin. With the 25 ps
+# of the 1.0 GHz grade it left the skid registers' hold 9 ps short, one buffer from closed,
+# so the grade aims for 5 ps of setup and 5 ps of hold.
+repair_routed_timing -setup_margin 5 -hold_margin 5 -more_rounds
+
+puts "After the ECO"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
