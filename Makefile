@@ -30,12 +30,16 @@ cases:
 # Sign-off of the sources: lock, design, bench, coverage and mutants at each level
 SOURCE_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: signoff-bench-tile signoff-bench-top
+.PHONY: signoff-bench-tile signoff-bench-top signoff-bench-top-1g2
 signoff-bench-tile:
 	signoff run signoff/tdr_tile.toml --only $(SOURCE_CHECKS) --out $(CI_BUILD)/bench_tile
 
 signoff-bench-top:
 	signoff run signoff/tdr_top.toml --only $(SOURCE_CHECKS) --out $(CI_BUILD)/bench_top
+
+# The 1.2 GHz grade's top has its own drain buffer, and runs the bench at its own period
+signoff-bench-top-1g2:
+	signoff run signoff/tdr_top_1g2.toml --only $(SOURCE_CHECKS) --out $(CI_BUILD)/bench_top_1g2
 
 # Power bumps of the top, as sign-off's feed points on the M9 straps
 # The list follows the tile's outline, the top's channels and its grid, so CI regenerates it
@@ -62,16 +66,17 @@ early: tile-early top-early
 # Every level from a clean checkout to GDS, the whole sign-off of each, and the
 # project's own checks; then the leakage recovery of each level with its own sign-off and
 # checks, and the hand-off of the recovered design. The tile's run must pass before the
-# top's is judged. SIGNOFF_FLAGS=--release applies the release bars to every run.
+# top's is judged. SIGNOFF_FLAGS=--release applies the release bars to every run, and
+# GRADE=1g2 runs all of it on the 1.2 GHz grade.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory tile-signoff
 	$(MAKE) --no-print-directory top-signoff
 	$(MAKE) --no-print-directory top-scan-shift reset-check vt-mix floorplan-figures top-clock-report flat-timing \
-	  tile-floorplan-check top-floorplan-check top-bumps-check mutant-proof
+	  tile-floorplan-check top-floorplan-check top-bumps-check mutant-proof $(if $(GRADE),drain-equivalence)
 	$(MAKE) --no-print-directory tile-eco-signoff
 	$(MAKE) --no-print-directory top-eco-signoff
-	$(MAKE) --no-print-directory eco-checks
+	$(MAKE) --no-print-directory eco-checks eco-clock-report
 	$(MAKE) --no-print-directory handoff HANDOFF_FROM=eco
 
 # Hand-off of both levels

@@ -1,2 +1,33 @@
-# Ring stop, 1.2 GHz grade, scan shift mode: the same shift as the 1.0 GHz grade
-source [file join [file dirname [info script]] tdr_tile.shift.sdc]
+# Ring stop, 1.2 GHz grade, scan shift mode (ps, fF)
+
+# Core clock at the shift rate of 100 MHz
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Scan enable is held for the whole shift, so every flop loads from its scan input
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+# Budgets count from the mean clock arrival at the tile's registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Every port gets half the shift period. Only the chains move in this mode, and 5 ns on
+# each side of a port covers the longest scan route between the tiles and the top's scan pins.
+set_input_delay {*}$core -max 5000 [get_ports -filter "direction == input" {cw_* ccw_* ret_* sts_* grp_* rst_n scan_en scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" {cw_* ccw_* ret_* sts_* grp_* rst_n scan_en scan_in*}]
+set_output_delay {*}$core -max 5000 [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]

@@ -23,6 +23,55 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# Operand and descriptor inputs
+# Each of these inputs feeds the skid register and, through one more level, the output
+# register. Hold buffers on the net behind the input's buffer delay both, and took 82 ps
+# of setup at SS from the output register, which the window at 833 ps cannot spare. That
+# net is left alone, so that hold is mended on each register's own branch.
+set kept 0
+set first_gates {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match {gb_op_data*} [$bterm getName]] && ![string match {gb_desc_data*} [$bterm getName]]} {
+    continue
+  }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  foreach iterm [$buffer getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    [$iterm getNet] setDoNotTouch 1
+    incr kept
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] ne $buffer} {
+        lappend first_gates [$load getInst]
+      }
+    }
+  }
+}
+puts "Input buffer nets left to their branches: $kept"
+
+# The gate behind each such buffer selects between the input and the skid entry for both
+# registers, so it sets the output register's setup and the skid register's hold at once,
+# and repair, one move at a time, moves it in neither direction. It is made SLVT here, for
+# setup, and the skid register's hold is then mended on its own branch.
+set swapped 0
+foreach inst [lsort -unique $first_gates] {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} faster]} {
+    continue
+  }
+  set master [[ord::get_db] findMaster $faster]
+  if {$master ne "NULL" && ![$master isSequential]} {
+    $inst swapMaster $master
+    incr swapped
+  }
+}
+puts "Gates behind the input buffers made SLVT: $swapped"
+
 repair_timing_helper
 
 detailed_placement

@@ -147,7 +147,10 @@ module tdr_drain_buffer #(
   // gb_drain_ready drives nine gate enables instead of 136 register enables, and the head
   // flit reaches the registers without an enable mux. A gate's enable is timed at its own
   // clock pin, so each gate clocks only 16 registers and sits close to them in the tree.
-  assign port_load = out_free | ~rst_n;
+  // Unlike the other gates, these leave the reset out of their enable: the registers have
+  // no reset, and with it they would load at a reset's first edge while the port stalls,
+  // where the 1.0 GHz grade's keep their flit.
+  assign port_load = out_free;
 
   for (genvar g = 0; g < 8; g++) begin : g_port_data
     logic gated_clk;
