@@ -235,3 +235,11 @@ path-classes:
 	$(call path_class_run,tdr_top,$(TOP_BUILD),$(TOP_SDC),SS,setup,$(call top_corner_libs,SS)) \
 	$(call path_class_run,tdr_top,$(TOP_BUILD),$(TOP_SDC),FF,hold,$(call top_corner_libs,FF)) \
 	exit $$status
+
+# Cells of each level's final database by origin, from the names that each repair gives
+.PHONY: cell-origins
+cell-origins:
+	@for database in $(TILE_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb; do \
+	  echo "$$database"; \
+	  DESIGN_DB=$$database $(LAYOUT) -exit $(PROJECT_ROOT)/scripts/cell_origins.tcl 2>&1 | grep '^cell-origins' || exit 1; \
+	done

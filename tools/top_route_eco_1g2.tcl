@@ -19,6 +19,9 @@ source $::env(TOP_CLOCK_TRIM_ROUTED)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 
+# The timer as sign-off's, without the joint-input delay
+source [file join [file dirname [info script]] flat_timing.tcl]
+
 puts "Before the ECO"
 report_worst_slack -max
 report_worst_slack -min
@@ -28,9 +31,24 @@ report_tns
 # and hold repair stops wherever it would take setup below the setup margin. With the 25 ps
 # of the 1.0 GHz grade it left the skid registers' hold 9 ps short, one buffer from closed,
 # so the grade aims for 5 ps of setup and 5 ps of hold.
-repair_routed_timing -setup_margin 5 -hold_margin 5 -more_rounds
+# Every net is extracted exactly: with only the nets near the worst slack priced, the
+# repair read hold at the global-buffer inputs 19 ps worse than an exact extraction.
+repair_routed_timing -setup_margin 5 -hold_margin 5 -more_rounds -extract_args {-exact}
 
 puts "After the ECO"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Last hold misses
+# The rounds above stop with a few endpoints behind gb_drain_ready and the descriptor
+# inputs short of hold, at SS by up to 23 ps and at FF by up to 8 ps, while each has 15
+# to 68 ps of setup at SS: the repair weighs a round by total slack and undoes it. One
+# more hold repair runs here on an exact extraction, with the constraints read after it,
+# and only the new buffers and the nets whose pins they take are placed and routed again.
+source [file join [file dirname [info script]] .. flow tdr_top_1g2 hold_eco.tcl]
+
+puts "After the hold repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
