@@ -65,19 +65,24 @@ early: tile-early top-early
 
 # Every level from a clean checkout to GDS, the whole sign-off of each, and the
 # project's own checks; then the leakage recovery of each level with its own sign-off and
-# checks, and the hand-off of the recovered design. The tile's run must pass before the
-# top's is judged. SIGNOFF_FLAGS=--release applies the release bars to every run, and
-# GRADE=1g2 runs all of it on the 1.2 GHz grade.
+# checks, and the hand-off of the recovered design. Each step runs even when one before it
+# failed, so that a miss at one level still leaves the rest judged and handed off, and the
+# target fails at the end. The top's levels check reads the tile's run, so the tile goes
+# first. SIGNOFF_FLAGS=--release applies the release bars to every run, and GRADE=1g2
+# runs all of it on the 1.2 GHz grade.
+SIGNOFF_STEPS := tile-signoff top-signoff \
+  "top-scan-shift reset-check vt-mix floorplan-figures top-clock-report flat-timing tile-floorplan-check \
+   top-floorplan-check top-bumps-check mutant-proof $(if $(GRADE),drain-equivalence)" \
+  tile-eco-signoff top-eco-signoff "eco-checks eco-clock-report" "handoff HANDOFF_FROM=eco"
+
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory tile-signoff
-	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory top-scan-shift reset-check vt-mix floorplan-figures top-clock-report flat-timing \
-	  tile-floorplan-check top-floorplan-check top-bumps-check mutant-proof $(if $(GRADE),drain-equivalence)
-	$(MAKE) --no-print-directory tile-eco-signoff
-	$(MAKE) --no-print-directory top-eco-signoff
-	$(MAKE) --no-print-directory eco-checks eco-clock-report
-	$(MAKE) --no-print-directory handoff HANDOFF_FROM=eco
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== make $$step"; \
+	  $(MAKE) --no-print-directory -k $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Hand-off of both levels
 # Each level's files are one variable per kind, so the hand-off can be taken from another

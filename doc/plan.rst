@@ -342,3 +342,42 @@ Microprocessor Using Combinations of Dual-VT Allocation and Transistor Sizing"
 (Tschanz et al.), sections II and III, which upsizes some low-threshold cells to
 create slack and then converts them. Standard-cell leakage at TT is recorded
 before and after.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is the same block for a chip that runs its core clock at
+833 ps: the same RTL cycle for cycle, ports, outline, pin plan, bump list, power
+grid and tile places, and the same hops (2 and 5 cycles). The global buffer and
+the groups run on the faster clock too, so their budgets keep their share of the
+cycle, 65% and 40%, and the minimum budgets stay at 0.
+
+=============================== ============== ==============
+Item                            1.0 GHz grade  1.2 GHz grade
+=============================== ============== ==============
+``clk``, functional             1000 ps        833 ps
+``gb_*`` in and out             650 ps         542 ps
+``grp_*`` in and out            400 ps         334 ps
+register-port crossings         1000 ps        833 ps
+tile ``grp_*``                  450 ps         384 ps
+tile ring, return, status       700 ps         480 ps
+core scan ports at the top,     500 ps         250 ps
+functional mode
+=============================== ============== ==============
+
+The tile's group budget is the top's 334 ps plus the top's own 50 ps of port
+buffer, wire and skew, which do not scale with the period. Its ring budget
+comes from the longest link measured on the released top, 116 ps at SS: at
+480 ps each tile keeps 323 ps inside and a link gets 157 ps. The top's core
+scan chains run from the west edge to the farthest stop, about 260 ps of wire at
+SS, which half of the period no longer covers.
+
+At the top, a global-buffer input has 833 - 542 - 30 ps, less setup and about
+55 ps of derate on the two clock paths, for its cells and wire at SS, and must
+keep about 54 ps of them at FF and more at SS against hold. The grade's drain
+buffer therefore loads its port registers through clock gates that
+``gb_drain_ready`` opens, so that the port drives nine enables instead of 137,
+and forms the queue count ahead of the ready. Its outputs equal the 1.0 GHz
+grade's in every cycle. The grade's files are ``rtl/1g2/``,
+``constraints/tdr_*_1g2.*.sdc``, ``flow/tdr_top_1g2/`` and the sign-off
+configurations ``signoff/tdr_*_1g2*.toml``; ``GRADE=1g2`` selects them.

@@ -1,5 +1,5 @@
-# Ring top after leakage recovery: the closed top with thresholds of its own cells raised by
-# slack, on the recovered tile's views and layout, on the same limits
+# Ring top of the 1.2 GHz grade after leakage recovery: the grade's closed top with thresholds
+# of its own cells raised by slack, on the recovered tile's views and layout, on the grade's limits
 include = ["signoff/tdr_top_1g2.limits.toml", "signoff/tdr_top.bumps.toml"]
 design = "designs/tdr_top_1g2.json"
 

@@ -1,0 +1,171 @@
+# Hold repair on the routed top, with only the new buffers placed and routed
+set block [ord::get_db_block]
+set hold_spef $::env(RESULTS_DIR)/5_2_route_hold.spef
+
+proc tdr_hold_parasitics {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+# Parasitics, then the constraints on them, then the parasitics again for their loads
+tdr_hold_parasitics $hold_spef
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+read_spef $hold_spef
+puts "Hold repair starts at setup [worst_slack -max] and hold [worst_slack -min]"
+
+# Cells before the repair, to be kept where they are
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+global_route -start_incremental
+
+# Margins, and the buffers by deficit: the fastest first where the deficit is small. The
+# flow sources this inside a procedure, so what the procedures below share is global.
+set ::hold_margin 3.0
+set ::setup_margin 3.0
+set ::serial 0
+set added 0
+set refused {}
+proc tdr_driver {pin_name} {
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  return [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+}
+set register_pins {}
+foreach pin [all_registers -data_pins] {
+  dict set register_pins [get_full_name $pin] 1
+}
+proc tdr_hold_cell {deficit} {
+  if {$deficit <= 10.0} {
+    return BUFx2_ASAP7_75t_SL
+  } elseif {$deficit <= 18.0} {
+    return BUFx2_ASAP7_75t_L
+  }
+  return BUFx2_ASAP7_75t_R
+}
+# Each register short of hold gets one buffer a round, on its shortest path: before its D
+# pin where setup allows, else before an earlier pin of that path, whose own setup slack
+# counts every path through it. A register's setup often comes from another register, and
+# the short path from a port, so the buffer can go on the port's branch alone.
+proc tdr_try_buffer {load_pin cell} {
+  set load_name [get_full_name $load_pin]
+  set before [get_property $load_pin slack_max]
+  incr ::serial
+  if {[catch {insert_buffer -load_pins $load_pin -buffer_cell $cell -buffer_name hold_eco_$::serial -net_name hold_eco_net_$::serial} message]} {
+    puts "  no buffer before $load_name: $message"
+    return {}
+  }
+  set buffer [tdr_driver $load_name]
+  set after [get_property [get_pins $load_name] slack_max]
+  if {$after < $::setup_margin && $cell ne "BUFx2_ASAP7_75t_SL"} {
+    $buffer swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+    set after [get_property [get_pins $load_name] slack_max]
+  }
+  if {$after >= $::setup_margin} {
+    return [list [$buffer getName] $before $after]
+  }
+
+  # Taken out again where setup falls below its margin
+  if {![string match hold_eco_* [$buffer getName]]} {
+    error "hold repair: [$buffer getName] drives $load_name, not a buffer of this repair"
+  }
+  remove_buffers [list [$buffer getName]]
+  return {}
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  set short {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $::hold_margin] {
+    if {[dict exists $register_pins [get_full_name [get_property $end endpoint]]]} {
+      lappend short $end
+    }
+  }
+  puts "Hold round $round: [llength $short] register pins short of $::hold_margin ps"
+  if {![llength $short]} {
+    break
+  }
+  set inserted 0
+  foreach end $short {
+    set name [get_full_name [get_property $end endpoint]]
+    set hold [get_property $end slack]
+    if {[lsearch -exact $refused $name] >= 0} {
+      continue
+    }
+
+    # Input pins of the shortest path, from the endpoint back to the start
+    set candidates {}
+    foreach point [lreverse [lrange [get_property $end points] 1 end]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} {
+        continue
+      }
+      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      if {$net ne "NULL" && ![$net isDoNotTouch]} {
+        lappend candidates $pin
+      }
+    }
+    set cell [tdr_hold_cell [expr {$::hold_margin - $hold}]]
+    set done {}
+    foreach pin $candidates {
+      if {[get_property $pin slack_max] < $::setup_margin + 5.0} {
+        continue
+      }
+      set done [tdr_try_buffer $pin $cell]
+      if {[llength $done]} {
+        set where [get_full_name $pin]
+        break
+      }
+    }
+    if {![llength $done]} {
+      lappend refused $name
+      puts [format "  %s: hold %.1f ps, no pin of its shortest path has the setup for a buffer, left" $name $hold]
+      continue
+    }
+    lassign $done buffer setup setup_after
+    puts [format "  %s: hold %.1f ps, %s before %s, setup there %.1f to %.1f ps" $name $hold $buffer $where $setup $setup_after]
+    incr added
+    incr inserted
+  }
+  if {!$inserted} {
+    break
+  }
+}
+puts "Hold buffers added: $added, registers left: [llength $refused]"
+
+# New cells and the nets on their pins
+set fixed {}
+set new_nets {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend new_nets [$iterm getNet]
+    }
+  }
+}
+
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+
+foreach net [lsort -unique $new_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route {*}$::all_args
+
+# The new wires
+tdr_hold_parasitics $hold_spef

@@ -1,0 +1,220 @@
+Closure of the 1.2 GHz grade
+============================
+
+The grade is the released block at 833 ps: the same RTL cycle for cycle, ports,
+outline, pin plan, bump list, power grid and tile places, with its own limits
+(``signoff/tdr_tile_1g2.limits.toml``, ``signoff/tdr_top_1g2.limits.toml``),
+constraints (``constraints/tdr_*_1g2.*.sdc``) and build folders
+(``build/1g2``). Every make target takes it with ``GRADE=1g2``. All runs here
+used ``FLOW_THREADS=8`` for layout. Slack is in ps, setup at SS and hold at FF.
+The class figures are ``make path-classes GRADE=1g2``, one session a corner with
+the constraints read after the parasitics, as sign-off reads them. At the tree
+stage (``4_cts``) the parasitics are placement estimates; at ``6_final`` they
+are the flow's extraction.
+
+Budgets of the tile
+-------------------
+
+The tile's group budget is the top's 334 ps plus the top's own 50 ps of port
+buffer, wire and skew, 384 ps. The ring, return and status budget comes from
+the links of the released top, measured by ``scripts/link_delays.tcl``
+(``make top-link-delays``) on its routed database with the tile's views:
+
+========= ======= =========================== ==========================
+Links     Count   Longest at SS               Least hold slack at FF
+========= ======= =========================== ==========================
+CW        1,640   54.0 ps                     29.2 ps
+CCW       1,640   42.4 ps                     31.6 ps
+return    1,596   115.8 ps                    27.7 ps
+status    180     112.6 ps                    64.5 ps
+========= ======= =========================== ==========================
+
+At a tile budget of B, each stop keeps 833 - B - 30 ps inside, and a link between
+two stops has 2B - 833 + 30 ps. At 480 ps that is 323 ps inside and 157 ps for
+the link, against the longest of 116 ps. The tile's scan ports keep half the
+period, 416 ps. At the top, a core scan chain's wire from the west edge to the
+farthest stop took 260 ps at placement, so the top's core scan ports get 250 ps
+outside in functional mode (they carry nothing in that mode) and 5 ns in shift
+as before.
+
+Tile
+----
+
+The tile met 833 ps with the 1.0 GHz grade's settings and needed no change.
+Synthesis gave 21,662 cells (21,264 at 1.0 GHz). The placed trial's timing
+report read +14.7 ps at SS, and the routed tile +15.6 ps and +12.1 ps hold in
+the flow. Its whole sign-off (``signoff/tdr_tile_1g2.toml``) passed every check
+but ``record``, which had no row for the new configuration yet: setup +20.5 ps,
+hold +11.4 ps, IR drop 0.36%, leakage 0.0311 mW at TT (0.0215 mW at 1.0 GHz).
+
+========================= ============== ============= =============================
+Class at the tree stage   Setup SS       Hold FF       Worst endpoint
+========================= ============== ============= =============================
+return-hop adder          +27.4          +8.1          ``u_return.out_data[63]``
+inject and accumulate     +21.6          +8.4          ``u_inject`` lane 1 shift
+operand path              +0.2           +8.4          ``u_cw.u_input.out_data[79]``
+ring inputs               +61.1          +8.1          ``cw_in_data[44]``
+ring outputs              +77.3          +34.6         ``ccw_out_tag[4]``
+group inputs              +25.7          +8.4          ``grp_eject_ready``
+group outputs             +98.9          +55.9         ``grp_eject_data[119]``
+========================= ============== ============= =============================
+
+Every tile class closed by threshold and size alone, through the flow's own
+repair: the operand path's +0.2 ps at the tree stage is ``cw_out_ready`` into
+the input skid buffer, which routing left at +15 ps.
+
+Placed trial of the top
+-----------------------
+
+The top was placed and its tree built at 833 ps with the 1.0 GHz grade's
+settings on the grade's routed tile. Ideal clocks after placement read
+-112.4 ps on the core scan outputs (budget 416 ps then) and -51.4 ps on
+``gb_drain_ready``. With the tree:
+
+=============================== ============= ============= =============== ============================
+Class at the tree stage         Setup SS      Hold FF       Closed by       Worst endpoint
+=============================== ============= ============= =============== ============================
+operand inputs ``gb_op_*``      +0.5          -27.1         structure, size ``u_op_skid.skid_data``
+descriptor inputs ``gb_desc_*`` -12.3         -8.9          structure, size ``u_desc_skid.out_data``
+``gb_drain_ready``              -99.7         -5.1          structure       ``u_drain_buffer.waiting[4]``
+drain outputs                   -61.9         +17.1         structure, size ``gb_drain_data[97]``
+controller into stop 0          +276.3        +53.5         --              ``u_injector.cw_out_data``
+controller into stop 11         +297.0        +63.3         --              ``u_injector.ccw_out_data``
+stops into the controller       +362.1        +21.8         --              ``u_slot_table.held``
+ring links                      +229.7        +58.7         --              stop 6 to stop 5
+reset tree                      -21.6         +258.8        placement       ``g_stop[3].u_tile/rst_n``
+group inputs                    +60.6         -5.0          size            ``grp_inject_data``
+group outputs                   +46.5         +61.3         --              ``grp_eject_data``
+controller, internal            -69.6         -13.1         structure       ``read_ptr`` to drain data
+=============================== ============= ============= =============== ============================
+
+The controller's fan-out into both directions, the stops' return into it and
+the ring links have hundreds of picoseconds in hand: at 833 ps they are one
+register and a wire each. The reset tree's miss is one stop's reset register
+placed far from its tile; routing brought it to +142 ps. The global-buffer
+classes are the grade's real problem, as the plan expected.
+
+Global-buffer inputs
+--------------------
+
+The port budgets count from the reference pin at the mean clock arrival, and
+the 5% derates on both clock paths take about 55 ps of setup at SS and 27 ps
+of hold at FF from every input path. At 833 ps an input keeps about 165 ps for
+its cells and wire at SS and needs about 54 ps of them at FF. A path of cells
+is about 2.1 times as slow at SS as at FF, so the window is about 20 ps at FF,
+and only for an endpoint whose shortest and longest paths are the same.
+
+``gb_drain_ready`` opened 136 register enables through a tree and also drove the
+queue count. The grade's drain buffer (``rtl/1g2/tdr_drain_buffer.sv``) loads
+the flit and tag registers through nine clock gates of 16 registers each, which
+the port's ready opens, and forms the queue count both ways ahead of the ready.
+One gate for all 137 registers moved the miss to the gate's enable (-41.5 ps),
+since the gate sits 100 ps up the tree and its setup is 71 ps; nine small gates
+sit close to their registers. ``make drain-equivalence`` proves by k-induction
+(depth 6, 148 s) that the grade's drain buffer drives every output as the
+1.0 GHz grade's does in every cycle after reset, from a shared start state;
+``make drain-equivalence-broken`` finds the counterexample to a copy whose gates
+open only in reset. A first version with the reset in the gates' enable failed
+that proof: it loaded the port registers at a reset's first edge while the port
+stalled, so it was changed.
+
+The operand and descriptor inputs feed a skid register directly and an output
+register through a second select, and synthesis shares the first select
+between them. Hold buffers for the skid register landed on that shared
+segment: on ``gb_op_data[30]`` three of them took 82 ps of setup at SS from the
+output register (-20.8 ps). Writing the output register's select in another
+order left the netlist unchanged, so the fix went into the flow: the grade's
+repair after the tree (``flow/tdr_top_1g2/post_cts.tcl``) leaves the 303 nets
+behind the input buffers alone, so that hold is mended on each register's own
+branch, and makes the shared gate SLVT for the output register's setup.
+
+The flow also read the port budgets against a reference pin that it had chosen
+without parasitics, and, in the routed ECO, with the layout tool's joint-input
+delay, which sign-off's timer does not have. The grade reads its constraints
+after the parasitics at the tree stage and again on the routed parasitics in
+the ECO (``tools/top_route_eco_1g2.tcl``), with that delay off.
+
+Runs of the top
+---------------
+
+=========================================== ======== ======== ======== ======== =========== ===========
+Run                                         op setup op hold  desc     drain    drain ready ECO reading
+                                                              setup,   outputs  setup, hold setup, hold
+                                                              hold
+=========================================== ======== ======== ======== ======== =========== ===========
+1 1.0 GHz settings, tree stage              +0.5     -27.1    -12.3    -61.9    -99.7       --
+                                                              -8.9              -5.1
+2 one port gate, parasitics first, tree     +0.6     -9.9     -7.6     -23.6    -41.5       --
+                                                              -3.8              -22.5
+3 nine port gates, routed                   -4.5     -0.5     -7.2     +27.3    -4.5        -0.2
+                                                              +6.1              +3.8        -3.4
+4 hold margins 5 ps, routed                 -20.7    +3.6     -19.4    +18.0    -25.2       -20.4
+                                                              +3.9              +5.7        +1.5
+6 input buffer nets left alone, routed      -6.2     -8.5     -5.5     --       -3.1        -0.3
+                                                              -1.2              -8.6        -24.6
+7 ECO reads constraints on routed wires     -2.0     -9.0     -1.2     --       --          -1.8
+                                                              -3.0                          -10.1
+8 ECO margins 5 ps                          -3.5     -9.2     -2.8     --       -1.3        -1.8
+                                                              -4.0                          -10.1
+10 reset left out of the gates, SLVT gate   +1.2     -3.1     +0.3     +11.5    +3.7        +0.03
+                                                              -6.9              -8.7        -27.9
+11 ECO timer without joint-input delay      +6.4     -2.8     +6.1     +23.2    +8.7        +1.05
+                                                              -5.8              -8.4        -27.95
+14 hold repair at the D pins                -4.8     met      met      --       -2.0        -9.7
+                                                                                met         -1.3
+15 the same, undone where setup falls       met      met      met      --       met         -0.1
+                                                                                -4.5        -16.5
+=========================================== ======== ======== ======== ======== =========== ===========
+
+Run 5 (the output register's select reordered in the RTL) gave the same
+netlist as run 4 and was withdrawn; run 9 was stopped when the proof found the
+reset in the gates' enable; runs 12 and 13 (exact extraction in the ECO, and the
+layout tool's own hold repair after it) changed nothing: the repair found 46
+endpoints short of hold and added no buffer. A dash is a class with no failing
+endpoint at that corner, "met" a class with none failing. The hold columns are
+at FF; "ECO reading" is the layout tool's own reading at the end of the routed
+ECO, with both corners in one session, whose hold is the worst of SS and FF.
+
+Hold at SS
+----------
+
+The ECO's hold reading stayed near -28 ps while the classes at FF read -8 ps,
+because sign-off checks hold at SS too, and there the port paths are shortest
+against the clock: at SS the derates take about 48 ps from hold, at FF 27 ps.
+In run 11, ``u_ctrl.u_drain_buffer.waiting[2]`` read -22.8 ps of hold at SS and
+-8.4 ps at FF, with +41.9 ps of setup at SS, and 10 more registers of the drain
+queue, the descriptor skid buffer and the slot table were short at SS.
+
+The grade's routed ECO therefore ends with a hold repair of its own
+(``flow/tdr_top_1g2/hold_eco.tcl``): an exact extraction, the constraints read
+after it, and a buffer a round for each register short of hold at either
+corner, placed on its shortest path where the setup slack through that pin
+allows it and taken out again where setup would fall below 3 ps. Only the new
+buffers are placed, the other cells locked, and only their nets routed again.
+Placed before the D pin alone (run 15), the buffers left the queue pointers
+short: their setup comes from their own increment, so a buffer at the D pin
+costs both paths. Placing them earlier on the port's branch is run 16.
+
+The top's cells
+---------------
+
+The released top synthesized to 9,181 cells and placed 22,629 (``make
+cell-origins`` on the closed database of the 1.0 GHz release run, by the names
+that each repair gives its cells):
+
+=================== ======== =================
+Origin              1.0 GHz  1.2 GHz, run 3
+=================== ======== =================
+synthesized         9,184    9,025
+port buffers        3,904    3,904
+hold buffers        8,355    5,383
+slew repair         623      682
+clock tree          415      398
+ties and remaps     148      169
+total               22,629   19,561
+=================== ======== =================
+
+Nearly all hold buffers sit on the 2,028 input ports, whose minimum budget of 0
+stands against a tree of about 250 ps at FF, and on the group ports into the
+tiles. The grade needs fewer: its port registers are clocked closer to the
+reference, and low-threshold gates on the input paths are faster at FF too.
