@@ -23,10 +23,12 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Margins, and the buffers by deficit: the fastest first where the deficit is small. The
-# flow sources this inside a procedure, so what the procedures below share is global.
+# Margins, and the buffers by deficit: the fastest first where the deficit is small. Setup
+# keeps 1.5 ps: with 3 ps, one operand register stayed 0.1 ps short of hold in sign-off, its
+# setup of 20 ps being 1.7 ps more than its buffer takes. The flow sources this inside a
+# procedure, so what the procedures below share is global.
 set ::hold_margin 3.0
-set ::setup_margin 3.0
+set ::setup_margin 1.5
 set ::serial 0
 set added 0
 set refused {}
@@ -61,8 +63,14 @@ proc tdr_try_buffer {load_pin cell} {
   }
   set buffer [tdr_driver $load_name]
   set after [get_property [get_pins $load_name] slack_max]
-  if {$after < $::setup_margin && $cell ne "BUFx2_ASAP7_75t_SL"} {
-    $buffer swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+
+  # Faster twins where setup falls below its margin: into one small load a stronger
+  # SLVT buffer is quicker than BUFx2, and still holds a few picoseconds at FF
+  foreach faster {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} {
+    if {$after >= $::setup_margin} {
+      break
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $faster]
     set after [get_property [get_pins $load_name] slack_max]
   }
   if {$after >= $::setup_margin} {
@@ -135,6 +143,45 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 puts "Hold buffers added: $added, registers left: [llength $refused]"
+
+# Registers still short, where no buffer fits, get a slower threshold on a gate of their
+# shortest path instead, a step at a time (SLVT to LVT to RVT), from the endpoint back,
+# wherever the setup slack through that gate keeps its margin
+set slowed 0
+foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $::hold_margin] {
+  set name [get_full_name [get_property $end endpoint]]
+  if {![dict exists $register_pins $name]} {
+    continue
+  }
+  foreach point [lreverse [lrange [get_property $end points] 1 end]] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set slower [string map {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} [$master getName]]
+    if {$slower eq [$master getName] || [[ord::get_db] findMaster $slower] eq "NULL"} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $slower]
+    set pin_name [get_full_name $pin]
+    if {[get_property [get_pins $pin_name] slack_max] < $::setup_margin} {
+      $inst swapMaster $master
+      continue
+    }
+    incr slowed
+    set hold_now [get_property [get_pins $name] slack_min]
+    puts [format "  %s: %s made %s, hold now %.1f ps" $name [$inst getName] $slower $hold_now]
+    if {$hold_now >= $::hold_margin} {
+      break
+    }
+  }
+}
+puts "Gates made slower for hold: $slowed"
 
 # New cells and the nets on their pins
 set fixed {}
