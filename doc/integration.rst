@@ -427,3 +427,96 @@ top's own cells     0.0181 mW 0.0093 mW
 All figures are from the release run (``runs/release.rst``), in which the
 whole sign-off of each recovered level passed with ``--release``, its leakage
 goal of 0.012 mW included.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is the same block for a chip whose core clock runs at 833 ps.
+It drops into the same slot: outline, pins, bump list, power grid, tile places,
+scan chains and the behavior at every port in every cycle are those of the
+1.0 GHz grade, so the sections above hold for it except where this section says
+otherwise. Its figures come from the clean-checkout ``make signoff GRADE=1g2
+SIGNOFF_FLAGS=--record`` of commit ``6b4ddb2`` (``runs/release_1g2.rst``),
+called the *grade run* below; that run is not the release run, which has not run
+yet, and flat timing across both levels still misses at the global-buffer ports
+(Timing).
+
+Views
+~~~~~
+
+The grade has its own views, built with ``GRADE=1g2`` into ``build/1g2`` and
+collected by ``make handoff GRADE=1g2 HANDOFF_FROM=eco`` into
+``build/1g2/handoff`` under the same names as the 1.0 GHz grade's. They must not
+be mixed with the 1.0 GHz grade's: the tile views of one grade hold that grade's
+tile, and each top's views and GDS carry its own grade's tiles.
+
+============================ ================================ ===============================
+Item                         1.0 GHz grade                    1.2 GHz grade
+============================ ================================ ===============================
+sign-off configurations      ``signoff/tdr_tile*.toml``,      ``signoff/tdr_tile_1g2*.toml``,
+                             ``signoff/tdr_top*.toml``        ``signoff/tdr_top_1g2*.toml``
+constraints                  ``constraints/tdr_*.func.sdc``,  ``constraints/tdr_*_1g2.func.sdc``,
+                             ``.shift.sdc``                   ``_1g2.shift.sdc``
+build and hand-off           ``build/``, ``build/handoff``    ``build/1g2/``,
+                                                              ``build/1g2/handoff``
+============================ ================================ ===============================
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the block's registers, as
+above, and keep the global buffer's and the groups' share of the cycle.
+
+=========================================== =============== ============== ======
+Ports                                       Clock           Input, output  Mode
+=========================================== =============== ============== ======
+``gb_*``                                    ``clk``         542 ps         func
+``grp_*``                                   ``clk``         334 ps         func
+``cfg_*``                                   ``reg_clk``     2000 ps        func
+``scan_en``, ``scan_in[50:0]``,             ``clk``         250 ps         func
+``scan_out[50:0]``
+``scan_in[51]``, ``scan_out[51]``           ``reg_clk``     2000 ps        func
+every port but the resets                   either          5000 ps        shift
+``rst_n``, ``reg_rst_n``                    its own         asynchronous   both
+=========================================== =============== ============== ======
+
+Each reset pin and each register-port crossing is bounded by one core period,
+833 ps. In the top's sign-off of the grade run the worst global-buffer input
+kept +1.9 ps of setup at SS (``gb_desc_data[10]`` into
+``u_ctrl.u_desc_skid.out_data[10]``) and the worst hold +0.5 ps at FF, so the
+chip must deliver the budgets exactly as stated.
+
+Clocks
+~~~~~~
+
+Mean arrival at the tiles' registers and at the controller's, from the clock
+pin (checks of the grade run, ``make top-clock-report GRADE=1g2``):
+
+====== ================ ================== ======================== ==============
+Corner Tile clock pins  Tiles' registers   Controller's registers   Tile pins'
+       (spread)         (mean)             against the tiles'       spread limit
+====== ================ ================== ======================== ==============
+SS     2.4 ps           464.3 ps           21.8 ps later            10 ps
+TT     3.0 ps           332.7 ps           7.5 ps later             10 ps
+FF     3.6 ps           258.9 ps           0.7 ps later             10 ps
+====== ================ ================== ======================== ==============
+
+The controller's registers stay within the 30 ps that the plan allows, but at
+SS they see the clock 21.8 ps after the tiles'. The top's own sign-off counts
+the port budgets from the controller's registers, which are the block's only
+registers at that level, and passes; timed flat with the tiles' registers, the
+mean moves 21.8 ps earlier at SS, and the global-buffer ports then miss setup
+by 27.6 ps on ``gb_op_ready`` and hold by 18.8 ps on the descriptor inputs
+(flat timing of the grade run). The chip should take the budgets as counted
+from the controller's registers until that is closed.
+
+Power
+~~~~~
+
+The grade keeps the 1.0 GHz grade's bumps and grid. In the grade run the static
+drop of the closed tile was 0.36% from its M6 pins (limit 1%) and that of the
+closed top 1.41% from the bumps with each tile's power (limit 2%). One closed
+ring drew 192.6 mW at TT on the top bench's sustained workload (top sign-off),
+about 1.2 times the 1.0 GHz grade's, so eight rings draw about 1.54 W on that
+workload. Standard-cell leakage at TT of the whole closed ring was 0.3328 mW
+(checks, ``make vt-mix GRADE=1g2``).

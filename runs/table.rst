@@ -51,6 +51,15 @@ release, flat                routed, extracted     +12.1   0     +8.7   --      
 release, tile recovered      whole sign-off        +13.2   0     +10.9  --       0     3,950      release
 release, top recovered       whole sign-off        +18.9   0     +8.7   --       0     3,166      release
 release, flat recovered      routed, extracted     +11.8   0     +8.7   --       --    --         release
+1g2 tile, 1.0 settings       final, flow report    +15.6   0     +12.1  --       0     --         grade_1g2
+1g2 tile                     whole sign-off        +20.5   0     +11.4  --       0     3,943      grade_1g2
+1g2 top trial, 1.0 settings  repaired placement    -112.4  -3445 +24.2  --       --    --         grade_1g2
+1g2 top trial, 1.0 settings  clock tree, repaired  -195.0  --    -34.7  --       --    --         grade_1g2
+1g2 top, nine port gates     final, flow report    -0.2    --    -3.4   --       --    --         grade_1g2
+1g2 top, hold repair         partial sign-off      +1.9    0     +0.5   --       --    --         grade_1g2
+1g2 clean run, tile          whole sign-off        +20.5   0     +11.4  --       0     3,943      release_1g2
+1g2 clean run, top           whole sign-off        +1.9    0     +0.5   --       0     3,223      release_1g2
+1g2 clean run, flat          routed, extracted     -27.6   -375  -18.8  --       --    --         release_1g2
 ============================ ===================== ======= ===== ====== ======== ===== ========== ================
 
 The top's first placement (ACC_DEPTH 12, tile views written from a placed tile,
@@ -66,3 +75,7 @@ row carries the layout tool's joint-input delay, which later rows leave out.
 it; "partial sign-off" is ``signoff run --only slack,electrical``, except for
 the trim at both corners, which ran ``--only slack,clocks``. Its flat row reads
 that run's top files and the clean checkout's tile sign-off files.
+
+Rows that start with ``1g2`` are the 1.2 GHz grade at 833 ps (``GRADE=1g2``).
+Their flat row reads hold at SS, where the grade's global-buffer inputs are
+shortest against the clock; at FF flat hold was -0.0 ps.
