@@ -177,12 +177,17 @@ top-eco-views: $(ECO_TOP_VIEW_FILES)
 # shift and reset on the recovered netlists, flat timing on the recovered runs' netlists and
 # parasitics, the record, and the recovered top's views for the hand-off
 .PHONY: eco-checks
+# Each check runs even when one before it failed, and the target fails at the end, so a
+# flat-timing miss still leaves the record of the recovery written.
 eco-checks: tile-eco top-eco top-eco-views
-	$(MAKE) --no-print-directory tile-scan-shift SCAN_SIM_NETLIST=$(ECO_TILE)/6_final.v TILE_SCAN_SIM=$(ECO_TILE)/scan_shift
+	@status=0; \
+	$(MAKE) --no-print-directory tile-scan-shift SCAN_SIM_NETLIST=$(ECO_TILE)/6_final.v TILE_SCAN_SIM=$(ECO_TILE)/scan_shift \
+	  || status=1; \
 	$(MAKE) --no-print-directory top-scan-shift TOP_SCAN_NETLIST=$(ECO_TOP)/6_final.v TOP_TILE_NETLIST=$(ECO_TILE)/6_final.v \
-	  TOP_SCAN_SIM=$(ECO_TOP)/scan_shift
+	  TOP_SCAN_SIM=$(ECO_TOP)/scan_shift || status=1; \
 	$(MAKE) --no-print-directory reset-check-tile-final reset-check-top-final \
-	  TILE_BUILD=$(ECO_TILE) TOP_BUILD=$(ECO_TOP) CHECKS_BUILD=$(ECO_BUILD)/checks
+	  TILE_BUILD=$(ECO_TILE) TOP_BUILD=$(ECO_TOP) CHECKS_BUILD=$(ECO_BUILD)/checks || status=1; \
 	$(MAKE) --no-print-directory flat-timing CHECKS_BUILD=$(ECO_BUILD)/checks \
-	  TILE_SIGNOFF_OUT=build/signoff/$(TILE_NAME)_eco TOP_SIGNOFF_OUT=build/signoff/$(TOP_NAME)_eco
-	$(MAKE) --no-print-directory eco-record
+	  TILE_SIGNOFF_OUT=build/signoff/$(TILE_NAME)_eco TOP_SIGNOFF_OUT=build/signoff/$(TOP_NAME)_eco || status=1; \
+	$(MAKE) --no-print-directory eco-record || status=1; \
+	exit $$status
