@@ -13,6 +13,34 @@ tdr_tile,setup_slack_ns,0.014669
 tdr_tile,synth_cells,21264
 tdr_tile,timed_endpoints,22712
 tdr_tile,wire_length_um,133856
+tdr_tile_1g2,bench_operand_hop_cycles,2
+tdr_tile_1g2,bench_return_hop_cycles,5
+tdr_tile_1g2,cell_area_um2,3942.9
+tdr_tile_1g2,core_area_um2,5887.02
+tdr_tile_1g2,die_area_um2,6237.76
+tdr_tile_1g2,excepted_endpoints,0
+tdr_tile_1g2,exceptions,2
+tdr_tile_1g2,hold_slack_ns,0.011368
+tdr_tile_1g2,period_ns,0.833
+tdr_tile_1g2,power_mw,15.1433
+tdr_tile_1g2,setup_slack_ns,0.020464
+tdr_tile_1g2,synth_cells,21662
+tdr_tile_1g2,timed_endpoints,22712
+tdr_tile_1g2,wire_length_um,135693
+tdr_tile_1g2_eco,bench_operand_hop_cycles,2
+tdr_tile_1g2_eco,bench_return_hop_cycles,5
+tdr_tile_1g2_eco,cell_area_um2,3948.13
+tdr_tile_1g2_eco,core_area_um2,5887.02
+tdr_tile_1g2_eco,die_area_um2,6237.76
+tdr_tile_1g2_eco,excepted_endpoints,0
+tdr_tile_1g2_eco,exceptions,2
+tdr_tile_1g2_eco,hold_slack_ns,0.011513
+tdr_tile_1g2_eco,period_ns,0.833
+tdr_tile_1g2_eco,power_mw,15.0648
+tdr_tile_1g2_eco,setup_slack_ns,0.019986
+tdr_tile_1g2_eco,synth_cells,21662
+tdr_tile_1g2_eco,timed_endpoints,22712
+tdr_tile_1g2_eco,wire_length_um,135822
 tdr_tile_eco,bench_operand_hop_cycles,2
 tdr_tile_eco,bench_return_hop_cycles,5
 tdr_tile_eco,cell_area_um2,3949.71
@@ -42,6 +70,36 @@ tdr_top,setup_slack_ns,0.018474
 tdr_top,synth_cells,9190
 tdr_top,timed_endpoints,34288
 tdr_top,wire_length_um,217230
+tdr_top_1g2,bench_drain_flits_per_kcycle,1000
+tdr_top_1g2,bench_operand_flits_per_kcycle,2000
+tdr_top_1g2,cell_area_um2,3223.22
+tdr_top_1g2,core_area_um2,98762.8
+tdr_top_1g2,die_area_um2,98990.9
+tdr_top_1g2,excepted_endpoints,204
+tdr_top_1g2,exceptions,16
+tdr_top_1g2,hold_slack_ns,0.000522
+tdr_top_1g2,max_delays_ns,0.833
+tdr_top_1g2,period_ns,0.833
+tdr_top_1g2,power_mw,192.57
+tdr_top_1g2,setup_slack_ns,0.001936
+tdr_top_1g2,synth_cells,9022
+tdr_top_1g2,timed_endpoints,34300
+tdr_top_1g2,wire_length_um,217703
+tdr_top_1g2_eco,bench_drain_flits_per_kcycle,1000
+tdr_top_1g2_eco,bench_operand_flits_per_kcycle,2000
+tdr_top_1g2_eco,cell_area_um2,3225.56
+tdr_top_1g2_eco,core_area_um2,98762.8
+tdr_top_1g2_eco,die_area_um2,98990.9
+tdr_top_1g2_eco,excepted_endpoints,204
+tdr_top_1g2_eco,exceptions,16
+tdr_top_1g2_eco,hold_slack_ns,0.001066
+tdr_top_1g2_eco,max_delays_ns,0.833
+tdr_top_1g2_eco,period_ns,0.833
+tdr_top_1g2_eco,power_mw,191.505
+tdr_top_1g2_eco,setup_slack_ns,-0.033532
+tdr_top_1g2_eco,synth_cells,9022
+tdr_top_1g2_eco,timed_endpoints,34300
+tdr_top_1g2_eco,wire_length_um,217745
 tdr_top_eco,bench_drain_flits_per_kcycle,1000
 tdr_top_eco,bench_operand_flits_per_kcycle,2000
 tdr_top_eco,cell_area_um2,3222.35
