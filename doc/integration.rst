@@ -518,5 +518,19 @@ drop of the closed tile was 0.36% from its M6 pins (limit 1%) and that of the
 closed top 1.41% from the bumps with each tile's power (limit 2%). One closed
 ring drew 192.6 mW at TT on the top bench's sustained workload (top sign-off),
 about 1.2 times the 1.0 GHz grade's, so eight rings draw about 1.54 W on that
-workload. Standard-cell leakage at TT of the whole closed ring was 0.3328 mW
-(checks, ``make vt-mix GRADE=1g2``).
+workload. Standard-cell leakage at TT of the whole ring was 0.3328 mW closed and
+0.1609 mW recovered (``make vt-mix`` and ``make eco-record`` with ``GRADE=1g2``),
+against 0.2395 and 0.1164 mW for the 1.0 GHz grade. The recovered levels'
+drops were 0.36% in the tile and 1.41% at the top.
+
+Recovered design
+~~~~~~~~~~~~~~~~
+
+The recovered tile passed its whole sign-off in the grade run. The recovered top
+did not: its recovered tile's view puts 174.8 ps of setup on
+``grp_eject_ready``, and with the port's buffer and the controller's late clock
+the group ready inputs miss setup by 33.5 ps at SS. The grade run collected both
+hand-offs, the closed design (``build/1g2/handoff_closed``, both levels' own
+sign-off PASS) and the recovered one (``build/1g2/handoff``, top FAIL). Until
+the grade is closed, the closed design is the one to integrate, with the
+leakage that the table in ``runs/release_1g2.rst`` gives for it.

@@ -21,4 +21,154 @@ holds the record.
 Recording run
 -------------
 
-RESULTS
+``make signoff GRADE=1g2 FLOW_THREADS=8 SIGNOFF_FLAGS=--record`` then ran on a
+fresh clone of ``6b4ddb2`` with an empty build folder from 22:23:08, with
+``HOME`` set to an empty folder. It rebuilt both levels of the grade from
+synthesis, ran every step of ``make signoff`` and wrote the grade's four
+configurations' figures to ``runs/signoff.csv``, which were then committed
+unchanged. It did not apply the release bars.
+
+The tile's figures equal those of the closure's own build to the last digit
+(setup +20.464 ps, hold +11.368 ps, IR drop 0.361%), as the flow repeats exactly
+at a fixed thread count.
+
+================================ ============================================================== ======
+Step                             Result                                                         Pass
+================================ ============================================================== ======
+tile, whole sign-off             SIGNOFF PASS, 27 checks; setup +20.5 ps SS, hold +11.4 ps      yes
+                                 FF, IR 0.36%, leakage 0.0311 mW at TT
+top, whole sign-off              SIGNOFF PASS, 29 checks; setup +1.9 ps SS, hold +0.5 ps FF     yes
+                                 (+3.3 ps at SS), IR 1.41%, power 192.6 mW at TT
+scan shift                       52 chains of the top flushed; the tile's 4 in its sign-off     yes
+                                 step
+reset check                      6 runs, RTL, synthesized and routed, both levels               yes
+Vt mix                           tile 6.5% SLVT, 82.0% RVT, 0.0257 mW at TT; top 6.6%,          yes
+                                 85.1%, 0.0239 mW; all levels 6.5%, 82.2%, 0.3328 mW
+floorplan figures and checks     tile 61.1% at the floorplan; channels 4.698 to 11.880 um;      yes
+                                 both floorplan checks clean
+clock report                     tile pins 2.4 / 3.0 / 3.6 ps apart at SS / TT / FF;            yes
+                                 controller 21.8 / 7.5 / 0.7 ps after the tiles (limit 30)
+flat timing                      setup -27.6 ps SS (42 endpoints), hold -18.8 ps SS (277),      no
+                                 -0.0 ps FF; shift mode the same hold
+bump list                        committed list equals a fresh one                              yes
+mutant proof                     PASS by k-induction at depth 6, 17 s                           yes
+drain buffer proof               PASS by k-induction at depth 6, 186 s                          yes
+tile recovery                    2,377 swaps, 108 resizes; setup 16.88 to 16.80 ps SS, hold     yes
+                                 12.06 to 12.08 ps FF, 0.025745 to 0.012405 mW TT
+top recovery                     2,137 swaps, 93 resizes; hold 1.45 to 1.54 ps FF, 0.026222      yes
+                                 to 0.012152 mW TT (setup in the recovery's own reading below)
+tile ECO, whole sign-off         SIGNOFF PASS, 28 checks, frozen included; setup +20.0 ps SS,   yes
+                                 hold +11.5 ps FF, IR 0.36%, leakage 0.0143 mW (goal 0.016)
+top ECO, whole sign-off          SIGNOFF FAIL, 29 of 30 checks; setup -33.5 ps SS at 13 group    no
+                                 inputs, hold +1.1 ps FF, IR 1.41%, leakage 0.0128 mW (goal
+                                 0.016)
+ECO checks: scan shift, reset    4 and 52 chains flushed; both recovered netlists               yes
+ECO checks: flat timing          setup -20.4 ps SS, hold -19.3 ps SS and -1.1 ps FF             no
+ECO clock report                 tile pins and controller as on the closed top, PASS at every   yes
+                                 corner
+ECO record and hand-off          not written by the run: ``eco-checks`` stopped at flat         no
+                                 timing before ``eco-record``, and the hand-off then lacked its
+                                 records
+================================ ============================================================== ======
+
+Flat timing
+-----------
+
+Flat timing across both levels reads the port budgets against the mean clock
+arrival of all the block's registers, most of which are in the tiles. The top's
+own sign-off sees the tiles as macros and reads them against the controller's
+registers. In the grade the two differ by 21.8 ps at SS, and the global-buffer
+ports, which the top closes with +1.9 ps of setup and +0.5 ps of hold, miss::
+
+  flat-timing func slow: setup -0.0276 ns (TNS -0.3746), hold -0.0188 ns (TNS -1.5251); links setup/hold ns: cw 0.1284/0.0473, ccw 0.0840/0.0596, ret 0.2781/0.0434, sts 0.2755/0.1338, grp 0.0409/0.0593, reset 0.2051/0.3199
+  flat-timing func fast: setup 0.1213 ns (TNS 0.0000), hold -0.0000 ns (TNS -0.0000); links setup/hold ns: cw 0.4355/0.0273, ccw 0.4119/0.0331, ret 0.5531/0.0240, sts 0.5396/0.0705, grp 0.2228/0.0162, reset 0.4430/0.1897
+
+The worst setup paths are outputs (``gb_op_ready`` -27.7 ps, ``gb_drain_tag[4]``
+-26.0 ps, ``gb_drain_valid`` -23.9 ps) and the worst hold paths the descriptor
+and operand skid registers and the drain queue (``u_desc_skid.out_data[29]``
+-18.8 ps, ``u_drain_buffer.have_flit`` -18.4 ps). Every link between stops, the
+group links and the reset tree met, with at least 16.2 ps of hold and 40.9 ps of
+setup.
+
+The cause lies in the clock tree; what follows is read from the flow's logs and
+was not tried. The tree builder balances the controller's registers to the tile
+pins plus the tiles' insertion on placement estimates, which put the tile pins
+at 305 to 329 ps at SS after the tree and the trim, against 257 to 277 ps once
+routed. The
+trim on the routed wires then brings the tile pins together again (2.2 ps at
+SS, 3.8 ps at FF), but nothing moves the controller against them, and with the
+grade's tile, whose own insertion is 204 ps at SS against the 1.0 GHz grade's
+239 ps, the controller's registers ended 21.8 ps after the tiles' at SS and
+0.7 ps at FF. The 1.0 GHz grade ended 7.3 ps ahead at SS, which its port paths
+could absorb. The next step is to bring the tile pins and the controller's
+registers to one mean on the routed wires, judged at SS and FF together, as the
+trim already does among the tile pins.
+
+The run ended at 00:23:28 with exit status 2, after 2 h 0 min 19 s, in at most
+8.6 GB. ``eco-checks`` ran its steps as one recipe, so flat timing's miss stopped
+it before the record of the recovery; it now runs every step and fails at the
+end. ``make eco-record GRADE=1g2`` and the two hand-offs were then run by hand
+in the same build folder, with nothing rebuilt: ``make handoff GRADE=1g2
+HANDOFF_FROM=eco`` collected 30 files with the recovered top's verdict FAIL, and
+``make handoff GRADE=1g2 HANDOFF_FROM=closed HANDOFF=build/1g2/handoff_closed``
+28 files with both verdicts PASS.
+
+Recovered top
+-------------
+
+The recovered top misses setup at SS on the group ready inputs::
+
+  fail setup/func/SS: -0.033532 ns (at least 0), grp_eject_ready[7] to g_stop[7].u_tile/grp_eject_ready; 13 of 15270 endpoints miss, by 0.2681 ns in all
+
+The recovered tile's slow view gives ``grp_eject_ready`` 174.8 ps of setup at
+the tile's clock pin; the tile's recovery met its own 384 ps budget there with
+its 15 ps margin. At the top the port's buffer takes 40 ps, and the budget
+counts from the controller's registers, which see the clock 21.8 ps after the
+tiles' at SS, so the tile's side gets less than the 449 ps that its budget
+assumes. With the closed tile's views the same top path met it. The recovery's
+own reading shows the step: setup at SS +4.7 ps on the closed levels and
+-31.8 ps on the recovered ones (``build/1g2/eco/leakage_recovery.rst``). The
+recovery's timer, with three corners in one session, read the closed top's
+setup at -30.9 ps where sign-off read +1.9 ps; we did not trace that reading
+further.
+
+Vt mix, leakage and drop beside the 1.0 GHz grade
+-------------------------------------------------
+
+Leakage is the standard cells' at TT from the layout tool (``make vt-mix`` and
+``make eco-record``); all levels count twelve tiles and the top's own cells. The
+1.0 GHz figures are from its release run (``runs/release.rst``), the 1.2 GHz ones
+from this run.
+
+=========== ========= ============= ============= ============== ===========
+Level       State     1.0 GHz Vt    1.0 GHz       1.2 GHz Vt     1.2 GHz
+                      (SLVT, RVT)   leakage (mW)  (SLVT, RVT)    leakage (mW)
+=========== ========= ============= ============= ============== ===========
+tile        closed    4.8%, 80.3%   0.0188        6.5%, 82.0%    0.0257
+tile        recovered 1.6%, 91.0%   0.0090        2.5%, 90.2%    0.0124
+top's own   closed    3.3%, 92.9%   0.0135        6.6%, 85.1%    0.0239
+top's own   recovered 1.1%, 97.1%   0.0080        3.1%, 94.5%    0.0120
+all levels  closed    --            0.2395        6.5%, 82.2%    0.3328
+all levels  recovered 1.5%, 91.4%   0.1164        2.5%, 90.5%    0.1609
+=========== ========= ============= ============= ============== ===========
+
+Static IR drop (sign-off, VDD or VSS whichever is larger): tile 0.45% at
+1.0 GHz and 0.36% at 1.2 GHz, closed and recovered; top 1.18% closed and 1.17%
+recovered at 1.0 GHz, 1.41% closed and 1.41% recovered at 1.2 GHz, against 1%
+and 2%.
+
+The 1.0 GHz grade
+-----------------
+
+Nothing that the 1.0 GHz grade's stages read has changed: its constraints,
+configurations, RTL, flow configurations, hooks and the tools' scripts are as at
+``c09bb23``, and the make includes expand every name as before when ``GRADE`` is
+empty. ``make -n tile-final top-final tile-views top-views tile-signoff
+top-signoff tile-eco top-eco`` in fresh clones of ``c09bb23`` and of this
+commit, with empty build folders, prints the same 67 commands, but for the
+tile's functional SDC, which the flow now gets on its command line with the
+value that its configuration gives, and a doubled space in one list of hashed
+files. So the 1.0 GHz grade was not signed off again, and its release record
+stands. ``make signoff`` now runs every step even when one fails, and the
+1.0 GHz grade's recovered top got the clock report that its release run had
+left out (``runs/recovered_clock_report.rst``).
