@@ -132,6 +132,54 @@ recovery's timer, with three corners in one session, read the closed top's
 setup at -30.9 ps where sign-off read +1.9 ps; we did not trace that reading
 further.
 
+Vt mix of the closed grade by unit
+----------------------------------
+
+``make vt-mix GRADE=1g2`` in this run, on the closed databases; leakage at TT.
+The tile's low-threshold cells sit in the accumulator and the two adders of the
+inject and return stages, the top's in the operand and descriptor skid buffers
+and the slot table, which hold the global-buffer paths. Every unit stays far
+below 35% SLVT but the top's port cells (44%, 91 cells), which count into the
+top's 6.6%.
+
+Tile:
+
+=============== ===== ==== ==== ==== ====== ============
+Unit            Cells RVT  LVT  SLVT SLVT % Leakage (mW)
+=============== ===== ==== ==== ==== ====== ============
+clock tree      240   226  1    13   5.4    0.001241
+ports and other 313   304  9    0    0.0    0.000026
+u_accumulator   6653  5731 307  615  9.2    0.007586
+u_ccw           2586  2377 127  82   3.2    0.001606
+u_cw            2627  2534 46   47   1.8    0.001113
+u_eject         723   564  137  22   3.0    0.000395
+u_inject        5767  4428 910  429  7.4    0.006812
+u_return        6988  5049 1452 487  7.0    0.006954
+u_status        92    92   0    0    0.0    0.000009
+=============== ===== ==== ==== ==== ====== ============
+
+Top's own cells:
+
+===================== ===== ==== ==== ==== ====== ============
+Unit                  Cells RVT  LVT  SLVT SLVT % Leakage (mW)
+===================== ===== ==== ==== ==== ====== ============
+clock tree            492   450  1    41   8.3    0.003710
+ports and other       91    50   1    40   44.0   0.000218
+tile links            6869  5142 1307 420  6.1    0.007460
+u_ctrl                22    20   2    0    0.0    0.000009
+u_ctrl.u_ccw_sink     23    22   0    1    4.3    0.000009
+u_ctrl.u_cfg_port     222   222  0    0    0.0    0.000024
+u_ctrl.u_cw_sink      39    39   0    0    0.0    0.000007
+u_ctrl.u_desc_queue   1584  1536 19   29   1.8    0.000485
+u_ctrl.u_desc_skid    440   315  21   104  23.6   0.000839
+u_ctrl.u_drain_buffer 7480  7058 163  259  3.5    0.005371
+u_ctrl.u_injector     1694  1603 55   36   2.1    0.000733
+u_ctrl.u_op_skid      2756  2046 269  441  16.0   0.003652
+u_ctrl.u_reg_file     539   469  23   47   8.7    0.000564
+u_ctrl.u_reset_sync   5     5    0    0    0.0    0.000001
+u_ctrl.u_slot_table   322   236  17   69   21.4   0.000783
+===================== ===== ==== ==== ==== ====== ============
+
 Vt mix, leakage and drop beside the 1.0 GHz grade
 -------------------------------------------------
 
