@@ -317,13 +317,20 @@ top-views: $(TOP_VIEW_FILES)
 # Delays of the links between stops on the routed top, at SS (longest) and FF (shortest),
 # from which the tile's ring budgets are derived
 LINK_DELAYS := $(TOP_BUILD)/link_delays
+
+# $(call link_run,CORNER,CHECK)
+define link_run
+	LIBS="$(call top_corner_libs,$(1))" CORNER=$(1) CHECK=$(2) \
+	  DESIGN_DB=$(abspath $(TOP_BUILD))/6_final.odb SPEF=$(abspath $(TOP_SPEF)) SDC=$(PROJECT_ROOT)/$(TOP_SDC) \
+	  TIMER_TOOL_TCL=$(PROJECT_ROOT)/tools/flat_timing.tcl OUT=$(abspath $(LINK_DELAYS))/$(1).tsv \
+	  $(LAYOUT) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/scripts/link_delays.tcl > $(LINK_DELAYS)/$(1).log 2>&1 || status=1; \
+	grep '^link-delays' $(LINK_DELAYS)/$(1).log || { status=1; tail -5 $(LINK_DELAYS)/$(1).log; };
+endef
+
 .PHONY: top-link-delays
 top-link-delays: $(TOP_SPEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
-	mkdir -p $(LINK_DELAYS)
-	status=0; for corner in SS FF; do \
-	  LIBS="$(call top_corner_libs,$$corner)" CORNER=$$corner CHECK=$$([ $$corner = SS ] && echo max || echo min) \
-	    DESIGN_DB=$(abspath $(TOP_BUILD))/6_final.odb SPEF=$(abspath $(TOP_SPEF)) SDC=$(PROJECT_ROOT)/$(TOP_SDC) \
-	    TIMER_TOOL_TCL=$(PROJECT_ROOT)/tools/flat_timing.tcl OUT=$(abspath $(LINK_DELAYS))/$$corner.tsv \
-	    $(LAYOUT) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/scripts/link_delays.tcl > $(LINK_DELAYS)/$$corner.log 2>&1 || status=1; \
-	  grep '^link-delays' $(LINK_DELAYS)/$$corner.log || { status=1; tail -5 $(LINK_DELAYS)/$$corner.log; }; \
-	done; exit $$status
+	@mkdir -p $(LINK_DELAYS)
+	@status=0; \
+	$(call link_run,SS,max) \
+	$(call link_run,FF,min) \
+	exit $$status
