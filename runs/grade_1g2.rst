@@ -29,6 +29,11 @@ return    1,596   115.8 ps                    27.7 ps
 status    180     112.6 ps                    64.5 ps
 ========= ======= =========================== ==========================
 
+On the grade's own routed top (the closed top of ``runs/release_1g2.rst``, same
+build) the same measurement gave 81.7, 119.0, 123.2 and 142.1 ps at SS for the
+four kinds, the last two including the controller's logic behind stop 11, with
+at least 190.3 ps of setup and 25.9 ps of hold left on every link.
+
 At a tile budget of B, each stop keeps 833 - B - 30 ps inside, and a link between
 two stops has 2B - 833 + 30 ps. At 480 ps that is 323 ps inside and 157 ps for
 the link, against the longest of 116 ps. The tile's scan ports keep half the
