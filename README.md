@@ -28,8 +28,8 @@ record in `runs/signoff.csv` (`runs/release_1g2.rst`). Two targets are missed
 and stand in `tb/pending`: flat timing across both levels at the global-buffer
 ports, and setup of the recovered top at the group inputs. Both trace back
 mainly to the controller's registers, which see the clock 21.8 ps after the
-tiles' at SS. The release run of version 1.1, with the release bars, has not run: it needs
-that record, which sign-off will not write in a release run. Both hand-offs of
+tiles' at SS. The release run of version 1.1, with the release bars, has not
+run yet; the record that it compares with is now committed. Both hand-offs of
 the grade were collected in that run's build folder, the closed design (whose own sign-off
 passes at both levels) and the recovered one. The closure is described in
 `runs/grade_1g2.rst`.
