@@ -132,6 +132,18 @@ recovery's timer, with three corners in one session, read the closed top's
 setup at -30.9 ps where sign-off read +1.9 ps; we did not trace that reading
 further.
 
+One trial after the run, in the closure's own build of the same commit, gave the
+tile's recovery a setup margin of 40 ps instead of 15 (``make tile-eco GRADE=1g2
+ECO_TILE_SETUP_MARGIN_PS=40``, then the top's recovery on its views). The tile
+then kept more of its low-threshold cells (1,790 swaps, 153 resizes, 0.0155 mW
+at TT in the layout tool against 0.0124 mW), and the recovered top read -2.2 ps
+of setup at SS and +1.2 ps of hold at FF in the project's one-corner reading,
+which came within 1 ps of sign-off's on the closed top. No sign-off ran on it,
+and it was not committed: the tile's leakage would then miss its goal of
+0.016 mW in sign-off's power check (about 0.018 mW by the ratio of 1.15 seen on
+the tile), and the top would still miss by 2 ps. Balancing the controller to the
+tiles (Flat timing) gives back the 21.8 ps that this path loses at the top.
+
 Vt mix of the closed grade by unit
 ----------------------------------
 
