@@ -48,7 +48,11 @@ $(ECO_TILE)/closed/6_final.odb: $(TILE_BUILD)/6_final.odb
 	mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_TILE_RESULTS) &: $(ECO_TILE)/closed/6_final.odb $(PROJECT_ROOT)/eco/vt_recovery.tcl \
+# The margins and the tool's version are inputs too, so a change of either redoes the run
+$(eval $(call content_stamp,$(ECO_TILE)/settings.sha256,$(PROJECT_ROOT)/eco/vt_recovery.tcl,\
+  $(ECO_TILE_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(LAYOUT_VERSION)))
+
+$(ECO_TILE_RESULTS) &: $(ECO_TILE)/closed/6_final.odb $(ECO_TILE)/settings.sha256 \
     constraints/tdr_tile.flow.sdc $(TILE_SDC)
 	$(call eco_run,$(ECO_TILE),$(TILE_SLOW_LIBS),$(call TILE_CORNER_LIBS,FF),$(call TILE_CORNER_LIBS,TT),\
 	  constraints/tdr_tile.flow.sdc,$(TILE_DONT_USE),$(ECO_TILE_SETUP_MARGIN_PS),TILE_FUNC_SDC=$(PROJECT_ROOT)/$(TILE_SDC))
@@ -85,7 +89,10 @@ $(ECO_TOP)/closed/6_final.odb: $(TOP_BUILD)/6_final.odb
 	mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_TOP_RESULTS) &: $(ECO_TOP)/closed/6_final.odb $(ECO_TILE_VIEW_FILES) $(PROJECT_ROOT)/eco/vt_recovery.tcl \
+$(eval $(call content_stamp,$(ECO_TOP)/settings.sha256,$(PROJECT_ROOT)/eco/vt_recovery.tcl,\
+  $(ECO_TOP_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(LAYOUT_VERSION)))
+
+$(ECO_TOP_RESULTS) &: $(ECO_TOP)/closed/6_final.odb $(ECO_TILE_VIEW_FILES) $(ECO_TOP)/settings.sha256 \
     $(TOP_FLOW_SDC) $(TOP_SDC)
 	$(call eco_run,$(ECO_TOP),$(TILE_SLOW_LIBS) $(call eco_tile_lib,slow),\
 	  $(call TILE_CORNER_LIBS,FF) $(call eco_tile_lib,fast),$(call TILE_CORNER_LIBS,TT) $(call eco_tile_lib,typical),\
