@@ -232,3 +232,13 @@ files. So the 1.0 GHz grade was not signed off again, and its release record
 stands. ``make signoff`` now runs every step even when one fails, and the
 1.0 GHz grade's recovered top got the clock report that its release run had
 left out (``runs/recovered_clock_report.rst``).
+
+CI
+--
+
+``.ci/run`` on a fresh clone of ``f27fe4e``, with an empty ``HOME`` and a plain
+build folder, passed 16 of 16 steps in 28 min 53 s, the grade top's source
+checks (500 s, mutants included) and both drain buffer proofs (151 s and 3 s)
+among them. The commits after it change the records, the documents, the
+link-delay and recovery rules of ``tools/``, which CI does not run, and nothing
+that CI reads otherwise.
