@@ -13,6 +13,10 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 # Tile clock pins to one arrival on the routed wires, before timing is repaired against them
 source $::env(TOP_CLOCK_TRIM_ROUTED)
 
+# The controller's registers to the tiles' on the same wires, by the threshold of the
+# controller's own tree buffers, which keeps their wires
+source [file join [file dirname [info script]] .. flow tdr_top_1g2 clock_balance.tcl]
+
 # Constraints again, on the routed parasitics that the trim left loaded, so that the port
 # budgets' reference pin sits at the routed tree's mean arrival. Taken over from the tree
 # stage, it read hold at the global-buffer inputs 16 ps worse than sign-off does.
