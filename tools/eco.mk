@@ -49,13 +49,19 @@ $(ECO_TILE)/closed/6_final.odb: $(TILE_BUILD)/6_final.odb
 	cp $< $@
 
 # The margins and the tool's version are inputs too, so a change of either redoes the run
-$(eval $(call content_stamp,$(ECO_TILE)/settings.sha256,$(PROJECT_ROOT)/eco/vt_recovery.tcl,\
+# The recovery reads the tile's functional constraints; the 1.2 GHz grade's tile reads its
+# own recovery constraints, which source them and give the group inputs the budget that
+# the routed top leaves them
+ECO_TILE_SDC ?= $(if $(GRADE),constraints/$(TILE_NAME).recovery.sdc,$(TILE_SDC))
+ECO_TILE_OWN_SDC := $(filter-out $(TILE_SDC),$(ECO_TILE_SDC))
+
+$(eval $(call content_stamp,$(ECO_TILE)/settings.sha256,$(PROJECT_ROOT)/eco/vt_recovery.tcl $(ECO_TILE_OWN_SDC),\
   $(ECO_TILE_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(LAYOUT_VERSION)))
 
 $(ECO_TILE_RESULTS) &: $(ECO_TILE)/closed/6_final.odb $(ECO_TILE)/settings.sha256 \
-    constraints/tdr_tile.flow.sdc $(TILE_SDC)
+    constraints/tdr_tile.flow.sdc $(TILE_SDC) $(ECO_TILE_OWN_SDC)
 	$(call eco_run,$(ECO_TILE),$(TILE_SLOW_LIBS),$(call TILE_CORNER_LIBS,FF),$(call TILE_CORNER_LIBS,TT),\
-	  constraints/tdr_tile.flow.sdc,$(TILE_DONT_USE),$(ECO_TILE_SETUP_MARGIN_PS),TILE_FUNC_SDC=$(PROJECT_ROOT)/$(TILE_SDC))
+	  constraints/tdr_tile.flow.sdc,$(TILE_DONT_USE),$(ECO_TILE_SETUP_MARGIN_PS),TILE_FUNC_SDC=$(PROJECT_ROOT)/$(ECO_TILE_SDC))
 
 $(ECO_TILE)/6_final.gds: $(ECO_TILE)/6_final.def
 	$(call eco_gds,$(ECO_TILE),tdr_tile)
