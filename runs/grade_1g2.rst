@@ -223,3 +223,99 @@ Nearly all hold buffers sit on the 2,028 input ports, whose minimum budget of 0
 stands against a tree of about 250 ps at FF, and on the group ports into the
 tiles. The grade needs fewer: its port registers are clocked closer to the
 reference, and low-threshold gates on the input paths are faster at FF too.
+
+Controller against the tiles on the routed wires
+------------------------------------------------
+
+The grade's first clean-checkout run (``runs/release_1g2.rst``) closed the top
+with +1.9 ps of setup and +0.5 ps of hold, but flat timing missed the
+global-buffer ports by -27.6 ps of setup and -18.8 ps of hold at SS, and the
+recovered top missed setup by -33.5 ps at ``grp_eject_ready``. Both come from
+one cause in the clock report of that run: the controller's registers saw the
+clock 21.8 ps after the tiles' registers at SS and 0.7 ps after at FF. The tree
+builder had balanced them within 0.5 ps on placement estimates, and the routed
+wires to the tile pins came out about 50 ps shorter. The top's port budgets
+count from a register at the controller's mean arrival, flat timing's from one
+at the mean of all the block's registers, which are nearly all in the tiles.
+
+The grade's routed ECO (``tools/top_route_eco_1g2.tcl``) now runs
+``flow/tdr_top_1g2/clock_balance.tcl`` after the trim of the tile pins and
+before the routed repairs. It changes the threshold of the controller's own
+tree buffers that reach 100 registers or more (40 of them), which keeps their
+footprint and wires, one buffer a round, judged by the gap between the
+controller registers' mean arrival and the tiles' registers' (a tile's clock
+pin plus the insertion of its view at that pin's slew), late at SS and early at
+FF. Runs 17 to 19 are builds of the top from synthesis in this project's build
+folders (``make top-final GRADE=1g2``), each followed by sign-off's ``slack``
+check alone, ``make flat-timing GRADE=1g2`` and ``make top-clock-report
+GRADE=1g2``; the tile was the same in all three.
+
+==== =============================== ================ ================ ================== ==================
+Run  Balance                         Clock report,    Top's own slack  Flat timing, func  Flat timing, func
+                                     controller less  at SS: setup,    SS: setup, hold    FF; shift SS
+                                     tiles SS, FF     hold (FF hold)
+==== =============================== ================ ================ ================== ==================
+rel  none (release_1g2)              +21.8, +0.7      +1.9, +3.3       -27.6 (42),        -0.0 hold; miss
+                                                     (+0.5)           -18.8 (277)
+17   zero at both corners; 2 swaps   +1.8, -5.5       +4.5, +0.6       -1.7 (1),          pass; hold -7.2
+                                                     (+3.9; whole     -7.2 (22)
+                                                     sign-off PASS)
+18   SS to -3.7 ps; 3 swaps          -7.6, -8.4       +1.9, +2.1       -2.1 (17), +3.9    pass; pass
+                                                     (+0.8)
+19   SS to -0.1 ps; 3 swaps          -4.2, -7.4       +1.7, +2.1       -2.2 (2),          pass; hold -1.7
+                                                     (-0.1, missed)    -1.7 (1)
+==== =============================== ================ ================ ================== ==================
+
+Slack in ps, failing endpoints in brackets. Run 17's swaps were
+``clkbuf_3_0_0_clk`` to SLVT and ``clkbuf_leaf_3_clk`` to LVT; runs 18 and 19
+added ``clkbuf_4_0__f_clk`` to SLVT, and run 19 took ``clkbuf_7_1__f_clk`` to
+LVT instead of ``clkbuf_leaf_3_clk``.
+
+Balanced to zero (run 17), flat timing still read the controller's reference
+register 7.8 ps after the one that it chose among all registers (the early
+clock arrivals of the two reference pins in the hold reports at SS, 436.1 and
+428.3 ps), where the balance's own reading gave +6.0 ps: a tile's view gives one
+insertion for all its registers, so it cannot place their mean more closely.
+Flat timing then missed hold by 7.2 ps at the descriptor inputs, where the top's
+own sign-off read +0.6 ps, and setup by 1.7 ps at ``gb_op_ready``, where it read
++49.4 ps; that output's two readings differ by more than the references do, and
+this was not traced further. The inputs' setup and hold move with the reference
+in opposite directions, so flat timing keeps both only while its reference sits
+within a few ps of the top's. Run 18 aimed at the gap that gives the operand
+inputs' setup (+4.5 ps) and the descriptor inputs' hold (+0.6 ps) equal room,
+-1.9 ps, less run 17's 1.8 ps between the two readings, and came within 2.1 ps;
+run 19 aimed at equal room in run 18's figures, but the top's own closure of
+the same ports moved by about 2 ps, and both missed. Run 18's target is kept, the best of the three: flat timing
+passes in shift mode and at FF, and misses setup by 2.1 ps at SS on 17 operand
+inputs (``gb_op_data[21]`` to ``u_ctrl.u_op_skid.out_data[21]``), where the
+top's own sign-off reads +1.9 ps. It stays open. What would close it is more
+room at the ports themselves; the 20 ps window at FF (Global-buffer inputs)
+leaves little.
+
+Recovery of the group ports
+---------------------------
+
+The tile closes its group ports against 384 ps, the top's 334 ps plus the 50 ps
+planned for the top's own port buffer, wire and skew. The recovery of the tile
+trades slack for leakage down to its 15 ps margin, so it took
+``grp_eject_ready`` down to that margin against 384 ps, and the recovered top
+then missed there. ``make path-classes GRADE=1g2 PATH_CLASS_STAGE=6_final``
+measures what the routed top really takes between its port and the tile's pin:
+the tile's slack against 384 ps, plus 384 ps, less the top's slack at that tile
+pin and its 334 ps.
+
+=============================== ============ ============ ==============
+Class at SS, closed levels      Tile slack   Top slack    Top's own part
+=============================== ============ ============ ==============
+group inputs, before balance    57.4         18.7         88.7
+group inputs, run 17            57.4         39.9         67.5
+group inputs, run 18            57.4         48.5         58.9
+group outputs, run 17           98.5         72.6         75.9
+group outputs, run 18           98.5         62.3         86.2
+=============================== ============ ============ ==============
+
+The grade's tile recovery (``tools/eco.mk``) reads
+``constraints/tdr_tile_1g2.recovery.sdc``, which sources the tile's functional
+constraints and sets the group inputs to 334 + 59 ps and the group outputs to
+334 + 87 ps, run 18's figures rounded up. The closed tile keeps 384 ps; the
+1.0 GHz grade's recovery reads its functional constraints as before.
