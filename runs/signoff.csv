@@ -87,19 +87,19 @@ tdr_top_1g2,timed_endpoints,34300
 tdr_top_1g2,wire_length_um,217703
 tdr_top_1g2_eco,bench_drain_flits_per_kcycle,1000
 tdr_top_1g2_eco,bench_operand_flits_per_kcycle,2000
-tdr_top_1g2_eco,cell_area_um2,3225.56
+tdr_top_1g2_eco,cell_area_um2,3224.91
 tdr_top_1g2_eco,core_area_um2,98762.8
 tdr_top_1g2_eco,die_area_um2,98990.9
 tdr_top_1g2_eco,excepted_endpoints,204
 tdr_top_1g2_eco,exceptions,16
-tdr_top_1g2_eco,hold_slack_ns,0.001066
+tdr_top_1g2_eco,hold_slack_ns,0.002029
 tdr_top_1g2_eco,max_delays_ns,0.833
 tdr_top_1g2_eco,period_ns,0.833
-tdr_top_1g2_eco,power_mw,191.505
-tdr_top_1g2_eco,setup_slack_ns,-0.033532
+tdr_top_1g2_eco,power_mw,191.489
+tdr_top_1g2_eco,setup_slack_ns,0.000401
 tdr_top_1g2_eco,synth_cells,9022
 tdr_top_1g2_eco,timed_endpoints,34300
-tdr_top_1g2_eco,wire_length_um,217745
+tdr_top_1g2_eco,wire_length_um,217787
 tdr_top_eco,bench_drain_flits_per_kcycle,1000
 tdr_top_eco,bench_operand_flits_per_kcycle,2000
 tdr_top_eco,cell_area_um2,3222.35
