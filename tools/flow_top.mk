@@ -279,18 +279,20 @@ define top_picture
 	  || { tail -20 $(TOP_BUILD)/image.log; exit 1; }
 endef
 
-doc/images/tdr_top_placed.png: $(TOP_PLACED) $(PROJECT_ROOT)/scripts/top_image.tcl
+# Each grade's pictures carry its top's name
+TOP_IMAGES := doc/images/$(TOP_NAME)
+$(TOP_IMAGES)_placed.png: $(TOP_PLACED) $(PROJECT_ROOT)/scripts/top_image.tcl
 	$(call top_picture,$(TOP_PLACED),$@,0.25,0)
 
-doc/images/tdr_top_routed.png: $(TOP_FINAL) $(PROJECT_ROOT)/scripts/top_image.tcl
+$(TOP_IMAGES)_routed.png: $(TOP_FINAL) $(PROJECT_ROOT)/scripts/top_image.tcl
 	$(call top_picture,$(TOP_FINAL),$@,0.5,1)
 
-doc/images/tdr_top_small.png: $(TOP_FINAL) $(PROJECT_ROOT)/scripts/top_image.tcl
+$(TOP_IMAGES)_small.png: $(TOP_FINAL) $(PROJECT_ROOT)/scripts/top_image.tcl
 	$(call top_picture,$(TOP_FINAL),$@,1.5,1)
 
 .PHONY: top-image top-image-routed
-top-image: doc/images/tdr_top_placed.png
-top-image-routed: doc/images/tdr_top_routed.png doc/images/tdr_top_small.png
+top-image: $(TOP_IMAGES)_placed.png
+top-image-routed: $(TOP_IMAGES)_routed.png $(TOP_IMAGES)_small.png
 
 # The top's own views for hand-off
 # One timing view a corner, each in a session of its own with that corner's tile view, and
