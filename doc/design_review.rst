@@ -182,6 +182,11 @@ covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
      - low
      - Tile group budget 384 ps; ring, return and status budget 480 ps,
        derived from the longest link measured on the released top (116 ps at
-       SS), which leaves 157 ps for a link.
-     - flat timing of the grade (group and ring links at SS and FF), and
-       ``make top-link-delays GRADE=1g2`` on the grade's routed top
+       SS), which leaves 157 ps for a link. On the grade's routed top the
+       group ports took more than 50 ps: 58.9 ps in and 86.2 ps out at SS,
+       so the tile's leakage recovery reads them at 393 and 421 ps, and the
+       closed tile keeps 384 ps.
+     - flat timing of the grade (group and ring links at SS and FF),
+       ``make top-link-delays GRADE=1g2`` on the grade's routed top, and
+       ``make path-classes GRADE=1g2 PATH_CLASS_STAGE=6_final`` on both
+       closed levels (``runs/grade_1g2.rst``, Recovery of the group ports)

@@ -435,11 +435,12 @@ The 1.2 GHz grade is the same block for a chip whose core clock runs at 833 ps.
 It drops into the same slot: outline, pins, bump list, power grid, tile places,
 scan chains and the behavior at every port in every cycle are those of the
 1.0 GHz grade, so the sections above hold for it except where this section says
-otherwise. Its figures come from the clean-checkout ``make signoff GRADE=1g2
-SIGNOFF_FLAGS=--record`` of commit ``6b4ddb2`` (``runs/release_1g2.rst``),
-called the *grade run* below; that run is not the release run, which has not run
-yet, and flat timing across both levels still misses at the global-buffer ports
-(Timing).
+otherwise. Its figures come from the release run of version 1.1, the
+clean-checkout ``make signoff GRADE=1g2 SIGNOFF_FLAGS=--release`` of commit
+``f8225f3`` (``runs/release_1g2.rst``, Release 1.1), called the *grade run*
+below. All four whole sign-off runs of the grade passed there; flat timing
+across both levels still misses by about 2 ps at the global-buffer operand
+inputs (Timing).
 
 Views
 ~~~~~
@@ -459,6 +460,7 @@ constraints                  ``constraints/tdr_*.func.sdc``,  ``constraints/tdr_
                              ``.shift.sdc``                   ``_1g2.shift.sdc``
 build and hand-off           ``build/``, ``build/handoff``    ``build/1g2/``,
                                                               ``build/1g2/handoff``
+picture                      ``doc/images/tdr_top_*.png``     ``doc/images/tdr_top_1g2_*.png``
 ============================ ================================ ===============================
 
 Port budgets
@@ -482,55 +484,76 @@ every port but the resets                   either          5000 ps        shift
 
 Each reset pin and each register-port crossing is bounded by one core period,
 833 ps. In the top's sign-off of the grade run the worst global-buffer input
-kept +1.9 ps of setup at SS (``gb_desc_data[10]`` into
-``u_ctrl.u_desc_skid.out_data[10]``) and the worst hold +0.5 ps at FF, so the
-chip must deliver the budgets exactly as stated.
+kept +1.9 ps of setup at SS (``gb_op_data[21]`` into
+``u_ctrl.u_op_skid.out_data[21]``) and the worst hold +0.8 ps at FF
+(``gb_desc_data[4]``), and the recovered top +0.4 ps of setup (on the reset of
+stop 5, inside the block) and +2.0 ps of hold, so the chip must deliver the
+budgets exactly as stated.
 
 Clocks
 ~~~~~~
 
 Mean arrival at the tiles' registers and at the controller's, from the clock
-pin (checks of the grade run, ``make top-clock-report GRADE=1g2``):
+pin (checks of the grade run, ``make top-clock-report GRADE=1g2``, and the same
+report on the recovered levels, ``make eco-clock-report GRADE=1g2``):
 
 ====== ================ ================== ======================== ==============
 Corner Tile clock pins  Tiles' registers   Controller's registers   Tile pins'
        (spread)         (mean)             against the tiles'       spread limit
 ====== ================ ================== ======================== ==============
-SS     2.4 ps           464.3 ps           21.8 ps later            10 ps
-TT     3.0 ps           332.7 ps           7.5 ps later             10 ps
-FF     3.6 ps           258.9 ps           0.7 ps later             10 ps
+SS     2.5 ps           464.3 ps           7.6 ps earlier           10 ps
+TT     2.9 ps           332.7 ps           9.2 ps earlier           10 ps
+FF     3.5 ps           258.9 ps           8.4 ps earlier           10 ps
 ====== ================ ================== ======================== ==============
 
-The controller's registers stay within the 30 ps that the plan allows, but at
-SS they see the clock 21.8 ps after the tiles'. The top's own sign-off counts
-the port budgets from the controller's registers, which are the block's only
-registers at that level, and passes; timed flat with the tiles' registers, the
-mean moves 21.8 ps earlier at SS, and the global-buffer ports then miss setup
-by 27.6 ps on ``gb_op_ready`` and hold by 18.8 ps on the descriptor inputs
-(flat timing of the grade run). The chip should take the budgets as counted
-from the controller's registers until that is closed.
+The recovered levels read the same within 0.1 ps. The controller's registers
+stay within the 30 ps that the plan allows. The routed top changes the
+threshold of three of the controller's own tree buffers so that its registers
+meet the tiles' where flat timing and the top's own sign-off read the
+global-buffer ports most alike (``runs/grade_1g2.rst``, Controller against the
+tiles on the routed wires); the tiles' means above come from each tile's clock
+pin plus the insertion that its view gives, which is one figure for all of a
+tile's registers.
+
+Timing
+~~~~~~
+
+The top's own sign-off counts the port budgets from a register at the mean
+arrival of the controller's registers, the block's only registers at that
+level. Timed flat with the tiles' registers, the reference sits 4.0 ps later at
+SS, and the operand inputs then miss setup by 2.1 ps (17 endpoints, the worst
+in the operand skid buffer) on the closed design and by 1.7 ps on the recovered one,
+where the reset of stop 5 also misses by 1.6 ps (flat timing of the grade run).
+Hold, FF and shift mode are met flat. The chip should take the budgets as
+counted from the controller's registers until that is closed.
 
 Power
 ~~~~~
 
 The grade keeps the 1.0 GHz grade's bumps and grid. In the grade run the static
 drop of the closed tile was 0.36% from its M6 pins (limit 1%) and that of the
-closed top 1.41% from the bumps with each tile's power (limit 2%). One closed
-ring drew 192.6 mW at TT on the top bench's sustained workload (top sign-off),
-about 1.2 times the 1.0 GHz grade's, so eight rings draw about 1.54 W on that
-workload. Standard-cell leakage at TT of the whole ring was 0.3328 mW closed and
-0.1609 mW recovered (``make vt-mix`` and ``make eco-record`` with ``GRADE=1g2``),
-against 0.2395 and 0.1164 mW for the 1.0 GHz grade. The recovered levels'
-drops were 0.36% in the tile and 1.41% at the top.
+closed top 1.41% from the bumps with each tile's power (limit 2%); recovered,
+0.36% and 1.40%. One closed ring drew 192.5 mW at TT on the top bench's
+sustained workload (top sign-off), and the recovered one 191.5 mW, about 1.2
+times the 1.0 GHz grade's, so eight rings draw about 1.53 W on that workload.
+
+Leakage
+~~~~~~~
+
+Standard-cell leakage at TT of the whole ring, twelve tiles and the top's own
+cells, was 0.3322 mW closed and 0.1591 mW recovered (``make vt-mix`` and
+``make eco-record`` with ``GRADE=1g2`` in the grade run), against 0.2395 and
+0.1164 mW for the 1.0 GHz grade. Sign-off's power check of the recovered levels
+read 0.0143 mW for the tile and 0.0109 mW for the top's own cells, against their
+goal of 0.016 mW. The recovered design is the one to integrate.
 
 Recovered design
 ~~~~~~~~~~~~~~~~
 
-The recovered tile passed its whole sign-off in the grade run. The recovered top
-did not: its recovered tile's view puts 174.8 ps of setup on
-``grp_eject_ready``, and with the port's buffer and the controller's late clock
-the group ready inputs miss setup by 33.5 ps at SS. The grade run collected both
-hand-offs, the closed design (``build/1g2/handoff_closed``, both levels' own
-sign-off PASS) and the recovered one (``build/1g2/handoff``, top FAIL). Until
-the grade is closed, the closed design is the one to integrate, with the
-leakage that the table in ``runs/release_1g2.rst`` gives for it.
+Both recovered levels passed their whole sign-off in the grade run, and
+``make handoff GRADE=1g2 HANDOFF_FROM=eco`` collected them, 15 files a level
+with a manifest, in ``build/1g2/handoff``. The tile's recovery reads its group
+inputs against 393 ps and its group outputs against 421 ps instead of 384 ps,
+because the routed top takes 58.9 and 86.2 ps between its ports and the tile's
+pins, more than the 50 ps planned (``constraints/tdr_tile_1g2.recovery.sdc``);
+the closed tile and its views keep 384 ps.

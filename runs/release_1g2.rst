@@ -233,6 +233,168 @@ stands. ``make signoff`` now runs every step even when one fails, and the
 1.0 GHz grade's recovered top got the clock report that its release run had
 left out (``runs/recovered_clock_report.rst``).
 
+Release 1.1
+-----------
+
+After the runs above, the controller's clock was balanced to the tiles' on the
+routed wires and the tile's recovery was given the group ports' budgets that the
+routed top leaves them (``runs/grade_1g2.rst``, Controller against the tiles on
+the routed wires, and Recovery of the group ports). Then:
+
+1. ``make signoff GRADE=1g2 FLOW_THREADS=8 SIGNOFF_FLAGS=--release`` on a fresh
+   clone of ``b09f5be``, with an empty build folder and an empty ``HOME``, from
+   03:19:07: 1 h 2 min 1 s, at most 8.4 GB, exit status 2. Every whole sign-off
+   passed but the recovered top's, which passed 30 checks and failed
+   ``record``: its setup, +0.4 ps, lay beyond the record's tolerance of the
+   -33.5 ps recorded before (``fail setup_slack_ns: 0.000401, recorded as
+   -0.033532 (within 0.0167)``). Flat timing failed as in the release run
+   below.
+2. ``make top-eco-signoff GRADE=1g2 SIGNOFF_FLAGS=--record`` in the same build
+   folder, nothing rebuilt: SIGNOFF PASS, 15 figures written to
+   ``runs/signoff.csv``, committed unchanged as ``f8225f3``.
+3. The release run: ``make signoff GRADE=1g2 FLOW_THREADS=8
+   SIGNOFF_FLAGS=--release`` on a fresh clone of ``f8225f3``, with an empty
+   build folder and an empty ``HOME``, from 04:44:27. It ended at 05:49:42
+   after 1 h 5 min 15 s, in at most 8.6 GB, with exit status 2: every step ran,
+   and only flat timing, on the closed and on the recovered levels, failed.
+
+Results of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================ ============================================================== ======
+Step                             Result                                                         Pass
+================================ ============================================================== ======
+tile, whole sign-off             SIGNOFF PASS, 28 checks, release bars; setup +20.5 ps SS,      yes
+                                 hold +11.4 ps FF, IR 0.36%, leakage 0.0311 mW at TT
+top, whole sign-off              SIGNOFF PASS, 30 checks, release bars; setup +1.9 ps SS,       yes
+                                 hold +0.8 ps FF (+2.1 ps at SS), IR 1.41%, power 192.5 mW
+scan shift                       52 chains of the top flushed; the tile's 4 in its sign-off     yes
+                                 step
+reset check                      6 runs, RTL, synthesized and routed, both levels               yes
+Vt mix                           tile 6.5% SLVT, 82.0% RVT, 0.0257 mW at TT; top 6.2%,          yes
+                                 85.6%, 0.0233 mW; all levels 6.5%, 82.2%, 0.3322 mW
+floorplan figures and checks     both floorplan checks clean                                    yes
+clock report                     tile pins 2.5 / 2.9 / 3.5 ps apart at SS / TT / FF;            yes
+                                 controller 7.6 / 9.2 / 8.4 ps before the tiles (limit 30)
+flat timing                      setup -2.1 ps SS (17 endpoints), hold +3.9 ps SS; FF met;      no
+                                 shift mode met
+bump list                        committed list equals a fresh one                              yes
+mutant proof                     PASS by k-induction at depth 6, 11 s                           yes
+drain buffer proof               PASS by k-induction at depth 6, 87 s                           yes
+tile recovery                    2,378 swaps, 109 resizes; setup 16.88 to 16.81 ps SS, hold     yes
+                                 12.06 to 12.08 ps FF, 0.025745 to 0.012404 mW TT
+top recovery                     2,311 swaps, 92 resizes; setup 5.46 to 5.27 ps SS, hold 4.89   yes
+                                 to 4.94 ps FF, 0.025675 to 0.010371 mW TT
+tile ECO, whole sign-off         SIGNOFF PASS, 29 checks, frozen included, release bars;        yes
+                                 setup +19.3 ps SS, hold +11.5 ps FF, IR 0.36%, leakage
+                                 0.0143 mW (goal 0.016)
+top ECO, whole sign-off          SIGNOFF PASS, 31 checks, frozen and record included, release   yes
+                                 bars; setup +0.4 ps SS, hold +2.0 ps FF (+6.1 ps at SS), IR
+                                 1.40%, leakage 0.0109 mW (goal 0.016)
+ECO checks: scan shift, reset,   4 and 52 chains flushed; both recovered netlists; tile 2.5%    yes
+Vt mix, record                   SLVT, top 2.1%, all levels 2.5% and 0.1591 mW;
+                                 ``build/1g2/eco/leakage_recovery.rst`` written
+ECO checks: flat timing          setup -1.7 ps SS (14 endpoints), hold +7.9 ps SS; FF met       no
+ECO clock report                 controller 7.5 / 9.3 / 8.5 ps before the tiles, PASS           yes
+hand-off                         30 files and manifest, both levels' verdict PASS               yes
+================================ ============================================================== ======
+
+Every sign-off figure and the recovery's record equal those of the first run
+of ``b09f5be`` to the last digit; the flow repeats exactly at a fixed thread
+count.
+
+Excerpts of the four reports (``build/signoff/*/report.json`` of the run)::
+
+  SIGNOFF PASS tdr_tile_1g2: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS tdr_top_1g2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS tdr_tile_1g2_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS tdr_top_1g2_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  tdr_top_1g2      setup/func/SS 0.001915 ns, gb_op_data[21] to u_ctrl.u_op_skid.out_data[21]$_DFFE_PP_/D
+  tdr_top_1g2      hold/func/FF  0.000759 ns, gb_desc_data[4] to u_ctrl.u_desc_skid.out_data[4]$_DFFE_PP_/D
+  tdr_top_1g2_eco  setup/func/SS 0.000401 ns, reset_stop_n[5]$_DFF_P_/QN to g_stop[5].u_tile/rst_n
+  tdr_top_1g2_eco  hold/func/FF  0.002029 ns, gb_desc_data[4] to u_ctrl.u_desc_skid.out_data[4]$_DFFE_PP_/D
+  tdr_tile_1g2_eco leakage_power_mw 0.014269 (at most 0.016)
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing GRADE=1g2`` in the run, and the same on the recovered
+levels in ``make eco-checks``::
+
+  flat-timing func slow: setup -0.0021 ns (TNS -0.0109), hold 0.0039 ns (TNS 0.0000); links setup/hold ns: cw 0.1285/0.0816, ccw 0.0841/0.0937, ret 0.2781/0.0776, sts 0.2755/0.1679, grp 0.0428/0.0581, reset 0.2053/0.3198, scan 0.0988/0.0975: miss
+  flat-timing func fast: setup 0.1103 ns (TNS 0.0000), hold 0.0038 ns (TNS 0.0000): pass
+  recovered, func slow: setup -0.0017 ns (TNS -0.0081), hold 0.0079 ns (TNS 0.0000); links ... grp 0.0086/0.0624, reset -0.0016/0.4384: miss
+  recovered, func fast: setup 0.1112 ns (TNS 0.0000), hold 0.0039 ns (TNS 0.0000): pass
+
+Both shift-mode runs passed on both designs. The closed design misses setup at
+SS at 17 endpoints, the worst five in the operand skid buffer (worst
+``gb_op_data[21]`` into ``u_ctrl.u_op_skid.out_data[21]``, -2.1 ps), which the top's own sign-off reads
+at +1.9 ps. Flat timing takes its reference at a tile register whose late
+clock arrival at SS is 499.8 ps, the top's sign-off one of the controller's at
+495.8 ps, so every input keeps 4.0 ps less setup flat. The recovered design
+misses at 14 endpoints, the worst in the operand skid buffer (-1.7 ps) and the
+reset of stop 5 (-1.6 ps, Recovered top); the check's report names the worst
+five. Three balance targets of the controller's clock were tried for
+this (``runs/grade_1g2.rst``, runs 17 to 19); the item stays open in
+``tb/pending`` with these figures.
+
+Recovered top
+~~~~~~~~~~~~~
+
+The recovered top's worst setup path is the reset of stop 5, from
+``reset_stop_n[5]``, a register at the end of a long branch of the controller's
+tree (its clock arrives 507 ps after the source at SS, the tile's pin about
+250 ps), through
+seven repeaters across the top to the tile's ``rst_n``: +0.4 ps in sign-off.
+The closed top keeps 214.4 ps on its reset tree, and the tile's recovery took
+only 11 ps of it (``rst_n`` 134.2 to 122.9 ps in the tile's own reading); the
+rest went to the top's recovery, which swapped the repeaters to RVT and keeps
+the path at its own 10 ps margin or more: 19.6 ps in ``make path-classes
+GRADE=1g2 PATH_CLASS_STAGE=6_final`` on the recovered levels, with the flow's
+extraction. Sign-off's extraction reads that long wire about 19 ps
+slower, so the path is met by 0.4 ps, and flat timing of the recovered levels
+reads it 1.6 ps short. The same reading puts the group ready inputs at +14.8 ps,
+where they missed by 33.5 ps before the recovery's group budgets.
+
+Vt mix and leakage
+~~~~~~~~~~~~~~~~~~
+
+``make vt-mix`` and ``make eco-record GRADE=1g2`` in the release run; leakage
+at TT from the layout tool, all levels with twelve tiles.
+
+=========== ========= ============= ============= ============== ===========
+Level       State     1.0 GHz Vt    1.0 GHz       1.2 GHz Vt     1.2 GHz
+                      (SLVT, RVT)   leakage (mW)  (SLVT, RVT)    leakage (mW)
+=========== ========= ============= ============= ============== ===========
+tile        closed    4.8%, 80.3%   0.0188        6.5%, 82.0%    0.0257
+tile        recovered 1.6%, 91.0%   0.0090        2.5%, 90.2%    0.0124
+top's own   closed    3.3%, 92.9%   0.0135        6.2%, 85.6%    0.0233
+top's own   recovered 1.1%, 97.1%   0.0080        2.1%, 95.4%    0.0102
+all levels  closed    --            0.2395        6.5%, 82.2%    0.3322
+all levels  recovered 1.5%, 91.4%   0.1164        2.5%, 90.5%    0.1591
+=========== ========= ============= ============= ============== ===========
+
+Sign-off's power check at TT on the bench's workload read the leakage of the
+tile at 0.0311 mW closed and 0.0143 mW recovered, and of the top's own cells at
+0.0292 mW closed and 0.0109 mW recovered, against the recovered levels' goal of
+0.016 mW. Static IR drop: tile 0.36%, closed and recovered (limit 1%); top
+1.41% closed and 1.40% recovered (limit 2%).
+
+By unit, the recovery left the top's SLVT cells where the global-buffer ports
+need them: 15.0% of the descriptor skid buffer, 10.7% of the operand skid
+buffer and 8.7% of the clock tree, whose cells it does not move; every other
+unit of the top is below 6%, and the tile's below 4% (``build/1g2/eco/
+leakage_recovery.rst``).
+
+The 1.0 GHz grade
+~~~~~~~~~~~~~~~~~
+
+``make -n tile-final top-final tile-views top-views tile-signoff top-signoff
+tile-eco top-eco`` in fresh clones of ``5ec3f81`` and ``b09f5be`` with empty
+build folders prints the same 67 commands, so the 1.0 GHz grade was not signed
+off again and its release record stands. The later commits change the grade's
+record and documents and the names of the top's pictures, which 1.0 keeps.
+
 CI
 --
 
@@ -242,3 +404,8 @@ checks (500 s, mutants included) and both drain buffer proofs (151 s and 3 s)
 among them. The commits after it change the records, the documents, the
 link-delay and recovery rules of ``tools/``, which CI does not run, and nothing
 that CI reads otherwise.
+
+``.ci/run`` on a fresh clone of ``ff90c81``, which holds the clock balance, the
+recovery's group budgets and the grade's picture names, with ``CI=true``, an
+empty ``HOME`` and a plain build folder, passed 16 of 16 steps in 32 min 50 s.
+It ran alongside the release run, at a lower priority.

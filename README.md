@@ -20,19 +20,20 @@ collected (`runs/release.rst`). The 1.0 GHz grade still builds as released: its
 constraints, configurations, RTL, hooks and settings are unchanged, and `make
 -n` of its stages prints the commands of version 1.0 (`runs/release_1g2.rst`).
 
-**1.2 GHz grade: closed, not signed off, not yet released.** The same block at
-833 ps (`GRADE=1g2`) passed the whole sign-off of the tile, the top and the
-recovered tile in a clean-checkout `make signoff GRADE=1g2
-SIGNOFF_FLAGS=--record` of commit `6b4ddb2`, which also wrote the grade's
-record in `runs/signoff.csv` (`runs/release_1g2.rst`). Two targets are missed
-and stand in `tb/pending`: flat timing across both levels at the global-buffer
-ports, and setup of the recovered top at the group inputs. Both trace back
-mainly to the controller's registers, which see the clock 21.8 ps after the
-tiles' at SS. The release run of version 1.1, with the release bars, has not
-run yet; the record that it compares with is now committed. Both hand-offs of
-the grade were collected in that run's build folder, the closed design (whose own sign-off
-passes at both levels) and the recovered one. The closure is described in
-`runs/grade_1g2.rst`.
+**Version 1.1, 1.2 GHz grade, commit `f8225f3`: signed off but for flat
+timing.** The same block at 833 ps (`GRADE=1g2`). One `make signoff GRADE=1g2
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit rebuilt both levels
+and both leakage-recovery ECOs to GDS, and each of the four whole sign-off runs
+(`tdr_tile_1g2`, `tdr_top_1g2`, `tdr_tile_1g2_eco`, `tdr_top_1g2_eco`) ended in
+SIGNOFF PASS under the release bars (`runs/release_1g2.rst`, Release 1.1). The
+project's own checks passed on the closed and on the recovered design but one:
+flat timing across both levels misses setup at SS by 2.1 ps at the global-buffer
+operand inputs (1.7 ps on the recovered design, and 1.6 ps on the reset of one
+stop), where the top's own sign-off reads +1.9 ps. That item stays in
+`tb/pending`, and the grade is not signed off in flat timing. The hand-off of the
+recovered design was collected. The closure is described in `runs/grade_1g2.rst`.
+
+![recovered top of the 1.2 GHz grade's release run, 422.4 x 234.4 um](doc/images/tdr_top_1g2_small.png)
 
 ## Targets, 1.0 GHz grade
 
@@ -81,8 +82,9 @@ sections II and III.
 
 ## Targets, 1.2 GHz grade
 
-Every figure comes from the clean-checkout `make signoff GRADE=1g2
-SIGNOFF_FLAGS=--record` of `6b4ddb2` (`runs/release_1g2.rst`): *tile*, *top*,
+Every figure comes from the release run, the clean-checkout `make signoff
+GRADE=1g2 SIGNOFF_FLAGS=--release` of `f8225f3` (`runs/release_1g2.rst`,
+Release 1.1): *tile*, *top*,
 *tile ECO* and *top ECO* are its whole sign-off runs of
 `signoff/tdr_tile_1g2.toml`, `tdr_top_1g2.toml`, `tdr_tile_1g2_eco.toml` and
 `tdr_top_1g2_eco.toml`; *checks* and *ECO checks* are the project's own scripts
@@ -90,22 +92,22 @@ on the closed and on the recovered levels of that run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C), 5% OCV, setup | 833 ps, 30 ps uncertainty | closed: tile +20.5 ps, top +1.9 ps, flat -27.6 ps (missed); recovered: tile +20.0 ps, top -33.5 ps (missed, `grp_eject_ready` into 13 stops), flat -20.4 ps (missed) | tile, top, tile ECO, top ECO; checks and ECO checks (flat timing) |
-| hold at FF, 10 ps uncertainty | met | closed: tile +11.4 ps, top +0.5 ps (+3.3 ps at SS), flat -0.0 ps at FF and -18.8 ps at SS (missed); recovered: tile +11.5 ps, top +1.1 ps, flat -1.1 ps at FF and -19.3 ps at SS (missed) | as above |
+| core clock at SS (0.63 V, 100 C), 5% OCV, setup | 833 ps, 30 ps uncertainty | closed: tile +20.5 ps, top +1.9 ps, flat -2.1 ps (missed, 17 endpoints, the worst in the operand skid buffer); recovered: tile +19.3 ps, top +0.4 ps, flat -1.7 ps (missed, 14 endpoints, the worst in the operand skid buffer and the reset of stop 5) | tile, top, tile ECO, top ECO; checks and ECO checks (flat timing) |
+| hold at FF, 10 ps uncertainty | met | closed: tile +11.4 ps, top +0.8 ps (+2.1 ps at SS), flat +3.8 ps at FF and +3.9 ps at SS; recovered: tile +11.5 ps, top +2.0 ps (+6.1 ps at SS), flat +3.9 ps at FF and +7.9 ps at SS | as above |
 | register clock | 4.0 ns, asynchronous | met, crossings bounded by 833 ps | top, top ECO (slack, crossings) |
 | global-buffer, group, register ports | 542, 334, 2000 ps | sdc check passes | top, top ECO (sdc) |
-| tile group ports; ring, return and status | 384 ps; derived from the links | 384 ps; 480 ps from the 116 ps longest link | tile (sdc) |
-| tile clock pins at the top | within 10 ps of each other | 2.4 ps at SS, 3.0 ps at TT, 3.6 ps at FF | checks (`top-clock-report`) |
-| controller's registers against the tiles' | within 30 ps | 21.8 ps late at SS, 7.5 ps at TT, 0.7 ps at FF | checks (`top-clock-report`) |
+| tile group ports; ring, return and status | 384 ps; derived from the links | 384 ps (the tile's recovery reads 393 ps in and 421 ps out, as the routed top leaves them); 480 ps from the 116 ps longest link | tile (sdc) |
+| tile clock pins at the top | within 10 ps of each other | 2.5 ps at SS, 2.9 ps at TT, 3.5 ps at FF | checks (`top-clock-report`) |
+| controller's registers against the tiles' | within 30 ps | 7.6 ps early at SS, 9.2 ps at TT, 8.4 ps at FF | checks (`top-clock-report`) |
 | operand hop; return hop | at most 3; at most 7 cycles | 2; 5 | tile (bench) |
 | sustained operand injection; drain burst | at least 1900; 950 flits per 1000 cycles | 2000; 1000 | top (bench) |
 | Vt mix, tile | SLVT at most 35%, RVT at least 30% | closed 6.5% SLVT, 82.0% RVT; recovered 2.5% SLVT, 90.2% RVT | checks; ECO checks |
-| Vt mix, top's own cells | SLVT at most 35%, RVT at least 30% | closed 6.6% SLVT, 85.1% RVT; recovered 3.1% SLVT, 94.5% RVT | checks; ECO checks |
-| standard-cell leakage at TT | recorded before and after recovery | closed: tile 0.0257 mW, top 0.0239 mW, all levels 0.3328 mW; recovered: tile 0.0124 mW, top 0.0120 mW, all levels 0.1609 mW (sign-off's power check: tile 0.0311 to 0.0143 mW, top 0.0298 to 0.0128 mW, goals 0.016) | checks; ECO checks; tile, top, tile ECO, top ECO (power) |
-| static IR drop, tile; top | 1%; 2% of the 3% per rail | 0.36%; 1.41% with the tiles' power (recovered 0.36%; 1.41%) | tile, top, tile ECO, top ECO |
+| Vt mix, top's own cells | SLVT at most 35%, RVT at least 30% | closed 6.2% SLVT, 85.6% RVT; recovered 2.1% SLVT, 95.4% RVT | checks; ECO checks |
+| standard-cell leakage at TT | recorded before and after recovery | closed: tile 0.0257 mW, top 0.0233 mW, all levels 0.3322 mW; recovered: tile 0.0124 mW, top 0.0102 mW, all levels 0.1591 mW (sign-off's power check: tile 0.0311 to 0.0143 mW, top 0.0292 to 0.0109 mW, goals 0.016) | checks; ECO checks; tile, top, tile ECO, top ECO (power) |
+| static IR drop, tile; top | 1%; 2% of the 3% per rail | 0.36%; 1.41% with the tiles' power (recovered 0.36%; 1.40%) | tile, top, tile ECO, top ECO |
 | DRC, LVS | no marker beyond a stock block's; clean | clean at both levels, closed and recovered (DRC in the deck's sampled windows) | all four |
 | coverage, mutants | sign-off's bars | 100% of lines and branches at both levels; as for 1.0 (one top survivor, proved invisible) | tile, top |
-| tile size; top's own size | about 25,000 (limit 50,000); about 16,000 (limit 32,000) cells | 21,662 synthesized, 25,989 placed; 9,022 synthesized, 22,578 placed | tile; top |
+| tile size; top's own size | about 25,000 (limit 50,000); about 16,000 (limit 32,000) cells | 21,662 synthesized, 25,989 placed; 9,022 synthesized, 22,591 placed | tile; top |
 | block and tile outline | as released | 422.39 x 234.36 um, 98,991 um2; 59.238 x 105.30 um | top, tile (goals); checks |
 
 The grade's own changes are the drain buffer's port registers behind clock
@@ -114,8 +116,11 @@ gates that `gb_drain_ready` opens (`rtl/1g2/tdr_drain_buffer.sv`, equal to the
 flow steps at the top's global-buffer inputs: the repair after the tree reads
 the constraints after the parasitics and keeps hold buffers off the nets behind
 the input buffers, and the routed top ends with a scripted hold repair
-(`flow/tdr_top_1g2/hold_eco.tcl`). The tile needed no change beyond its
-constraints.
+(`flow/tdr_top_1g2/hold_eco.tcl`) after the controller's clock has been
+balanced to the tiles' on the routed wires (`flow/tdr_top_1g2/clock_balance.tcl`).
+The tile needed no change beyond its constraints; its recovery reads the group
+ports against what the routed top leaves them
+(`constraints/tdr_tile_1g2.recovery.sdc`).
 
 ## Using it
 
@@ -195,17 +200,19 @@ The outline was reshaped afterwards, with the RTL unchanged, to a tile of
 `tb/pending` holds the one missed target, of the 1.2 GHz grade:
 
 - **Flat timing of the 1.2 GHz grade at the global-buffer ports.** Timed flat
-  across both levels, the grade misses setup by 27.6 ps (`gb_op_ready` and 41
-  more outputs) and hold by 18.8 ps at SS (`u_ctrl.u_desc_skid.out_data[29]`
-  and 276 more inputs), and hold at FF by under 0.1 ps. The cause is the
-  reference: flat, the mean clock arrival is the tiles' registers', and the
-  controller's registers see the clock 21.8 ps after them at SS (7.5 ps at TT,
-  0.7 ps at FF), within the clock report's 30 ps but beyond what these ports
-  keep, +1.9 ps of setup and +0.5 ps of hold in the top's own sign-off. The
-  grade is therefore not signed off in flat timing; balancing the controller to
-  the tiles at SS is the next step (`runs/release_1g2.rst`).
-- **Release 1.1.** The run with the release bars needs the grade's record in
-  `runs/signoff.csv`, which the recording run wrote; it has not run yet.
+  across both levels, the closed grade misses setup at SS by 2.1 ps at 17
+  endpoints, the worst in the operand skid buffer (`gb_op_data[21]` into
+  `u_ctrl.u_op_skid.out_data[21]`), where the top's own sign-off reads +1.9 ps;
+  the recovered grade misses by 1.7 ps there and by 1.6 ps on the reset of stop 5
+  (below). Hold, FF and shift mode are met. Flat timing counts the port budgets
+  from a register at the mean arrival of all the block's registers, the top's
+  own sign-off from one at the controller's; the controller's clock is now
+  balanced to the tiles' on the routed wires, but the top closes these ports
+  with a few ps either side, and three balance targets (runs 17 to 19 of
+  `runs/grade_1g2.rst`) left flat timing's reference about 4 ps from the top's,
+  each build moving the ports' own slack by about 2 ps. The grade is therefore
+  not signed off in flat timing; the chip should take the budgets as counted
+  from the controller's registers (`doc/integration.rst`).
 
 These remain open or unchecked:
 
@@ -221,8 +228,17 @@ These remain open or unchecked:
   path at SS, with 22.4 ps. The 1.2 GHz grade loads those registers through
   clock gates instead.
 - The 1.2 GHz grade's top closes its global-buffer inputs with +1.9 ps of setup
-  and +0.5 ps of hold at sign-off; the flow's own reading of them differs from
+  and +0.8 ps of hold at sign-off; the flow's own reading of them differs from
   sign-off's by a few picoseconds (`runs/grade_1g2.rst`).
+- The 1.2 GHz grade's recovered top meets setup by 0.4 ps on the reset of stop 5,
+  a register at the end of a long branch of the controller's tree driving seven
+  repeaters across the top, which the top's recovery swapped to RVT at its own
+  10 ps margin; sign-off's extraction reads that wire about 19 ps slower than
+  the flow's (`runs/release_1g2.rst`, Release 1.1). A larger setup margin for
+  the top's recovery was not tried.
+- In flat timing, the global-buffer output `gb_op_ready` read 51 ps worse than in
+  the top's own sign-off in run 17 of the grade, more than the two reference
+  pins differ; this was not traced.
 - Sign-off's DRC deck ran on a random sample of windows (about a fifth of the
   top's, half of the tile's); DRC of the whole die was not run.
 - The top's timing views leave out the register port's crossing bounds
