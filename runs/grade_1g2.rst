@@ -319,3 +319,13 @@ The grade's tile recovery (``tools/eco.mk``) reads
 constraints and sets the group inputs to 334 + 59 ps and the group outputs to
 334 + 87 ps, run 18's figures rounded up. The closed tile keeps 384 ps; the
 1.0 GHz grade's recovery reads its functional constraints as before.
+
+A first trial, on run 17's closed levels in a scratch build folder, set the
+budgets from run 17's figures (334 + 68 and 334 + 76 ps). The tile's recovery
+then made 2,365 swaps and 110 resizes (0.025745 to 0.012439 mW at TT in the
+layout tool), the top's 2,290 swaps and 74 resizes, and sign-off's ``slack``
+check alone on the recovered top read setup +0.085 ps, on the reset of stop 5,
+and hold +3.5 ps at FF, with the group ready inputs at +13.7 ps in ``make
+path-classes``. Once run 18 replaced run 17, the budgets were measured again on
+it, and the release run of 1.1 recovered with those (``runs/release_1g2.rst``,
+Release 1.1).
