@@ -5,6 +5,9 @@ include $(TDR_TOP_GRADE_FLOW)/../tdr_top/config.mk
 
 export TOP_FUNC_SDC = $(TDR_ROOT)/constraints/tdr_top_1g2.func.sdc
 export POST_CTS_TCL = $(TDR_TOP_GRADE_FLOW)/post_cts.tcl
+# The routed ECO and its hold repair read the global buffer's operand and descriptor inputs
+# with a longer setup budget (the file gives the reasons)
+export TOP_ROUTE_ECO_SDC = $(TDR_ROOT)/constraints/tdr_top_1g2.route_eco.sdc
 
 # Hold is repaired after the tree with 5 ps in hand, not 10: the global-buffer inputs have
 # only a few picoseconds between setup at SS and hold at FF, and hold buffers placed for a

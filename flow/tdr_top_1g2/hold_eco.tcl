@@ -11,7 +11,7 @@ proc tdr_hold_parasitics {spef} {
 # Parasitics, then the constraints on them, then the parasitics again for their loads
 tdr_hold_parasitics $hold_spef
 set ::clock_tree_built 1
-read_sdc $::env(TOP_FLOW_SDC)
+read_sdc $::env(TOP_ROUTE_ECO_SDC)
 read_spef $hold_spef
 puts "Hold repair starts at setup [worst_slack -max] and hold [worst_slack -min]"
 
@@ -25,9 +25,12 @@ global_route -start_incremental
 
 # Margins, and the buffers by deficit: the fastest first where the deficit is small. Setup
 # keeps 1.5 ps: with 3 ps, one operand register stayed 0.1 ps short of hold in sign-off, its
-# setup of 20 ps being 1.7 ps more than its buffer takes. The flow sources this inside a
+# setup of 20 ps being 1.7 ps more than its buffer takes. Hold keeps 10 ps: with 3 ps, the
+# descriptor skid register of gb_desc_data[30] read +3 ps here, +1.5 ps on the final
+# extraction and -3.6 ps at SS in sign-off, whose extraction clocks it 5.1 ps later through
+# a leaf buffer that drives 69 fF; its setup was 42 ps. The flow sources this inside a
 # procedure, so what the procedures below share is global.
-set ::hold_margin 3.0
+set ::hold_margin 10.0
 set ::setup_margin 1.5
 set ::serial 0
 set added 0
