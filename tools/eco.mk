@@ -95,14 +95,20 @@ $(ECO_TOP)/closed/6_final.odb: $(TOP_BUILD)/6_final.odb
 	mkdir -p $(@D)
 	cp $< $@
 
-$(eval $(call content_stamp,$(ECO_TOP)/settings.sha256,$(PROJECT_ROOT)/eco/vt_recovery.tcl,\
+# The top reads its functional constraints; the 1.2 GHz grade's top reads its own recovery
+# constraints, which source them and hold setup short on the global buffer's operand and
+# descriptor inputs and at the tiles' pins
+ECO_TOP_SDC ?= $(if $(GRADE),constraints/$(TOP_NAME).recovery.sdc,$(TOP_SDC))
+ECO_TOP_OWN_SDC := $(filter-out $(TOP_SDC),$(ECO_TOP_SDC))
+
+$(eval $(call content_stamp,$(ECO_TOP)/settings.sha256,$(PROJECT_ROOT)/eco/vt_recovery.tcl $(ECO_TOP_OWN_SDC),\
   $(ECO_TOP_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(LAYOUT_VERSION)))
 
 $(ECO_TOP_RESULTS) &: $(ECO_TOP)/closed/6_final.odb $(ECO_TILE_VIEW_FILES) $(ECO_TOP)/settings.sha256 \
-    $(TOP_FLOW_SDC) $(TOP_SDC)
+    $(TOP_FLOW_SDC) $(TOP_SDC) $(ECO_TOP_OWN_SDC)
 	$(call eco_run,$(ECO_TOP),$(TILE_SLOW_LIBS) $(call eco_tile_lib,slow),\
 	  $(call TILE_CORNER_LIBS,FF) $(call eco_tile_lib,fast),$(call TILE_CORNER_LIBS,TT) $(call eco_tile_lib,typical),\
-	  $(TOP_FLOW_SDC),$(TOP_DONT_USE),$(ECO_TOP_SETUP_MARGIN_PS),TOP_FUNC_SDC=$(PROJECT_ROOT)/$(TOP_SDC))
+	  $(TOP_FLOW_SDC),$(TOP_DONT_USE),$(ECO_TOP_SETUP_MARGIN_PS),TOP_FUNC_SDC=$(PROJECT_ROOT)/$(ECO_TOP_SDC))
 
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(ECO_TILE)/6_final.gds $(ECO_TILE_VIEWS)/tdr_tile.lef
 	$(call eco_gds,$(ECO_TOP),tdr_top,TILE_GDS=$(abspath $(ECO_TILE))/6_final.gds \

@@ -4,8 +4,10 @@
 TOP_BUILD ?= $(GRADE_BUILD)/tdr_top
 TOP_BASE_CONFIG := $(PROJECT_ROOT)/flow/tdr_top/config.mk
 TOP_CONFIG := $(if $(GRADE),$(PROJECT_ROOT)/flow/$(TOP_NAME)/config.mk,$(TOP_BASE_CONFIG))
-# A grade's own flow settings and hooks, beside the 1.0 GHz grade's
-TOP_GRADE_FILES := $(if $(GRADE),$(TOP_CONFIG) $(wildcard $(PROJECT_ROOT)/flow/$(TOP_NAME)/*.tcl))
+# A grade's own flow settings and hooks, beside the 1.0 GHz grade's, and the constraints that
+# only its routed ECO reads
+TOP_GRADE_FILES := $(if $(GRADE),$(TOP_CONFIG) $(wildcard $(PROJECT_ROOT)/flow/$(TOP_NAME)/*.tcl \
+  $(PROJECT_ROOT)/constraints/$(TOP_NAME).route_eco.sdc))
 TOP_RTL := rtl/tdr_pkg.sv $(filter-out rtl/tdr_pkg.sv $(GRADE_REPLACED_RTL),$(sort $(wildcard rtl/*.sv))) $(GRADE_RTL)
 TOP_SDC ?= constraints/$(TOP_NAME).func.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth/tdr_top.v

@@ -19,9 +19,11 @@ source [file join [file dirname [info script]] .. flow tdr_top_1g2 clock_balance
 
 # Constraints again, on the routed parasitics that the trim left loaded, so that the port
 # budgets' reference pin sits at the routed tree's mean arrival. Taken over from the tree
-# stage, it read hold at the global-buffer inputs 16 ps worse than sign-off does.
+# stage, it read hold at the global-buffer inputs 16 ps worse than sign-off does. They are
+# the flow's, with the global buffer's ports' setup budgets longer for the
+# readings that come after the ECO (constraints/tdr_top_1g2.route_eco.sdc).
 set ::clock_tree_built 1
-read_sdc $::env(TOP_FLOW_SDC)
+read_sdc $::env(TOP_ROUTE_ECO_SDC)
 
 # The timer as sign-off's, without the joint-input delay
 source [file join [file dirname [info script]] flat_timing.tcl]
