@@ -256,14 +256,14 @@ Run  Balance                         Clock report,    Top's own slack  Flat timi
                                      tiles SS, FF     hold (FF hold)
 ==== =============================== ================ ================ ================== ==================
 rel  none (release_1g2)              +21.8, +0.7      +1.9, +3.3       -27.6 (42),        -0.0 hold; miss
-                                                     (+0.5)           -18.8 (277)
+                                                      (+0.5)           -18.8 (277)
 17   zero at both corners; 2 swaps   +1.8, -5.5       +4.5, +0.6       -1.7 (1),          pass; hold -7.2
-                                                     (+3.9; whole     -7.2 (22)
-                                                     sign-off PASS)
+                                                      (+3.9; whole     -7.2 (22)
+                                                      sign-off PASS)
 18   SS to -3.7 ps; 3 swaps          -7.6, -8.4       +1.9, +2.1       -2.1 (17), +3.9    pass; pass
-                                                     (+0.8)
+                                                      (+0.8)
 19   SS to -0.1 ps; 3 swaps          -4.2, -7.4       +1.7, +2.1       -2.2 (2),          pass; hold -1.7
-                                                     (-0.1, missed)    -1.7 (1)
+                                                      (-0.1, missed)    -1.7 (1)
 ==== =============================== ================ ================ ================== ==================
 
 Slack in ps, failing endpoints in brackets. Run 17's swaps were
@@ -288,9 +288,10 @@ run 19 aimed at equal room in run 18's figures, but the top's own closure of
 the same ports moved by about 2 ps, and both missed. Run 18's target is kept, the best of the three: flat timing
 passes in shift mode and at FF, and misses setup by 2.1 ps at SS on 17 operand
 inputs (``gb_op_data[21]`` to ``u_ctrl.u_op_skid.out_data[21]``), where the
-top's own sign-off reads +1.9 ps. It stays open. What would close it is more
-room at the ports themselves; the 20 ps window at FF (Global-buffer inputs)
-leaves little.
+top's own sign-off reads +1.9 ps. After the release run of 1.1 it was read
+again port by port, and closed by budgets in the routed ECO and the recovery
+rather than by the balance (Ports read flat and alone, below); the balance stays
+at run 18's target.
 
 Recovery of the group ports
 ---------------------------
@@ -329,3 +330,91 @@ and hold +3.5 ps at FF, with the group ready inputs at +13.7 ps in ``make
 path-classes``. Once run 18 replaced run 17, the budgets were measured again on
 it, and the release run of 1.1 recovered with those (``runs/release_1g2.rst``,
 Release 1.1).
+
+Ports read flat and alone
+-------------------------
+
+The release run of 1.1 (``runs/release_1g2.rst``) left flat timing 2.1 ps short
+of setup at SS on the closed levels and 1.7 ps on the recovered ones. Its
+databases were read again with sign-off's timer and the layout tool, one corner
+a session, in scratch sessions that are not part of the flow:
+
+- The routed ECO's last reading is not sign-off's. On ``gb_op_data[21]`` into
+  ``u_ctrl.u_op_skid.out_data[21]`` the ECO ended at +5.7 ps (its worst after
+  the hold repair), the layout tool read +3.0 ps on the final extraction,
+  sign-off's timer +2.9 ps on the same extraction and +1.9 ps on sign-off's. The
+  two timers agree; the final extraction takes 2.7 ps and sign-off's 1.0 ps.
+- Among the operand and descriptor inputs' endpoints, the least window between
+  setup at SS and hold at either corner in the top's sign-off was 13.3 ps, and
+  ``out_data[21]`` itself had 14.6 ps of hold at FF: there was room to move.
+- Flat timing counts the budgets from a register inside a tile, and the top from
+  one in the controller. Read port by port on run 22's closed levels (both on
+  sign-off's parasitics at SS, the top alone with the tile's views), every input
+  read 3.9 ps less setup and 1.9 ps more hold in flat timing, and the outputs
+  read less setup by 11.5 ps (``gb_drain_data``, ``gb_desc_ready``), 25.6 ps
+  (``gb_op_ready``, ``gb_drain_tag``) and 34.0 ps (``gb_drain_valid``), with
+  hold 17 to 40 ps less. For an output the launching register shares more of the
+  controller's tree with the top's reference than with flat timing's, and clock
+  reconvergence credits only the shared part: in run 20's flat report the
+  reference of ``gb_op_ready`` was a register behind a clock gate in stop 2
+  whose clock shares two buffers with the port register's, for 15.5 ps of
+  credit. That is the 51 ps that run 17 read at ``gb_op_ready``.
+- On the recovered top the reset of stop 5 read +28.9 ps in the recovery's own
+  session, +29.3 ps in sign-off's timer on the flow's extraction and +0.4 ps on
+  sign-off's: 28.5 ps of extraction on eight repeater wires across the top, two
+  of which carry 16% more capacitance in sign-off's extraction. The recovery had
+  raised the repeaters from SLVT to RVT against its 10 ps margin.
+
+Runs 20 to 23 rebuilt the top from placement on the release run's tile (the
+same tile, byte for byte) in this project's build folder, each followed by
+sign-off's ``slack`` check alone on the closed top, ``make flat-timing
+GRADE=1g2``, the recovery (``make top-eco GRADE=1g2``), the ``slack`` check on
+the recovered top and flat timing on the recovered levels. Setup is at SS; hold
+is the worse of SS and FF unless marked.
+
+==== ================================ ============= ============= ============= ==============
+Run  Change                           Closed top    Closed flat   Recovered     Recovered flat
+                                      setup, hold   setup, hold   top           setup, hold
+==== ================================ ============= ============= ============= ==============
+rel  (release run of 1.1)             +1.9, +0.8    -2.1, +3.8    +0.4, +2.0    -1.7, +3.9
+20   routed ECO reads the operand and +7.1, -3.6    +2.2, -1.2    not timed     not timed
+     descriptor inputs' setup budget  (SS, gb_desc
+     7 ps longer                      _data[30])
+21   the ECO's hold repair keeps      +5.3, +2.7    +1.4, +4.6    +3.3, +0.6    -1.2, +6.6
+     10 ps, not 3; recovery reads the
+     tiles' pins with 30 ps more
+     setup uncertainty
+22   inputs 10 ps longer; recovery    +1.7, +0.5    -2.0, +4.9    +4.7, -1.0    -4.4, +5.5
+     reads the outputs 12 ps longer                               (FF)
+23   the ECO reads every input 9 ps   +6.4, +0.3    +2.4, +5.2    +5.8, +0.4    +2.7, +7.3
+     longer and each output by its
+     flat shortfall plus 3 ps;
+     recovery reads the outputs 40 ps
+     longer
+==== ================================ ============= ============= ============= ==============
+
+In run 20 the descriptor skid register of ``gb_desc_data[30]`` read +3 ps of
+hold in the ECO's hold repair, +1.5 ps on the final extraction and -3.6 ps at SS
+in sign-off, which clocks it 5.1 ps later through a leaf buffer driving 69 fF;
+its setup was 42 ps. With a 10 ps hold margin (run 21) the repair added 160
+buffers and left 15 registers, whose shortest paths had no setup for one. In
+run 21 the recovery first read the operand and descriptor inputs 7 ps longer
+too, and the tiles' pins with 40 ps more uncertainty; that put their endpoints under its margin, where it lets an endpoint lose
+at most 2.55 ps to rerouting, and ``out_data[155]`` lost 3.3 ps, which stopped
+it. Without that, the recovered top missed flat timing where the recovery had
+spent the outputs to its margin (``gb_drain_data[114]`` -0.6 ps) and where an
+operand endpoint under its margin lost 2.6 ps to rerouting (``out_data[152]``,
+-1.2 ps). Run 22 held only the operand and descriptor inputs, and
+``gb_drain_ready`` then closed at +1.9 ps in the top and missed flat timing by
+2.0 ps at ``u_drain_buffer.waiting[2]``; run 23 holds every input.
+
+Run 23's settings are the grade's: ``constraints/tdr_top_1g2.route_eco.sdc``
+(read by ``tools/top_route_eco_1g2.tcl`` and ``flow/tdr_top_1g2/hold_eco.tcl``),
+the hold margin of 10 ps in ``flow/tdr_top_1g2/hold_eco.tcl``, and
+``constraints/tdr_top_1g2.recovery.sdc`` for the top's recovery. Sign-off and
+flat timing read the functional constraints as before. In run 23 the recovery
+made 2,375 swaps and 137 resizes, 0.0272 to 0.0118 mW at TT in the layout tool
+(0.0257 to 0.0104 mW in the release run of 1.1), and both flat runs passed in
+both modes at both corners: closed +2.4 ps setup and +5.2 ps hold at SS, +7.5 ps
+hold at FF; recovered +2.7 ps, +7.3 ps and +8.8 ps. The release run that follows
+is recorded in ``runs/release_1g2.rst`` (Release 1.1, second run).
