@@ -72,34 +72,34 @@ tdr_top,timed_endpoints,34288
 tdr_top,wire_length_um,217230
 tdr_top_1g2,bench_drain_flits_per_kcycle,1000
 tdr_top_1g2,bench_operand_flits_per_kcycle,2000
-tdr_top_1g2,cell_area_um2,3223.22
+tdr_top_1g2,cell_area_um2,3232.17
 tdr_top_1g2,core_area_um2,98762.8
 tdr_top_1g2,die_area_um2,98990.9
 tdr_top_1g2,excepted_endpoints,204
 tdr_top_1g2,exceptions,16
-tdr_top_1g2,hold_slack_ns,0.000522
+tdr_top_1g2,hold_slack_ns,0.00028
 tdr_top_1g2,max_delays_ns,0.833
 tdr_top_1g2,period_ns,0.833
-tdr_top_1g2,power_mw,192.57
-tdr_top_1g2,setup_slack_ns,0.001936
+tdr_top_1g2,power_mw,192.59
+tdr_top_1g2,setup_slack_ns,0.006383
 tdr_top_1g2,synth_cells,9022
 tdr_top_1g2,timed_endpoints,34300
-tdr_top_1g2,wire_length_um,217703
+tdr_top_1g2,wire_length_um,217772
 tdr_top_1g2_eco,bench_drain_flits_per_kcycle,1000
 tdr_top_1g2_eco,bench_operand_flits_per_kcycle,2000
-tdr_top_1g2_eco,cell_area_um2,3224.91
+tdr_top_1g2_eco,cell_area_um2,3236.75
 tdr_top_1g2_eco,core_area_um2,98762.8
 tdr_top_1g2_eco,die_area_um2,98990.9
 tdr_top_1g2_eco,excepted_endpoints,204
 tdr_top_1g2_eco,exceptions,16
-tdr_top_1g2_eco,hold_slack_ns,0.002029
+tdr_top_1g2_eco,hold_slack_ns,0.00043
 tdr_top_1g2_eco,max_delays_ns,0.833
 tdr_top_1g2_eco,period_ns,0.833
-tdr_top_1g2_eco,power_mw,191.489
-tdr_top_1g2_eco,setup_slack_ns,0.000401
+tdr_top_1g2_eco,power_mw,191.534
+tdr_top_1g2_eco,setup_slack_ns,0.005844
 tdr_top_1g2_eco,synth_cells,9022
 tdr_top_1g2_eco,timed_endpoints,34300
-tdr_top_1g2_eco,wire_length_um,217787
+tdr_top_1g2_eco,wire_length_um,217823
 tdr_top_eco,bench_drain_flits_per_kcycle,1000
 tdr_top_eco,bench_operand_flits_per_kcycle,2000
 tdr_top_eco,cell_area_um2,3222.35
