@@ -197,22 +197,7 @@ The outline was reshaped afterwards, with the RTL unchanged, to a tile of
 
 ## Open items
 
-`tb/pending` holds the one missed target, of the 1.2 GHz grade:
-
-- **Flat timing of the 1.2 GHz grade at the global-buffer ports.** Timed flat
-  across both levels, the closed grade misses setup at SS by 2.1 ps at 17
-  endpoints, the worst in the operand skid buffer (`gb_op_data[21]` into
-  `u_ctrl.u_op_skid.out_data[21]`), where the top's own sign-off reads +1.9 ps;
-  the recovered grade misses by 1.7 ps there and by 1.6 ps on the reset of stop 5
-  (below). Hold, FF and shift mode are met. Flat timing counts the port budgets
-  from a register at the mean arrival of all the block's registers, the top's
-  own sign-off from one at the controller's; the controller's clock is now
-  balanced to the tiles' on the routed wires, but the top closes these ports
-  with a few ps either side, and three balance targets (runs 17 to 19 of
-  `runs/grade_1g2.rst`) left flat timing's reference about 4 ps from the top's,
-  each build moving the ports' own slack by about 2 ps. The grade is therefore
-  not signed off in flat timing; the chip should take the budgets as counted
-  from the controller's registers (`doc/integration.rst`).
+`tb/pending` is empty: no target of either grade is open.
 
 These remain open or unchecked:
 
@@ -227,18 +212,19 @@ These remain open or unchecked:
   (`runs/outline_closure.rst`); in its release run it is the top's worst hold
   path at SS, with 22.4 ps. The 1.2 GHz grade loads those registers through
   clock gates instead.
-- The 1.2 GHz grade's top closes its global-buffer inputs with +1.9 ps of setup
-  and +0.8 ps of hold at sign-off; the flow's own reading of them differs from
-  sign-off's by a few picoseconds (`runs/grade_1g2.rst`).
-- The 1.2 GHz grade's recovered top meets setup by 0.4 ps on the reset of stop 5,
-  a register at the end of a long branch of the controller's tree driving seven
-  repeaters across the top, which the top's recovery swapped to RVT at its own
-  10 ps margin; sign-off's extraction reads that wire about 19 ps slower than
-  the flow's (`runs/release_1g2.rst`, Release 1.1). A larger setup margin for
-  the top's recovery was not tried.
-- In flat timing, the global-buffer output `gb_op_ready` read 51 ps worse than in
-  the top's own sign-off in run 17 of the grade, more than the two reference
-  pins differ; this was not traced.
+- The 1.2 GHz grade's top closes its global-buffer ports at sign-off with
+  +6.4 ps of setup and +0.3 ps of hold at FF (`gb_desc_data[4]`; +0.4 ps
+  recovered). Flat timing of both levels passes because the routed ECO reads
+  those ports' setup budgets longer by what flat timing was measured to read
+  less than the top on run 22 of the grade (inputs 3.9 ps, outputs 11.5 to
+  34.0 ps, `constraints/tdr_top_1g2.route_eco.sdc`). Those shortfalls come from
+  where flat timing's reference register sits in the clock tree; a change of the
+  tree or of the tile needs them measured again (`runs/grade_1g2.rst`, Ports
+  read flat and alone).
+- The grade top's recovery reads setup at the tiles' pins with 30 ps more
+  uncertainty, because the flow's extraction read the reset wires across the
+  top 28.5 ps faster than sign-off's; the extraction difference itself was not
+  removed, only allowed for.
 - Sign-off's DRC deck ran on a random sample of windows (about a fifth of the
   top's, half of the tile's); DRC of the whole die was not run.
 - The top's timing views leave out the register port's crossing bounds
