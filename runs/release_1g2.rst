@@ -336,7 +336,8 @@ misses at 14 endpoints, the worst in the operand skid buffer (-1.7 ps) and the
 reset of stop 5 (-1.6 ps, Recovered top); the check's report names the worst
 five. Three balance targets of the controller's clock were tried for
 this (``runs/grade_1g2.rst``, runs 17 to 19); the item stays open in
-``tb/pending`` with these figures.
+``tb/pending`` with these figures (it was closed afterwards: Release 1.1,
+second run).
 
 Recovered top
 ~~~~~~~~~~~~~
@@ -395,6 +396,148 @@ build folders prints the same 67 commands, so the 1.0 GHz grade was not signed
 off again and its release record stands. The later commits change the grade's
 record and documents and the names of the top's pictures, which 1.0 keeps.
 
+Release 1.1, second run
+-----------------------
+
+After the run above, the flat-timing miss was traced to how the two readings
+place their reference register and to the extraction of the reset wires, and
+closed by the routed top's port budgets, a hold margin of 10 ps in its hold
+repair and the top recovery's own constraints (``runs/grade_1g2.rst``, Ports
+read flat and alone, run 23). The open-items list ``tb/pending`` was then
+emptied, and:
+
+``make signoff GRADE=1g2 FLOW_THREADS=8 SIGNOFF_FLAGS=--release`` ran on a
+fresh clone of ``4245e9f``, with an empty build folder and an empty ``HOME``,
+from 11:10:52. It ended at 12:15:25 after 1 h 4 min 33 s, in at most 8.6 GB,
+with exit status 0: every step ran and passed. CI's run of the same commit
+(below) ran beside it at a lower priority.
+
+Results of the second release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================ ============================================================== ======
+Step                             Result                                                         Pass
+================================ ============================================================== ======
+tile, whole sign-off             SIGNOFF PASS, 28 checks, release bars; setup +20.5 ps SS,      yes
+                                 hold +11.4 ps FF, IR 0.36%, leakage 0.0311 mW at TT
+top, whole sign-off              SIGNOFF PASS, 30 checks, release bars; setup +6.4 ps SS,       yes
+                                 hold +0.3 ps FF (+3.4 ps at SS), IR 1.41%, power 192.6 mW
+scan shift                       52 chains of the top flushed; the tile's 4 in its sign-off     yes
+                                 step
+reset check                      6 runs, RTL, synthesized and routed, both levels               yes
+Vt mix                           tile 6.5% SLVT, 82.0% RVT, 0.0257 mW at TT; top 7.1%,          yes
+                                 84.6%, 0.0249 mW; all levels 6.6%, 82.2%, 0.3338 mW
+floorplan figures and checks     both floorplan checks clean                                    yes
+clock report                     tile pins 2.5 / 2.9 / 3.5 ps apart at SS / TT / FF;            yes
+                                 controller 7.7 / 9.2 / 8.4 ps before the tiles (limit 30)
+flat timing                      setup +2.4 ps SS, hold +5.2 ps SS and +7.5 ps FF; shift mode   yes
+                                 met
+bump list                        committed list equals a fresh one                              yes
+mutant proof                     PASS by k-induction at depth 6, 10 s                           yes
+drain buffer proof               PASS by k-induction at depth 6, 62 s                           yes
+tile recovery                    2,378 swaps, 109 resizes; setup 16.88 to 16.81 ps SS, hold     yes
+                                 12.06 to 12.08 ps FF, 0.025745 to 0.012404 mW TT
+top recovery                     2,375 swaps, 137 resizes; setup -14.89 to -15.63 ps SS in its  yes
+                                 own constraints (30 ps more uncertainty at the tiles' pins,
+                                 outputs 40 ps longer), hold 4.90 to 5.13 ps FF, 0.027221 to
+                                 0.011806 mW TT
+tile ECO, whole sign-off         SIGNOFF PASS, 29 checks, frozen included, release bars;        yes
+                                 setup +19.3 ps SS, hold +11.5 ps FF, IR 0.36%, leakage
+                                 0.0143 mW (goal 0.016)
+top ECO, whole sign-off          SIGNOFF PASS, 31 checks, frozen and record included, release   yes
+                                 bars; setup +5.8 ps SS, hold +0.4 ps FF (+5.5 ps at SS), IR
+                                 1.41%, leakage 0.0122 mW (goal 0.016)
+ECO checks: scan shift, reset,   4 and 52 chains flushed; both recovered netlists; tile 2.5%    yes
+Vt mix, record                   SLVT, top 2.6%, all levels 2.5% and 0.1605 mW;
+                                 ``build/1g2/eco/leakage_recovery.rst`` written
+ECO checks: flat timing          setup +2.7 ps SS, hold +7.3 ps SS and +8.8 ps FF; shift mode   yes
+                                 met
+ECO clock report                 tile pins 2.7 / 2.8 / 3.4 ps apart; controller 7.4 / 9.2 /     yes
+                                 8.4 ps before the tiles, PASS
+hand-off                         30 files and manifest, both levels' verdict PASS               yes
+================================ ============================================================== ======
+
+The tile's figures equal those of the first release run to the last digit, as
+its inputs did not change. The tops' sign-off figures equal those of run 23 of
+the grade and of the recording sign-offs committed in ``runs/signoff.csv``
+(``e6e7e50``) to the last digit.
+
+Excerpts of the four reports (``build/signoff/*/report.json`` of the run)::
+
+  SIGNOFF PASS tdr_tile_1g2: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS tdr_top_1g2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS tdr_tile_1g2_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS tdr_top_1g2_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  tdr_top_1g2      setup/func/SS 0.006383 ns (at least 0), gb_op_data[24] to u_ctrl.u_op_skid.skid_data[24]$_DFFE_PP_/D
+  tdr_top_1g2      hold/func/FF  0.00028 ns (at least 0), gb_desc_data[4] to u_ctrl.u_desc_skid.out_data[4]$_DFFE_PP_/D
+  tdr_top_1g2_eco  setup/func/SS 0.005844 ns (at least 0), gb_op_data[24] to u_ctrl.u_op_skid.skid_data[24]$_DFFE_PP_/D
+  tdr_top_1g2_eco  hold/func/FF  0.00043 ns (at least 0), gb_desc_data[4] to u_ctrl.u_desc_skid.out_data[4]$_DFFE_PP_/D
+  tdr_top_1g2_eco  leakage_power_mw 0.012229 (at most 0.016)
+
+The routed top's clock balance changed the same three buffers as in the first
+release run (``Clock balance: 3 buffers changed, controller -4.2 ps from the
+tiles late (SS), -8.6 ps early (FF)``); its hold repair started from the
+routed ECO at ``setup 1.27 and hold 0.85`` ps in its own reading.
+
+Flat timing of the second run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing GRADE=1g2`` in the run, and the same on the recovered levels
+in ``make eco-checks``::
+
+  flat-timing func slow: setup 0.0024 ns (TNS 0.0000), hold 0.0052 ns (TNS 0.0000); links setup/hold ns: cw 0.1285/0.0815, ccw 0.0841/0.0939, ret 0.2781/0.0778, sts 0.2755/0.1681, grp 0.0430/0.0583, reset 0.2051/0.3198, scan 0.0989/0.0976: pass
+  flat-timing func fast: setup 0.1112 ns (TNS 0.0000), hold 0.0075 ns (TNS 0.0000); ...: pass
+  recovered, func slow: setup 0.0027 ns (TNS 0.0000), hold 0.0073 ns (TNS 0.0000); links ... grp 0.0078/0.0615, reset 0.0223/0.4377, scan 0.0028/0.0975: pass
+  recovered, func fast: setup 0.1130 ns (TNS 0.0000), hold 0.0088 ns (TNS 0.0000); ...: pass
+
+Both shift-mode runs passed on both designs (setup +274.6 and +274.2 ps at SS).
+The flat margins are thin by construction: the routed top closes its
+global-buffer ports against budgets lengthened by what flat timing was measured
+to read less than the top alone on run 22 (inputs 3.9 ps, outputs 11.5 to
+34.0 ps), so flat timing keeps about the top's own margin at those ports.
+Those shortfalls follow from where flat timing's reference register sits in
+the clock tree, and need measuring again when the tree or the tile changes.
+
+Vt mix and leakage, second run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make vt-mix`` and ``make eco-record GRADE=1g2`` in the run; leakage at TT
+from the layout tool, all levels with twelve tiles.
+
+=========== ========= ============= ============= ============== ===========
+Level       State     1.0 GHz Vt    1.0 GHz       1.2 GHz Vt     1.2 GHz
+                      (SLVT, RVT)   leakage (mW)  (SLVT, RVT)    leakage (mW)
+=========== ========= ============= ============= ============== ===========
+tile        closed    4.8%, 80.3%   0.0188        6.5%, 82.0%    0.0257
+tile        recovered 1.6%, 91.0%   0.0090        2.5%, 90.2%    0.0124
+top's own   closed    3.3%, 92.9%   0.0135        7.1%, 84.6%    0.0249
+top's own   recovered 1.1%, 97.1%   0.0080        2.6%, 94.2%    0.0117
+all levels  closed    --            0.2395        6.6%, 82.2%    0.3338
+all levels  recovered 1.5%, 91.4%   0.1164        2.5%, 90.5%    0.1605
+=========== ========= ============= ============= ============== ===========
+
+Sign-off's power check at TT on the bench's workload read the leakage of the
+tile at 0.0311 mW closed and 0.0143 mW recovered, and of the top's own cells at
+0.0310 mW closed and 0.0122 mW recovered, against the recovered levels' goal of
+0.016 mW. Static IR drop: tile 0.36%, closed and recovered (limit 1%); top
+1.41% closed and recovered (1.412% and 1.405%; limit 2%).
+
+The top's own cells hold more low-threshold cells than in the first run (7.1%
+SLVT closed, against 6.2%), from the longer port budgets of its routed ECO and
+the hold repair's 10 ps margin. By unit, the recovery again left SLVT where the
+global-buffer ports need it: 16.4% of the descriptor skid buffer, 11.0% of the
+operand skid buffer, 14.4% of the port buffers and 8.7% of the clock tree, whose
+cells it does not move; every other unit of the top is at 6% or below, and the
+tile's below 4% (``build/1g2/eco/leakage_recovery.rst``).
+
+The 1.0 GHz grade, second run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -n tile-final top-final tile-views top-views tile-signoff top-signoff
+tile-eco top-eco`` in fresh clones of ``5ec3f81`` and ``4245e9f`` with empty
+build folders prints the same 67 commands, so the 1.0 GHz grade was not signed
+off again and its release record stands.
+
 CI
 --
 
@@ -409,3 +552,7 @@ that CI reads otherwise.
 recovery's group budgets and the grade's picture names, with ``CI=true``, an
 empty ``HOME`` and a plain build folder, passed 16 of 16 steps in 32 min 50 s.
 It ran alongside the release run, at a lower priority.
+
+``.ci/run`` on a fresh clone of ``4245e9f``, the commit of the second release
+run, with ``CI=true``, an empty ``HOME`` and a plain build folder, passed 16 of
+16 steps in 34 min 52 s, beside the release run at a lower priority.
