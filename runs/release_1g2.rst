@@ -530,6 +530,15 @@ operand skid buffer, 14.4% of the port buffers and 8.7% of the clock tree, whose
 cells it does not move; every other unit of the top is at 6% or below, and the
 tile's below 4% (``build/1g2/eco/leakage_recovery.rst``).
 
+Pictures, second run
+~~~~~~~~~~~~~~~~~~~~
+
+``doc/images/tdr_top_1g2_routed.png`` and ``tdr_top_1g2_small.png`` were drawn
+from this run's recovered top by ``make top-image-routed GRADE=1g2`` in the
+run's build folder, with ``TOP_FINAL=build/1g2/eco/tdr_top/6_final.def`` and
+``TILE_LEF=build/1g2/eco/tdr_tile/views/tdr_tile.lef``; they are generated
+files.
+
 The 1.0 GHz grade, second run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -20,18 +20,17 @@ collected (`runs/release.rst`). The 1.0 GHz grade still builds as released: its
 constraints, configurations, RTL, hooks and settings are unchanged, and `make
 -n` of its stages prints the commands of version 1.0 (`runs/release_1g2.rst`).
 
-**Version 1.1, 1.2 GHz grade, commit `f8225f3`: signed off but for flat
-timing.** The same block at 833 ps (`GRADE=1g2`). One `make signoff GRADE=1g2
-SIGNOFF_FLAGS=--release` from a clean checkout of that commit rebuilt both levels
-and both leakage-recovery ECOs to GDS, and each of the four whole sign-off runs
+**Version 1.1, 1.2 GHz grade, commit `4245e9f`: signed off.** The same block
+at 833 ps (`GRADE=1g2`). One `make signoff GRADE=1g2 SIGNOFF_FLAGS=--release`
+from a clean checkout of that commit rebuilt both levels and both
+leakage-recovery ECOs to GDS, and each of the four whole sign-off runs
 (`tdr_tile_1g2`, `tdr_top_1g2`, `tdr_tile_1g2_eco`, `tdr_top_1g2_eco`) ended in
-SIGNOFF PASS under the release bars (`runs/release_1g2.rst`, Release 1.1). The
-project's own checks passed on the closed and on the recovered design but one:
-flat timing across both levels misses setup at SS by 2.1 ps at the global-buffer
-operand inputs (1.7 ps on the recovered design, and 1.6 ps on the reset of one
-stop), where the top's own sign-off reads +1.9 ps. That item stays in
-`tb/pending`, and the grade is not signed off in flat timing. The hand-off of the
-recovered design was collected. The closure is described in `runs/grade_1g2.rst`.
+SIGNOFF PASS under the release bars. The project's own checks passed on the
+closed and on the recovered design, flat timing across both levels included,
+and the hand-off of the recovered design was collected (`runs/release_1g2.rst`,
+Release 1.1, second run). An earlier release run, of `f8225f3`, passed the four
+sign-offs but missed flat timing by 2.1 ps; that is recorded beside it. The
+closure is described in `runs/grade_1g2.rst`.
 
 ![recovered top of the 1.2 GHz grade's release run, 422.4 x 234.4 um](doc/images/tdr_top_1g2_small.png)
 
@@ -83,8 +82,8 @@ sections II and III.
 ## Targets, 1.2 GHz grade
 
 Every figure comes from the release run, the clean-checkout `make signoff
-GRADE=1g2 SIGNOFF_FLAGS=--release` of `f8225f3` (`runs/release_1g2.rst`,
-Release 1.1): *tile*, *top*,
+GRADE=1g2 SIGNOFF_FLAGS=--release` of `4245e9f` (`runs/release_1g2.rst`,
+Release 1.1, second run): *tile*, *top*,
 *tile ECO* and *top ECO* are its whole sign-off runs of
 `signoff/tdr_tile_1g2.toml`, `tdr_top_1g2.toml`, `tdr_tile_1g2_eco.toml` and
 `tdr_top_1g2_eco.toml`; *checks* and *ECO checks* are the project's own scripts
@@ -92,22 +91,22 @@ on the closed and on the recovered levels of that run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C), 5% OCV, setup | 833 ps, 30 ps uncertainty | closed: tile +20.5 ps, top +1.9 ps, flat -2.1 ps (missed, 17 endpoints, the worst in the operand skid buffer); recovered: tile +19.3 ps, top +0.4 ps, flat -1.7 ps (missed, 14 endpoints, the worst in the operand skid buffer and the reset of stop 5) | tile, top, tile ECO, top ECO; checks and ECO checks (flat timing) |
-| hold at FF, 10 ps uncertainty | met | closed: tile +11.4 ps, top +0.8 ps (+2.1 ps at SS), flat +3.8 ps at FF and +3.9 ps at SS; recovered: tile +11.5 ps, top +2.0 ps (+6.1 ps at SS), flat +3.9 ps at FF and +7.9 ps at SS | as above |
+| core clock at SS (0.63 V, 100 C), 5% OCV, setup | 833 ps, 30 ps uncertainty | closed: tile +20.5 ps, top +6.4 ps, flat +2.4 ps; recovered: tile +19.3 ps, top +5.8 ps, flat +2.7 ps | tile, top, tile ECO, top ECO; checks and ECO checks (flat timing) |
+| hold at FF, 10 ps uncertainty | met | closed: tile +11.4 ps, top +0.3 ps (+3.4 ps at SS), flat +7.5 ps at FF and +5.2 ps at SS; recovered: tile +11.5 ps, top +0.4 ps (+5.5 ps at SS), flat +8.8 ps at FF and +7.3 ps at SS | as above |
 | register clock | 4.0 ns, asynchronous | met, crossings bounded by 833 ps | top, top ECO (slack, crossings) |
 | global-buffer, group, register ports | 542, 334, 2000 ps | sdc check passes | top, top ECO (sdc) |
 | tile group ports; ring, return and status | 384 ps; derived from the links | 384 ps (the tile's recovery reads 393 ps in and 421 ps out, as the routed top leaves them); 480 ps from the 116 ps longest link | tile (sdc) |
 | tile clock pins at the top | within 10 ps of each other | 2.5 ps at SS, 2.9 ps at TT, 3.5 ps at FF | checks (`top-clock-report`) |
-| controller's registers against the tiles' | within 30 ps | 7.6 ps early at SS, 9.2 ps at TT, 8.4 ps at FF | checks (`top-clock-report`) |
+| controller's registers against the tiles' | within 30 ps | 7.7 ps early at SS, 9.2 ps at TT, 8.4 ps at FF | checks (`top-clock-report`) |
 | operand hop; return hop | at most 3; at most 7 cycles | 2; 5 | tile (bench) |
 | sustained operand injection; drain burst | at least 1900; 950 flits per 1000 cycles | 2000; 1000 | top (bench) |
 | Vt mix, tile | SLVT at most 35%, RVT at least 30% | closed 6.5% SLVT, 82.0% RVT; recovered 2.5% SLVT, 90.2% RVT | checks; ECO checks |
-| Vt mix, top's own cells | SLVT at most 35%, RVT at least 30% | closed 6.2% SLVT, 85.6% RVT; recovered 2.1% SLVT, 95.4% RVT | checks; ECO checks |
-| standard-cell leakage at TT | recorded before and after recovery | closed: tile 0.0257 mW, top 0.0233 mW, all levels 0.3322 mW; recovered: tile 0.0124 mW, top 0.0102 mW, all levels 0.1591 mW (sign-off's power check: tile 0.0311 to 0.0143 mW, top 0.0292 to 0.0109 mW, goals 0.016) | checks; ECO checks; tile, top, tile ECO, top ECO (power) |
-| static IR drop, tile; top | 1%; 2% of the 3% per rail | 0.36%; 1.41% with the tiles' power (recovered 0.36%; 1.40%) | tile, top, tile ECO, top ECO |
+| Vt mix, top's own cells | SLVT at most 35%, RVT at least 30% | closed 7.1% SLVT, 84.6% RVT; recovered 2.6% SLVT, 94.2% RVT | checks; ECO checks |
+| standard-cell leakage at TT | recorded before and after recovery | closed: tile 0.0257 mW, top 0.0249 mW, all levels 0.3338 mW; recovered: tile 0.0124 mW, top 0.0117 mW, all levels 0.1605 mW (sign-off's power check: tile 0.0311 to 0.0143 mW, top 0.0310 to 0.0122 mW, goals 0.016) | checks; ECO checks; tile, top, tile ECO, top ECO (power) |
+| static IR drop, tile; top | 1%; 2% of the 3% per rail | 0.36%; 1.41% with the tiles' power (recovered 0.36%; 1.41%) | tile, top, tile ECO, top ECO |
 | DRC, LVS | no marker beyond a stock block's; clean | clean at both levels, closed and recovered (DRC in the deck's sampled windows) | all four |
 | coverage, mutants | sign-off's bars | 100% of lines and branches at both levels; as for 1.0 (one top survivor, proved invisible) | tile, top |
-| tile size; top's own size | about 25,000 (limit 50,000); about 16,000 (limit 32,000) cells | 21,662 synthesized, 25,989 placed; 9,022 synthesized, 22,591 placed | tile; top |
+| tile size; top's own size | about 25,000 (limit 50,000); about 16,000 (limit 32,000) cells | 21,662 synthesized, 25,989 placed; 9,022 synthesized, 22,713 placed | tile; top |
 | block and tile outline | as released | 422.39 x 234.36 um, 98,991 um2; 59.238 x 105.30 um | top, tile (goals); checks |
 
 The grade's own changes are the drain buffer's port registers behind clock
@@ -118,9 +117,14 @@ the constraints after the parasitics and keeps hold buffers off the nets behind
 the input buffers, and the routed top ends with a scripted hold repair
 (`flow/tdr_top_1g2/hold_eco.tcl`) after the controller's clock has been
 balanced to the tiles' on the routed wires (`flow/tdr_top_1g2/clock_balance.tcl`).
-The tile needed no change beyond its constraints; its recovery reads the group
-ports against what the routed top leaves them
-(`constraints/tdr_tile_1g2.recovery.sdc`).
+That routed ECO and its hold repair read the global-buffer ports' setup budgets
+from `constraints/tdr_top_1g2.route_eco.sdc`, lengthened by what flat timing was
+measured to read less than the top alone, and the hold repair keeps 10 ps; the
+top's recovery reads `constraints/tdr_top_1g2.recovery.sdc`, which allows for
+the extraction difference on the wires to the tiles' pins. Sign-off and flat
+timing read the functional constraints unchanged. The tile needed no change
+beyond its constraints; its recovery reads the group ports against what the
+routed top leaves them (`constraints/tdr_tile_1g2.recovery.sdc`).
 
 ## Using it
 
