@@ -437,10 +437,9 @@ scan chains and the behavior at every port in every cycle are those of the
 1.0 GHz grade, so the sections above hold for it except where this section says
 otherwise. Its figures come from the release run of version 1.1, the
 clean-checkout ``make signoff GRADE=1g2 SIGNOFF_FLAGS=--release`` of commit
-``f8225f3`` (``runs/release_1g2.rst``, Release 1.1), called the *grade run*
-below. All four whole sign-off runs of the grade passed there; flat timing
-across both levels still misses by about 2 ps at the global-buffer operand
-inputs (Timing).
+``4245e9f`` (``runs/release_1g2.rst``, Release 1.1, second run), called the
+*grade run* below. All four whole sign-off runs of the grade passed there, and
+so did flat timing across both levels (Timing).
 
 Views
 ~~~~~
@@ -484,11 +483,11 @@ every port but the resets                   either          5000 ps        shift
 
 Each reset pin and each register-port crossing is bounded by one core period,
 833 ps. In the top's sign-off of the grade run the worst global-buffer input
-kept +1.9 ps of setup at SS (``gb_op_data[21]`` into
-``u_ctrl.u_op_skid.out_data[21]``) and the worst hold +0.8 ps at FF
-(``gb_desc_data[4]``), and the recovered top +0.4 ps of setup (on the reset of
-stop 5, inside the block) and +2.0 ps of hold, so the chip must deliver the
-budgets exactly as stated.
+kept +6.4 ps of setup at SS (``gb_op_data[24]`` into
+``u_ctrl.u_op_skid.skid_data[24]``) and +0.3 ps of hold at FF
+(``gb_desc_data[4]``), and the recovered top +5.8 ps and +0.4 ps at the same
+ports, so the chip must deliver the budgets exactly as stated, above all the
+minimum input delay of 0 at FF.
 
 Clocks
 ~~~~~~
@@ -501,12 +500,13 @@ report on the recovered levels, ``make eco-clock-report GRADE=1g2``):
 Corner Tile clock pins  Tiles' registers   Controller's registers   Tile pins'
        (spread)         (mean)             against the tiles'       spread limit
 ====== ================ ================== ======================== ==============
-SS     2.5 ps           464.3 ps           7.6 ps earlier           10 ps
-TT     2.9 ps           332.7 ps           9.2 ps earlier           10 ps
-FF     3.5 ps           258.9 ps           8.4 ps earlier           10 ps
+SS     2.5 ps           463.7 ps           7.7 ps earlier           10 ps
+TT     2.9 ps           332.3 ps           9.2 ps earlier           10 ps
+FF     3.5 ps           258.6 ps           8.4 ps earlier           10 ps
 ====== ================ ================== ======================== ==============
 
-The recovered levels read the same within 0.1 ps. The controller's registers
+The recovered levels read the same within 0.3 ps (pins 2.7, 2.8 and 3.4 ps
+apart; the controller 7.4, 9.2 and 8.4 ps earlier). The controller's registers
 stay within the 30 ps that the plan allows. The routed top changes the
 threshold of three of the controller's own tree buffers so that its registers
 meet the tiles' where flat timing and the top's own sign-off read the
@@ -520,12 +520,18 @@ Timing
 
 The top's own sign-off counts the port budgets from a register at the mean
 arrival of the controller's registers, the block's only registers at that
-level. Timed flat with the tiles' registers, the reference sits 4.0 ps later at
-SS, and the operand inputs then miss setup by 2.1 ps (17 endpoints, the worst
-in the operand skid buffer) on the closed design and by 1.7 ps on the recovered one,
-where the reset of stop 5 also misses by 1.6 ps (flat timing of the grade run).
-Hold, FF and shift mode are met flat. The chip should take the budgets as
-counted from the controller's registers until that is closed.
+level; flat timing of both levels counts them from a register at the mean
+arrival of all the block's registers, most of them inside the tiles. In the
+grade run flat timing passed in both modes at SS and FF: closed, setup +2.4 ps
+and hold +5.2 ps at SS, hold +7.5 ps at FF; recovered, +2.7 ps, +7.3 ps and
++8.8 ps. The two readings of a port differ: measured on one build of the top,
+flat timing read every global-buffer input 3.9 ps shorter of setup than the top
+alone, and the outputs 11.5 to 34.0 ps shorter, since an output's launching
+register shares less of the controller's tree with flat timing's reference,
+and clock reconvergence credits only the shared part. The routed top therefore
+closes these ports against budgets lengthened by those amounts, and meets the
+budgets as stated in both readings. The chip may take the budgets from either
+reference; the margin left in each is a few picoseconds (Port budgets).
 
 Power
 ~~~~~
@@ -533,7 +539,7 @@ Power
 The grade keeps the 1.0 GHz grade's bumps and grid. In the grade run the static
 drop of the closed tile was 0.36% from its M6 pins (limit 1%) and that of the
 closed top 1.41% from the bumps with each tile's power (limit 2%); recovered,
-0.36% and 1.40%. One closed ring drew 192.5 mW at TT on the top bench's
+0.36% and 1.41%. One closed ring drew 192.6 mW at TT on the top bench's
 sustained workload (top sign-off), and the recovered one 191.5 mW, about 1.2
 times the 1.0 GHz grade's, so eight rings draw about 1.53 W on that workload.
 
@@ -541,10 +547,10 @@ Leakage
 ~~~~~~~
 
 Standard-cell leakage at TT of the whole ring, twelve tiles and the top's own
-cells, was 0.3322 mW closed and 0.1591 mW recovered (``make vt-mix`` and
+cells, was 0.3338 mW closed and 0.1605 mW recovered (``make vt-mix`` and
 ``make eco-record`` with ``GRADE=1g2`` in the grade run), against 0.2395 and
 0.1164 mW for the 1.0 GHz grade. Sign-off's power check of the recovered levels
-read 0.0143 mW for the tile and 0.0109 mW for the top's own cells, against their
+read 0.0143 mW for the tile and 0.0122 mW for the top's own cells, against their
 goal of 0.016 mW. The recovered design is the one to integrate.
 
 Recovered design
@@ -557,3 +563,9 @@ inputs against 393 ps and its group outputs against 421 ps instead of 384 ps,
 because the routed top takes 58.9 and 86.2 ps between its ports and the tile's
 pins, more than the 50 ps planned (``constraints/tdr_tile_1g2.recovery.sdc``);
 the closed tile and its views keep 384 ps.
+The top's recovery reads ``constraints/tdr_top_1g2.recovery.sdc``: 30 ps more
+setup uncertainty at the tiles' clock pins, because the layout tool's
+extraction read the reset wires across the top 28.5 ps faster than sign-off's,
+and the global-buffer outputs 40 ps longer, so that it keeps the margin that
+flat timing needs there. Both only restrain the recovery; the recovered top is
+signed off against its functional constraints as stated above.
