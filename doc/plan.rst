@@ -343,6 +343,57 @@ Microprocessor Using Combinations of Dual-VT Allocation and Transistor Sizing"
 create slack and then converts them. Standard-cell leakage at TT is recorded
 before and after.
 
+Spare cells
+-----------
+
+From release 1.2 the 1.0 GHz grade carries spare cells at both levels, so that
+a late change can be made in metal alone. They are placed after global
+placement by ``flow/spares/``, which only the 1.0 GHz grade reads, so the
+1.2 GHz grade builds as before.
+
+The kit has no 2:1 mux, so a mux is an AO22, or an AOI22 with an inverter. Every
+spare is RVT at the smallest drive outside the dont-use list, since the kit's
+lowest-leakage flavour is not in the flow and the Vt mix counts only RVT, LVT
+and SLVT. Gates take their inputs from tie cells of their own cluster (up to 16
+inputs a tie), leave their outputs open and are dont_touch, so repair, hold
+fixing and leakage recovery leave them as placed. Flip-flops are SDFHx1 scan
+flip-flops on the free-running clock of their region, with the scan enable of a
+nearby flip-flop, and are stitched into the chains of their own clock domain
+like every other flip-flop. They are not dont_touch, because the tree builder
+must drive them. An ECO then rewires only their data inputs, and the new
+registers stay on scan.
+
+============== ===================================================== =========
+Cluster        Contents                                              Area
+============== ===================================================== =========
+full           2 INVx1, BUFx2, 2 NAND2x1, 2 NOR2x1, AND2x2, OR2x2,   2.41 um2
+               AOI21x1, OAI21x1, AO22x1, AOI22x1, XOR2x1, XNOR2x1,
+               2 SDFHx1, 3 TIELOx1
+large          6 INVx1, 2 BUFx2, 8 NAND2x1, 8 NOR2x1, 4 AND2x2,      about
+               4 OR2x2, 3 AOI21x1, 3 OAI21x1, 3 AO22x1, 2 AOI22x1,   8 um2
+               2 XOR2x1, 2 XNOR2x1, 3 SDFHx1 on each clock served,
+               7 TIELOx1
+small          INVx1, BUFx2, NAND2x1, NOR2x1, AO22x1, SDFHx1,        0.83 um2
+               TIELOx1
+============== ===================================================== =========
+
+Each register of the tile should have a full cluster within about 20 um. A
+point of a square lies at most half its diagonal from the centre, so the core
+is cut into cells at most 20 x 1.414 = 28.3 um on a side, each with a cluster
+at its centre: 3 columns across 57.1 um and 4 rows up 103.1 um, 12 clusters of
+20 cells, 240 cells and 28.9 um2. The floorplan check holds the tile's placed
+utilization to 55 to 65%, and release 1.0 placed at 63.4%, so the spares cost
+0.5 of the 1.6 points left.
+
+At the top, the large clusters carry a register-file change of about 40
+two-input gates and three flip-flops: one at the middle of the register port's
+and register file's registers, with flip-flops on both ``reg_clk`` and
+``clk``, and one at the middle of the drain buffer's registers on ``clk``. Full
+clusters cover the controller column on the tile's 20 um rule (one column of
+nine), and a small cluster stands by each of the 14 registers of the reset
+tree. That is 25 clusters and about 395 cells and 46 um2 in a column of about
+6,600 um2.
+
 1.2 GHz grade
 -------------
 
