@@ -70,14 +70,14 @@ TILE_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_sl
   -buf_list {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 LAYOUT_VERSION := $(shell $(LAYOUT) -version 2>/dev/null | tail -1)
 $(eval $(call content_stamp,$(TILE_BUILD)/layout.sha256,\
-  $(TILE_NETLIST) $(TILE_SDC) constraints/tdr_tile.flow.sdc $(TILE_CONFIG) $(wildcard $(PROJECT_ROOT)/flow/tdr_tile/*.tcl) $(PROJECT_ROOT)/flow/write_def.tcl,\
+  $(TILE_NETLIST) $(TILE_SDC) constraints/tdr_tile.flow.sdc $(TILE_CONFIG) $(wildcard $(PROJECT_ROOT)/flow/tdr_tile/*.tcl) $(PROJECT_ROOT)/flow/write_def.tcl$(TILE_SPARE_INPUTS),\
   $(LAYOUT_VERSION) $(TILE_DONT_USE) $(TILE_CTS_ARGS),$(TILE_NETLIST)))
 
 TILE_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(abspath $(TILE_ORFS)) TILE_FUNC_SDC=$(abspath $(TILE_SDC)) \
   OPENROAD_EXE=$(LAYOUT) SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) \
   POST_DETAIL_ROUTE_TCL=$(abspath $(TILE_ROUTE_ECO_TCL)) \
-  DONT_USE_CELLS='$$(TILE_DONT_USE)' NUM_CORES=$(FLOW_THREADS) CTS_ARGS='$(TILE_CTS_ARGS)'
+  DONT_USE_CELLS='$$(TILE_DONT_USE)' NUM_CORES=$(FLOW_THREADS) CTS_ARGS='$(TILE_CTS_ARGS)'$(TILE_SPARE_ARGS)
 
 # $(call save_stages,STAGES): each stage's .odb and its DEF in the build folder
 define save_stages
@@ -108,7 +108,7 @@ tile-place: $(TILE_PLACED)
 # has changed.
 # $(call tile_stage,STAGE,PREVIOUS,TARGETS,SAVED)
 # A stage's stamp also covers the hook scripts, which it may source.
-TILE_HOOKS := $(wildcard $(PROJECT_ROOT)/flow/tdr_tile/*.tcl) $(TILE_ROUTE_ECO_TCL)
+TILE_HOOKS := $(wildcard $(PROJECT_ROOT)/flow/tdr_tile/*.tcl) $(TILE_ROUTE_ECO_TCL)$(TILE_SPARE_INPUTS)
 define tile_stage
 $$(eval $$(call content_stamp,$(TILE_BUILD)/$(1).sha256,$(TILE_BUILD)/$(2).odb $(TILE_HOOKS),,$(TILE_BUILD)/$(2).def))
 

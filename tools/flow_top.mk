@@ -5,9 +5,9 @@ TOP_BUILD ?= $(GRADE_BUILD)/tdr_top
 TOP_BASE_CONFIG := $(PROJECT_ROOT)/flow/tdr_top/config.mk
 TOP_CONFIG := $(if $(GRADE),$(PROJECT_ROOT)/flow/$(TOP_NAME)/config.mk,$(TOP_BASE_CONFIG))
 # A grade's own flow settings and hooks, beside the 1.0 GHz grade's, and the constraints that
-# only its routed ECO reads
+# only its routed ECO reads; for the 1.0 GHz grade, its spare hooks
 TOP_GRADE_FILES := $(if $(GRADE),$(TOP_CONFIG) $(wildcard $(PROJECT_ROOT)/flow/$(TOP_NAME)/*.tcl \
-  $(PROJECT_ROOT)/constraints/$(TOP_NAME).route_eco.sdc))
+  $(PROJECT_ROOT)/constraints/$(TOP_NAME).route_eco.sdc),$(TOP_SPARE_INPUTS))
 TOP_RTL := rtl/tdr_pkg.sv $(filter-out rtl/tdr_pkg.sv $(GRADE_REPLACED_RTL),$(sort $(wildcard rtl/*.sv))) $(GRADE_RTL)
 TOP_SDC ?= constraints/$(TOP_NAME).func.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth/tdr_top.v
@@ -74,7 +74,7 @@ TOP_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TILE_LEF=$(abspath $(TILE_LEF)) TILE_LIB_SLOW=$(abspath $(TILE_LIB_SLOW)) TILE_LIB_FAST=$(abspath $(TILE_LIB_FAST)) \
   TILE_GDS=$(abspath $(TOP_TILE_GDS)) TILE_SCAN_RECORD=$(abspath $(TOP_TILE_SCAN)) LAYOUT_TOOL_TCL=$(abspath $(TOP_LAYOUT_TCL)) \
   POST_DETAIL_ROUTE_TCL=$(abspath $(TOP_ROUTE_ECO_TCL)) TOP_CLOCK_TRIM_ROUTED=$(PROJECT_ROOT)/flow/tdr_top/clock_trim_routed.tcl \
-  DONT_USE_CELLS='$$(TOP_DONT_USE)' NUM_CORES=$(FLOW_THREADS) CTS_ARGS='$(TOP_CTS_ARGS)'
+  DONT_USE_CELLS='$$(TOP_DONT_USE)' NUM_CORES=$(FLOW_THREADS) CTS_ARGS='$(TOP_CTS_ARGS)'$(TOP_SPARE_ARGS)
 
 # $(call save_top_stages,STAGES): each stage's .odb and its DEF in the build folder
 define save_top_stages
