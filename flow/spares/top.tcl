@@ -7,12 +7,13 @@ source [file join $spare_hooks spares.tcl]
 # Cluster contents
 # A full cluster is the tile's. A large one carries a register-file patch of about 40
 # two-input gates and three flops on each clock it serves, and a small one stands by each
-# register of the reset tree. Synthesis in the spare types builds wide ORs and compares as
-# trees of OR2 and NOR2, so the large cluster holds mostly those: an exponent check of the
-# four lanes alone took 16 OR2 and 8 NOR2.
+# register of the reset tree. Synthesis in the spare types builds wide ANDs, ORs and
+# compares as trees of two-input gates, whose kind follows the polarity in which the base
+# already carries their inputs: the exponent check of the four lanes took 16 OR2 and 8 NOR2
+# on one base, and 24 AND2 on another. The large cluster holds that many of each kind.
 set full_gates {INVx1 2 BUFx2 1 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 AOI21x1 1 OAI21x1 1
   AO22x1 1 AOI22x1 1 XOR2x1 1 XNOR2x1 1}
-set large_gates {INVx1 6 BUFx2 2 NAND2x1 6 NOR2x1 12 AND2x2 4 OR2x2 18 AOI21x1 3 OAI21x1 4
+set large_gates {INVx1 8 BUFx2 2 NAND2x1 12 NOR2x1 12 AND2x2 24 OR2x2 24 AOI21x1 4 OAI21x1 4
   AO22x1 6 AOI22x1 2 XOR2x1 2 XNOR2x1 2}
 set small_gates {INVx1 1 BUFx2 1 NAND2x1 1 NOR2x1 1 AO22x1 1}
 set controller $::env(TDR_CTRL_INSTANCE)
