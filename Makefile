@@ -14,6 +14,8 @@ include tools/eco.mk
 include tb/tb.mk
 include model/model.mk
 include formal/formal.mk
+include eco/nonfinite.mk
+include tools/nonfinite.mk
 
 PYTHON ?= python3
 SIGNOFF_FLAGS ?=
@@ -40,6 +42,13 @@ signoff-bench-top:
 # The 1.2 GHz grade's top has its own drain buffer, and runs the bench at its own period
 signoff-bench-top-1g2:
 	signoff run signoff/tdr_top_1g2.toml --only $(SOURCE_CHECKS) --out $(CI_BUILD)/bench_top_1g2
+
+# ERROR bit 7 of release 1.2, on the patched copies: the model's tests, the cases against the
+# patched generator, and lock, design and bench of its sign-off configuration
+.PHONY: signoff-bench-top-nonfinite
+signoff-bench-top-nonfinite:
+	$(MAKE) --no-print-directory nonfinite-sources nonfinite-model-test nonfinite-cases-check
+	signoff run signoff/tdr_top_nonfinite.toml --only lock,design,bench --out $(CI_BUILD)/bench_top_nonfinite
 
 # Power bumps of the top, as sign-off's feed points on the M9 straps
 # The list follows the tile's outline, the top's channels and its grid, so CI regenerates it
@@ -69,11 +78,13 @@ early: tile-early top-early
 # failed, so that a miss at one level still leaves the rest judged and handed off, and the
 # target fails at the end. The top's levels check reads the tile's run, so the tile goes
 # first. SIGNOFF_FLAGS=--release applies the release bars to every run, and GRADE=1g2
-# runs all of it on the 1.2 GHz grade.
+# runs all of it on the 1.2 GHz grade. The 1.0 GHz grade then makes the metal-only ECO of
+# ERROR bit 7 on its recovered top and signs off and hands off the result as well.
 SIGNOFF_STEPS := tile-signoff top-signoff \
   "top-scan-shift reset-check vt-mix floorplan-figures top-clock-report flat-timing tile-floorplan-check \
    top-floorplan-check top-bumps-check mutant-proof $(if $(GRADE),drain-equivalence)" \
-  tile-eco-signoff top-eco-signoff "eco-checks eco-clock-report" "handoff HANDOFF_FROM=eco"
+  tile-eco-signoff top-eco-signoff "eco-checks eco-clock-report" "handoff HANDOFF_FROM=eco" \
+  $(if $(GRADE),,nonfinite-signoff nonfinite-checks "handoff HANDOFF_FROM=nonfinite")
 
 .PHONY: signoff
 signoff:
@@ -89,8 +100,8 @@ signoff:
 # database, such as the leakage-recovery ECO's, by setting HANDOFF_FROM or single
 # variables. Nothing is built here. Every listed file must exist, and each level's GDS, DEF
 # and SDC must be the ones that its sign-off report judged.
-HANDOFF ?= $(GRADE_BUILD)/handoff
 HANDOFF_FROM ?= closed
+HANDOFF ?= $(GRADE_BUILD)/handoff$(if $(filter nonfinite,$(HANDOFF_FROM)),_nonfinite)
 ECO_BUILD ?= $(GRADE_BUILD)/eco
 
 ifeq ($(HANDOFF_FROM),closed)
@@ -108,8 +119,18 @@ TILE_HANDOFF_REPORT ?= build/signoff/$(TILE_NAME)_eco/report.json
 TOP_HANDOFF_REPORT ?= build/signoff/$(TOP_NAME)_eco/report.json
 TILE_HANDOFF_RECORDS ?= $(ECO_FIGURES)/vt-tdr_tile-closed.json $(ECO_FIGURES)/vt-tdr_tile-recovered.json $(ECO_RECORD)
 TOP_HANDOFF_RECORDS ?= $(ECO_FIGURES)/vt-tdr_top-closed.json $(ECO_FIGURES)/vt-tdr_top-recovered.json $(ECO_RECORD)
+else ifeq ($(HANDOFF_FROM),nonfinite)
+# The ECO'd top of release 1.2 with the recovered tile of its base
+TILE_HANDOFF_BUILD ?= $(ECO_BUILD)/tdr_tile
+TOP_HANDOFF_BUILD ?= $(NONFINITE_TOP)
+TILE_HANDOFF_REPORT ?= build/signoff/$(TILE_NAME)_eco/report.json
+TOP_HANDOFF_REPORT ?= build/signoff/tdr_top_nonfinite/report.json
+TILE_HANDOFF_RECORDS ?= $(ECO_FIGURES)/vt-tdr_tile-recovered.json
+TOP_HANDOFF_RECORDS ?= $(NONFINITE_FIGURES)/vt-tdr_top-nonfinite.json $(NONFINITE_TOP)/assignment.tsv
+TOP_HANDOFF_SDC_FUNC ?= $(NONFINITE_SDC)
+TOP_HANDOFF_SDC_SHIFT ?= constraints/tdr_top_nonfinite.shift.sdc
 else
-$(error HANDOFF_FROM is closed or eco, not $(HANDOFF_FROM))
+$(error HANDOFF_FROM is closed, eco or nonfinite, not $(HANDOFF_FROM))
 endif
 
 TILE_HANDOFF_DB ?= $(TILE_HANDOFF_BUILD)/6_final.odb

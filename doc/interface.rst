@@ -271,20 +271,34 @@ Address Name              Access Description
 0x1C    ``PARAMS``        RO     bits 7:0 ``STOPS``, 15:8 ``ACC_DEPTH``, 23:16 ``DESC_DEPTH``
 ======= ================= ====== ============================================================
 
-=== ================ ================================================================
-Bit ``ERROR`` name   Set when
-=== ================ ================================================================
-0   ``DESC_COUNT``   a descriptor with a count of zero reaches the head
-1   ``DESC_SLOT``    a descriptor's slot is at or above ``ACC_DEPTH``
-2   ``DESC_MASK``    an opening descriptor leaves out a stop
-3   ``DESC_CLOSED``  a descriptor without ``open`` names a slot that is not open
-4   ``SINK_CW``      a clockwise flit leaves stop 11 (its mask was wider than the ring)
-5   ``SINK_CCW``     a counterclockwise flit leaves stop 0
-6   ``TILE``         any stop dropped a partial (the status chain's error bit)
-=== ================ ================================================================
+=== ================= ================================================================
+Bit ``ERROR`` name    Set when
+=== ================= ================================================================
+0   ``DESC_COUNT``    a descriptor with a count of zero reaches the head
+1   ``DESC_SLOT``     a descriptor's slot is at or above ``ACC_DEPTH``
+2   ``DESC_MASK``     an opening descriptor leaves out a stop
+3   ``DESC_CLOSED``   a descriptor without ``open`` names a slot that is not open
+4   ``SINK_CW``       a clockwise flit leaves stop 11 (its mask was wider than the ring)
+5   ``SINK_CCW``      a counterclockwise flit leaves stop 0
+6   ``TILE``          any stop dropped a partial (the status chain's error bit)
+7   ``SUM_NONFINITE`` a return flit from stop 11 holds a lane whose exponent field is all ones (release 1.2 and later)
+=== ================= ================================================================
 
 A 12-bit mask shifted once per stop is empty after stop 11, so a working ring
 never sets ``SINK_CW`` or ``SINK_CCW``.
+
+Bit 7 was added in release 1.2 as a metal-only change of the top. Earlier
+releases read it as 0 and ignore ``cfg_wdata[7]``. Take cycle n as the cycle in
+which a return flit from stop 11 is on the controller's return input. The drain
+buffer registers the flit at the end of cycle n, the exponent fields (bits 30:23
+of each 32-bit lane) of that register are checked in cycle n+1, and if any of
+the four is 0xFF (an infinity or a NaN) bit 7 is set at the end of cycle n+1. A
+read that the core performs in cycle n+2 or later returns it. The flit is still
+written into its drain place and drained as usual. A finite sum never sets the
+bit, however large, and neither does a flushed subnormal. Like the other bits,
+bit 7 is cleared by a write with ``cfg_wdata[7]`` at 1, stays set when a new
+event comes in the cycle of that write, is cleared by the core reset, and keeps
+its value through a register-port reset.
 
 Slots, return and drain
 -----------------------

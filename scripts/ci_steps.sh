@@ -8,6 +8,7 @@ steps=(
   "signoff-bench-tile"
   "signoff-bench-top"
   "signoff-bench-top-1g2"
+  "signoff-bench-top-nonfinite"
   "drain-equivalence"
   "drain-equivalence-broken"
   "tile-place"
