@@ -5,7 +5,10 @@ The plan was reviewed before design work by working concrete cases through it:
 ordinary operation, limits, errors and mode changes, and the budgets. A second
 reading of the plan later added cases 13 to 15, and the slot-protocol model
 found case 16. The 1.2 GHz grade was reviewed against the released design's
-recorded paths, which gave cases 17 to 19. Each row gives the failing case
+recorded paths, which gave cases 17 to 19, and the spare cells and the
+metal-only ECO of ``ERROR`` bit 7 were worked through the released RTL,
+constraints, sign-off configuration and floorplan check, which gave cases 20 to
+24. Each row gives the failing case
 as found, its severity, what the plan does about it, and the test or run that
 covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
 ``tdr_top_tb`` likewise, and both are listed in the sign-off configurations.
@@ -190,3 +193,71 @@ covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
        ``make top-link-delays GRADE=1g2`` on the grade's routed top, and
        ``make path-classes GRADE=1g2 PATH_CLASS_STAGE=6_final`` on both
        closed levels (``runs/grade_1g2.rst``, Recovery of the group ports)
+   * - 20
+     - Bit 7 of the write data needs a flip-flop on ``reg_clk`` in the request
+       register and one on ``clk`` among the access registers. In the ECO both
+       are spares with spare names, which the crossing bounds of the top's
+       functional constraints (``*u_req_sync.meta*``, ``*u_reg_file.access_*``)
+       and the sign-off configuration's held-data entries do not name. The
+       pair is then timed as a synchronous path: about -190 ps of hold at FF,
+       with no delay cell in a metal-only change, and the crossings check
+       fails on an unlisted crossing.
+     - high
+     - The ECO has its own functional constraints, which read the base's and
+       add the one-period bound and hold exception for the spare that it uses
+       on ``clk``; its configuration lists the ``reg_clk`` spare as the same
+       held-data crossing, with its reason.
+     - sign-off of ``signoff/tdr_top_nonfinite.toml`` (crossings, slack,
+       exceptions), flat timing of the ECO'd top, and the patched bench's run
+       of back-to-back register accesses at random clock phases
+       (``runs/nonfinite_eco.rst``)
+   * - 21
+     - A spare flip-flop with its pins tied is a plain flip-flop, or a scan
+       flip-flop whose enable is not ``scan_en`` and which is on no chain; the
+       tile's floorplan check fails all three, and registers made of such
+       spares would be off scan.
+     - high
+     - Spare flip-flops are SDFHx1 on their region's clock, with the scan
+       enable of a nearby flip-flop, stitched into the chains of their own
+       clock domain (the register port's on the ``reg_clk`` chain), and not
+       dont_touch. The ECO rewires only their data inputs.
+     - the floorplan check of the spare base in CI, and the scan shift
+       simulation through every chain on the spare base and on the ECO'd top
+       (``runs/spares.rst``, ``runs/nonfinite_eco.rst``)
+   * - 22
+     - Both grades read the tile's configuration and the top's base
+       configuration, and every stage stamp of either grade covers the shared
+       hook scripts, so a spare step there would rebuild and change the
+       1.2 GHz grade, whose top closed with +0.3 ps of hold at FF.
+     - medium
+     - The spare hooks and their settings stand in ``flow/spares/``, which
+       only the 1.0 GHz grade passes to the flow and hashes into its stamps.
+     - ``make -n`` of the 1.2 GHz grade's stage targets prints the same
+       commands before and after, in the release run of 1.2
+       (``runs/release_1g2_spares.rst``)
+   * - 23
+     - Spares at about 2% of placed cells (518 with their ties, about 90 um2)
+       take the tile from 63.4% to about 64.9% against the floorplan check's
+       65%, while the 20 um rule needs only about a dozen clusters; at the
+       top, 453 spares over about 25 clusters give about 18 cells each,
+       against about 32 two-input gates for the exponent check by the drain
+       buffer alone.
+     - medium
+     - Spares are sized by area and need: 12 full clusters in the tile on the
+       20 um rule (240 cells, 28.9 um2), and at the top large clusters of 47
+       gates and three flip-flops a clock at the register port and the drain
+       buffer, beside full clusters over the controller column and small ones
+       by the reset tree.
+     - the floorplan check of the spare base (utilization), and the ECO's
+       record of which spares took the patch and how far each stands from its
+       inputs (``runs/spares.rst``, ``runs/nonfinite_eco.rst``)
+   * - 24
+     - The spare list named cells that the kit and the flow do not offer: the
+       kit has no 2:1 mux, its lowest-leakage flavour is not loaded by the
+       flow and is not counted by the Vt mix, and the minimum drives are on
+       the levels' dont-use lists.
+     - low
+     - Spares are RVT at the smallest drive outside the dont-use list, with
+       AO22, or AOI22 and an inverter, for a mux.
+     - the Vt-mix check and the placement check on the spare base
+       (``runs/spares.rst``)
