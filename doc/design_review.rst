@@ -234,7 +234,7 @@ covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
        only the 1.0 GHz grade passes to the flow and hashes into its stamps.
      - ``make -n`` of the 1.2 GHz grade's stage targets prints the same
        commands before and after, in the release run of 1.2
-       (``runs/release_1g2_spares.rst``)
+       (``runs/release_1_2.rst``)
    * - 23
      - Spares at about 2% of placed cells (518 with their ties, about 90 um2)
        take the tile from 63.4% to about 64.9% against the floorplan check's

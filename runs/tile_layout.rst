@@ -63,7 +63,7 @@ the run failed:
 ::
 
   chain 3: length 1344, inverted 0, 0 bits out as shifted in, 1603 wrong
-  ERROR: /work/main/scripts/tile_scan_shift_tb.sv:107: SCAN FAIL: 1 of 4 chains
+  ERROR: scripts/tile_scan_shift_tb.sv:107: SCAN FAIL: 1 of 4 chains
 
 Clock tree and repair
 ---------------------

@@ -93,7 +93,7 @@ input from its own output (``top-scan-shift-broken``), it failed on that chain:
 ::
 
   chain 48: length 1367, inverted 1, 0 bits out as shifted in, 1624 wrong
-  ERROR: /work/main/scripts/top_scan_shift_tb.sv:110: SCAN FAIL: 1 of 52 chains
+  ERROR: scripts/top_scan_shift_tb.sv:110: SCAN FAIL: 1 of 52 chains
 
 Clock tree
 ----------
