@@ -189,3 +189,34 @@ ci:
 deps:
 	apt-get update -qq
 	apt-get install -y -qq rumur
+
+# Spares of the 1.0 GHz grade's base: count, area and TT leakage by type at each level and
+# state, and pictures with the clusters marked, the ECO'd top's used spares apart
+SPARE_FIGURES := $(GRADE_BUILD)/spares
+SPARE_STATES := tdr_tile:closed:$(TILE_BUILD)/6_final.odb tdr_tile:recovered:$(ECO_TILE)/6_final.odb \
+  tdr_top:closed:$(TOP_BUILD)/6_final.odb tdr_top:recovered:$(ECO_TOP)/6_final.odb \
+  tdr_top:nonfinite:$(NONFINITE_TOP)/6_final.odb
+IMAGE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+IMAGE_CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: spare-figures spare-images
+spare-figures:
+	@mkdir -p $(SPARE_FIGURES)
+	@status=0; \
+	for state in $(SPARE_STATES); do \
+	  IFS=: read level stage database <<< "$$state"; \
+	  $(call require,spare-figures,$$database) || { status=1; continue; }; \
+	  LEVEL=$$level STAGE=$$stage DESIGN_DB=$$database LIBS="$(CHECK_TYPICAL_LIBS)" OUT=$(SPARE_FIGURES)/$$level-$$stage.json \
+	    $(LAYOUT) -exit $(PROJECT_ROOT)/scripts/spare_figures.tcl > $(SPARE_FIGURES)/$$level-$$stage.log 2>&1 || status=1; \
+	  grep -E '^spare' $(SPARE_FIGURES)/$$level-$$stage.log || { status=1; tail -5 $(SPARE_FIGURES)/$$level-$$stage.log; }; \
+	done; \
+	exit $$status
+
+spare-images: doc/images/tdr_tile_spares.png doc/images/tdr_top_spares.png
+
+doc/images/tdr_tile_spares.png: $(ECO_TILE)/6_final.def scripts/spare_image.py
+	$(IMAGE_PYTHON) scripts/spare_image.py --def $< --lef $(IMAGE_CELL_LEFS) --out $@ --width 600
+
+doc/images/tdr_top_spares.png: $(NONFINITE_TOP)/6_final.def $(NONFINITE_TOP)/assignment.tsv $(ECO_TILE_VIEWS)/tdr_tile.lef scripts/spare_image.py
+	$(IMAGE_PYTHON) scripts/spare_image.py --def $< --lef $(IMAGE_CELL_LEFS) $(ECO_TILE_VIEWS)/tdr_tile.lef \
+	  --used $(NONFINITE_TOP)/assignment.tsv --out $@ --width 1600

@@ -365,7 +365,9 @@ foreach gate $gates {
 close $record
 
 # Connections
-# A used spare stays dont_touch once connected, like every spare gate.
+# The router's incremental session starts before the first pin moves, so that it sees
+# every change. A used spare stays dont_touch once connected, like every spare gate.
+global_route -start_incremental
 foreach gate $gates {
   set name [lindex $gate 0]
   lassign [dict get $gate_pins $name] type pins output inputs
@@ -415,17 +417,107 @@ foreach retarget $retargets {
 }
 
 # Routing of the touched nets
-# Their wires go and the router's incremental session routes them again; every other wire stays.
-global_route -start_incremental
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Their wires go and the incremental session routes them again; every other wire stays.
+proc route_touched {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+  global_route -end_incremental
+  detailed_route -output_drc $::out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+  global_connect
 }
-global_route -end_incremental
-detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
-global_connect
+route_touched $touched
+
+# Hold of the patch's endpoints
+# A short path into a new register, such as from an input port that the base never read,
+# gets a spare buffer in front of its first patch gate, nearest to that gate, as long as
+# the endpoint keeps ample setup slack. Each round is routed and extracted again.
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN_PS)] ? $::env(HOLD_MARGIN_PS) : 10.0}]
+set setup_guard 100.0
+set endpoints {}
+dict for {spare_name data} $flop_data {
+  lappend endpoints $spare_name/D
+}
+foreach retarget $retargets {
+  lappend endpoints [lindex $retarget 0]/D
+}
+set patch_cells [dict create]
+dict for {name spare} $gate_spare {
+  dict set patch_cells [$spare getName] 1
+}
+dict for {spare_name data} $flop_data {
+  dict set patch_cells $spare_name 1
+}
+set hold_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  timing_now $out_dir/6_final.spef
+  set fixes {}
+  foreach endpoint $endpoints {
+    set hold_path [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint] -corner fast] 0]
+    set setup_path [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint] -corner slow] 0]
+    if {$hold_path eq "" || [get_property $hold_path slack] >= $hold_margin} {
+      continue
+    }
+    if {$setup_path eq "" || [get_property $setup_path slack] < $setup_guard} {
+      puts [format "Hold %.2f ps at %s left: its setup slack is below %.0f ps" [get_property $hold_path slack] $endpoint $setup_guard]
+      continue
+    }
+    foreach point [get_property $hold_path points] {
+      set pin [get_full_name [get_property $point pin]]
+      set cell [join [lrange [split $pin /] 0 end-1] /]
+      if {[dict exists $patch_cells $cell] && [[[$block findInst $cell] findITerm [lindex [split $pin /] end]] isInputSignal]} {
+        lappend fixes [list $endpoint $pin [get_property $hold_path slack]]
+        break
+      }
+    }
+  }
+  if {![llength $fixes]} {
+    break
+  }
+  global_route -start_incremental
+  set round_nets [dict create]
+  foreach fix $fixes {
+    lassign $fix endpoint pin slack
+    set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+    set iterm [$inst findITerm [lindex [split $pin /] end]]
+    lassign [take_spare BUFx2 [centre $inst]] buffer distance
+    set net [$iterm getNet]
+    set link [odb::dbNet_create $block eco_nonfinite_hold_$hold_buffers]
+    $buffer setDoNotTouch 0
+    foreach input [$buffer getITerms] {
+      if {[$input isInputSignal]} {
+        set old [$input getNet]
+        $old setDoNotTouch 0
+        dict set round_nets [$old getName] $old
+        $input disconnect
+        $input connect $net
+      } elseif {[$input isOutputSignal]} {
+        $input connect $link
+      }
+    }
+    $buffer setDoNotTouch 1
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $link
+    if {[dict exists $patch_cells [$inst getName]] && ![string match *_flop_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+    dict set round_nets [$net getName] $net
+    dict set round_nets [$link getName] $link
+    dict set touched [$net getName] $net
+    dict set touched [$link getName] $link
+    incr hold_buffers
+    set record [open $out_dir/assignment.tsv a]
+    puts $record [join [list hold $pin [$buffer getName] BUFx2 [format %.1f [expr {double($distance) / $dbu}]]] \t]
+    close $record
+    puts [format "Hold %.2f ps at %s: %s put in front of %s" $slack $endpoint [$buffer getName] $pin]
+  }
+  route_touched $round_nets
+}
+puts "Hold buffers from the spares: $hold_buffers"
 
 set nets_file [open $out_dir/rerouted.txt w]
 puts $nets_file [join [lsort [dict keys $touched]] \n]
