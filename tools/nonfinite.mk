@@ -56,7 +56,7 @@ $(NONFINITE_RESULTS) &: $(NONFINITE_PATCH) $(ECO_TOP)/6_final.odb $(ECO_TILE_VIE
 	  SDC=$(PROJECT_ROOT)/$(NONFINITE_SDC) RCX_RULES=$(ASAP7_PLATFORM)/rcx_patterns.rules TIMER_TOOL_TCL=$(ECO_TIMER_TCL) \
 	  $(LAYOUT) -threads $(FLOW_THREADS) -exit $(PROJECT_ROOT)/eco/spare_eco.tcl > $(NONFINITE_TOP)/eco.log 2>&1 \
 	  || { tail -30 $(NONFINITE_TOP)/eco.log; rm -f $(NONFINITE_TOP)/timing.tsv; exit 1; }
-	grep -E '^(Patch|Free spares|Nets routed|Cells unchanged|Before|After)' $(NONFINITE_TOP)/eco.log
+	grep -E '^(Patch|Free spares|Hold|Nets routed|Cells unchanged|Before|After)' $(NONFINITE_TOP)/eco.log
 	$(MAKE) --no-print-directory nonfinite-crossing-names
 	grep -E 'DRT-0199|Total wire length =|Total number of vias =' $(NONFINITE_TOP)/eco.log | tail -3
 
