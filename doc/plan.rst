@@ -363,19 +363,19 @@ like every other flip-flop. They are not dont_touch, because the tree builder
 must drive them. An ECO then rewires only their data inputs, and the new
 registers stay on scan.
 
-============== ===================================================== =========
-Cluster        Contents                                              Area
-============== ===================================================== =========
-full           2 INVx1, BUFx2, 2 NAND2x1, 2 NOR2x1, AND2x2, OR2x2,   2.41 um2
+============== ======================================================== =========
+Cluster        Contents                                                 Area
+============== ======================================================== =========
+full           2 INVx1, BUFx2, 2 NAND2x1, 2 NOR2x1, AND2x2, OR2x2,      2.4 um2
                AOI21x1, OAI21x1, AO22x1, AOI22x1, XOR2x1, XNOR2x1,
                2 SDFHx1, 3 TIELOx1
-large          6 INVx1, 2 BUFx2, 8 NAND2x1, 8 NOR2x1, 4 AND2x2,      about
-               4 OR2x2, 3 AOI21x1, 3 OAI21x1, 3 AO22x1, 2 AOI22x1,   8 um2
+large          8 INVx1, 2 BUFx2, 12 NAND2x1, 12 NOR2x1, 24 AND2x2,      11 to
+               24 OR2x2, 4 AOI21x1, 4 OAI21x1, 6 AO22x1, 2 AOI22x1,     12 um2
                2 XOR2x1, 2 XNOR2x1, 3 SDFHx1 on each clock served,
-               7 TIELOx1
-small          INVx1, BUFx2, NAND2x1, NOR2x1, AO22x1, SDFHx1,        0.83 um2
+               14 TIELOx1
+small          INVx1, BUFx2, NAND2x1, NOR2x1, AO22x1, SDFHx1,           0.8 um2
                TIELOx1
-============== ===================================================== =========
+============== ======================================================== =========
 
 Each register of the tile should have a full cluster within about 20 um. A
 point of a square lies at most half its diagonal from the centre, so the core
@@ -388,11 +388,16 @@ utilization to 55 to 65%, and release 1.0 placed at 63.4%, so the spares cost
 At the top, the large clusters carry a register-file change of about 40
 two-input gates and three flip-flops: one at the middle of the register port's
 and register file's registers, with flip-flops on both ``reg_clk`` and
-``clk``, and one at the middle of the drain buffer's registers on ``clk``. Full
-clusters cover the controller column on the tile's 20 um rule (one column of
-nine), and a small cluster stands by each of the 14 registers of the reset
-tree. That is 25 clusters and about 395 cells and 46 um2 in a column of about
-6,600 um2.
+``clk``, and one at the middle of the drain buffer's registers on ``clk``.
+Synthesis in the spare types builds a wide AND, OR or compare as a tree of
+two-input gates of one kind, chosen by the polarity in which the base already
+carries the inputs. The four lanes' exponent check of ``ERROR`` bit 7 alone
+takes 24 such gates (16 OR2 and 8 NOR2, or 24 AND2), so a large cluster holds
+24 AND2 and 24 OR2 and half as many NAND2 and NOR2. Full clusters cover the
+controller column on the tile's 20 um rule (one column of nine), and a small
+cluster stands by each of the 14 registers of the reset tree. That is 25
+clusters, 519 cells and 57.0 um2 on the controller column's 6,024 um2 of rows,
+which its cells fill to 34%.
 
 1.2 GHz grade
 -------------
