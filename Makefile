@@ -128,7 +128,8 @@ TOP_HANDOFF_REPORT ?= build/signoff/tdr_top_nonfinite/report.json
 TILE_HANDOFF_RECORDS ?= $(ECO_FIGURES)/vt-tdr_tile-recovered.json
 TOP_HANDOFF_RECORDS ?= $(NONFINITE_FIGURES)/vt-tdr_top-nonfinite.json $(NONFINITE_TOP)/assignment.tsv
 TOP_HANDOFF_SDC_FUNC ?= $(NONFINITE_SDC)
-TOP_HANDOFF_SDC_SHIFT ?= constraints/tdr_top_nonfinite.shift.sdc
+TOP_HANDOFF_SDC_SHIFT ?= $(NONFINITE_SHIFT_SDC)
+TOP_HANDOFF_SDC_READ ?= $(TOP_SDC) constraints/tdr_top.shift.sdc
 else
 $(error HANDOFF_FROM is closed, eco or nonfinite, not $(HANDOFF_FROM))
 endif
@@ -159,7 +160,7 @@ TOP_HANDOFF_SDC_FUNC ?= constraints/$(TOP_NAME).func.sdc
 TOP_HANDOFF_SDC_SHIFT ?= constraints/$(TOP_NAME).shift.sdc
 TOP_HANDOFF_SCAN ?= $(TOP_BUILD)/scan_chains.tsv
 
-HANDOFF_KINDS := DB DEF GDS LEF LIB_SLOW LIB_TYPICAL LIB_FAST NETLIST SPEF SDC_FUNC SDC_SHIFT SCAN RECORDS
+HANDOFF_KINDS := DB DEF GDS LEF LIB_SLOW LIB_TYPICAL LIB_FAST NETLIST SPEF SDC_FUNC SDC_SHIFT SDC_READ SCAN RECORDS
 # $(call handoff_files,LEVEL,PREFIX): one LEVEL:KIND=PATH argument a file
 handoff_files = $(foreach kind,$(HANDOFF_KINDS),$(foreach file,$($(2)_HANDOFF_$(kind)),$(1):$(kind)=$(file)))
 

@@ -69,7 +69,7 @@ tdr_top,power_mw,159.89
 tdr_top,setup_slack_ns,0.018474
 tdr_top,synth_cells,9190
 tdr_top,timed_endpoints,34288
-tdr_top,wire_length_um,217230
+tdr_top,wire_length_um,210917
 tdr_top_1g2,bench_drain_flits_per_kcycle,1000
 tdr_top_1g2,bench_operand_flits_per_kcycle,2000
 tdr_top_1g2,cell_area_um2,3232.17

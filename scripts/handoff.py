@@ -10,12 +10,17 @@ import subprocess
 import sys
 
 KINDS = ["DB", "DEF", "GDS", "LEF", "LIB_SLOW", "LIB_TYPICAL", "LIB_FAST", "NETLIST", "SPEF",
-         "SDC_FUNC", "SDC_SHIFT", "SCAN", "RECORDS"]
+         "SDC_FUNC", "SDC_SHIFT", "SDC_READ", "SCAN", "RECORDS"]
+# Files that a level's SDC reads from its own folder; a level may have none
+OPTIONAL = ["SDC_READ"]
 VIEWS = ["LEF", "LIB_SLOW", "LIB_TYPICAL", "LIB_FAST"]
 MANIFEST = "manifest.tsv"
 
 
-def handoff_name(level, kind, source):
+def handoff_name(level, kind, source, own_names=False):
+    # An SDC that reads others keeps its name beside them, so that its source lines hold
+    if kind == "SDC_READ" or (own_names and kind in ("SDC_FUNC", "SDC_SHIFT")):
+        return os.path.join(level, os.path.basename(source))
     if kind == "RECORDS":
         return os.path.join(level, "records", os.path.basename(source))
     names = {
@@ -100,9 +105,9 @@ def main():
             continue
         files[(match[1], match[2])].append(match[3])
     for (level, kind), paths in files.items():
-        if not paths:
+        if not paths and kind not in OPTIONAL:
             problems.append(f"{level} {kind}: no file listed")
-        elif kind != "RECORDS" and len(paths) > 1:
+        elif kind not in ("RECORDS", "SDC_READ") and len(paths) > 1:
             problems.append(f"{level} {kind}: {len(paths)} files listed, one expected")
         for path in paths:
             if not os.path.isfile(path):
@@ -110,10 +115,11 @@ def main():
             elif os.path.getsize(path) == 0:
                 problems.append(f"{level} {kind}: {path} is empty")
 
+    own_names = {level for level in args.level if files[(level, "SDC_READ")]}
     names = {}
     for (level, kind), paths in files.items():
         for path in paths:
-            name = handoff_name(level, kind, path)
+            name = handoff_name(level, kind, path, level in own_names)
             if name in names:
                 problems.append(f"{level} {kind}: {path} and {names[name]} would both be {name}")
             names[name] = path
@@ -196,7 +202,7 @@ def main():
     rows = []
     for (level, kind), paths in files.items():
         for path in paths:
-            name = handoff_name(level, kind, path)
+            name = handoff_name(level, kind, path, level in own_names)
             target = os.path.join(partial, name)
             os.makedirs(os.path.dirname(target), exist_ok=True)
             shutil.copyfile(path, target)
