@@ -49,10 +49,9 @@ $(ECO_TILE)/closed/6_final.odb: $(TILE_BUILD)/6_final.odb
 	cp $< $@
 
 # The margins and the tool's version are inputs too, so a change of either redoes the run
-# The recovery reads the tile's functional constraints; the 1.2 GHz grade's tile reads its
-# own recovery constraints, which source them and give the group inputs the budget that
-# the routed top leaves them
-ECO_TILE_SDC ?= $(if $(GRADE),constraints/$(TILE_NAME).recovery.sdc,$(TILE_SDC))
+# The recovery reads the tile's own recovery constraints, which source its functional ones
+# and give the group ports the budget that the routed top leaves them
+ECO_TILE_SDC ?= constraints/$(TILE_NAME).recovery.sdc
 ECO_TILE_OWN_SDC := $(filter-out $(TILE_SDC),$(ECO_TILE_SDC))
 
 $(eval $(call content_stamp,$(ECO_TILE)/settings.sha256,$(PROJECT_ROOT)/eco/vt_recovery.tcl $(ECO_TILE_OWN_SDC),\
