@@ -8,6 +8,7 @@ NONFINITE_TOP := $(NONFINITE_BUILD)/tdr_top
 NONFINITE_NETLIST := $(NONFINITE_BUILD)/synth/tdr_top.v
 NONFINITE_PATCH := $(NONFINITE_BUILD)/patch.tsv
 NONFINITE_SDC := constraints/tdr_top_nonfinite.func.sdc
+NONFINITE_SHIFT_SDC := constraints/tdr_top_nonfinite.shift.sdc
 NONFINITE_RTL = $(addprefix $(NONFINITE_SRC)/,$(TOP_RTL))
 
 # Spare types, RVT at the smallest drive outside the dont-use list, and the cells that the
@@ -137,13 +138,15 @@ nonfinite-checks: nonfinite-eco nonfinite-views
 	exit $$status
 
 # The spare flops that bit 7 of the write data crosses on must be the ones that the ECO's
-# constraints and sign-off configuration name, and it must fail on a record that names others
+# constraints of both modes and its sign-off configuration name, and it must fail on a record that names others
 NONFINITE_ASSIGNMENT ?= $(NONFINITE_TOP)/assignment.tsv
 .PHONY: nonfinite-crossing-names
 nonfinite-crossing-names:
 	@field=$$(awk -F'\t' '$$1 == "flop" && $$2 ~ /u_cfg_port\.field_wdata/ { print $$3 }' $(NONFINITE_ASSIGNMENT)); \
 	access=$$(awk -F'\t' '$$1 == "flop" && $$2 ~ /u_reg_file\.access_wdata/ { print $$3 }' $(NONFINITE_ASSIGNMENT)); \
 	test -n "$$field" -a -n "$$access" || { echo "nonfinite: no field or access flop in $(NONFINITE_ASSIGNMENT)"; exit 1; }; \
-	grep -q -F "{$$access}" $(NONFINITE_SDC) || { echo "nonfinite: $(NONFINITE_SDC) does not bound $$access"; exit 1; }; \
+	for sdc in $(NONFINITE_SDC) $(NONFINITE_SHIFT_SDC); do \
+	  grep -q -F "{$$access}" $$sdc || { echo "nonfinite: $$sdc does not bound $$access"; exit 1; }; \
+	done; \
 	grep -q -F "\"$$field\"" signoff/tdr_top_nonfinite.toml || { echo "nonfinite: signoff/tdr_top_nonfinite.toml does not list $$field"; exit 1; }; \
 	echo "nonfinite: crossing on $$field (reg_clk) and $$access (clk), both named"
