@@ -428,6 +428,105 @@ All figures are from the release run (``runs/release.rst``), in which the
 whole sign-off of each recovered level passed with ``--release``, its leakage
 goal of 0.012 mW included.
 
+Release 1.2: spare cells and ERROR bit 7
+----------------------------------------
+
+Release 1.2 is the 1.0 GHz grade with spare cells in both levels' base layers and
+one functional change, ``ERROR`` bit 7 (``SUM_NONFINITE``), made as a metal-only
+ECO on the recovered top. The hand-off of release 1.2 is the ECO'd top with the
+base's recovered tile, collected by ``make handoff HANDOFF_FROM=nonfinite`` into
+``build/handoff_nonfinite``. Its files are named as above, except that the top's
+constraints keep their own names (``tdr_top_nonfinite.func.sdc`` and
+``tdr_top_nonfinite.shift.sdc``) beside the base's ``tdr_top.func.sdc`` and
+``tdr_top.shift.sdc``, which they read from the same folder. Figures in this
+section are from the release run of 1.2 (``runs/release_1_2.rst``).
+
+The register change
+~~~~~~~~~~~~~~~~~~~
+
+The interface document (Registers) specifies bit 7. It is set when a return
+flit from stop 11 holds a lane whose exponent field is all ones, and a read that
+the core performs two cycles after the flit was on the controller's return input
+returns it. It is sticky, cleared by writing 1 to it, and cleared by the core
+reset. No port was added, but ``cfg_wdata[7]`` is now read, so the chip must
+drive it like the other write-data bits (it was an ignored input before).
+Earlier releases read bit 7 as 0.
+
+The write-data bit crosses from ``reg_clk`` to ``clk`` on two spare flip-flops,
+``u_ctrl.spare_port_flop_reg_clk_0`` and ``u_ctrl.spare_port_flop_clk_2``. The
+ECO's constraints bound the crossing into the second one by one core period and
+waive its hold, as the base's constraints do for the other access registers. A
+chip-level timing run must read the ECO's constraints, not the base's: with the
+base's alone the pair is timed as a synchronous path and misses hold by about
+200 ps at FF.
+
+Spare cells
+~~~~~~~~~~~
+
+Every spare is an RVT cell at the smallest drive outside the dont-use list.
+Spare gates take their inputs from tie cells (``TIELOx1``) of their own cluster,
+leave their outputs open and are dont_touch. Spare flip-flops are ``SDFHx1``
+scan flip-flops on the free-running clock of their region, with their scan
+enable on ``scan_en``, stitched into the scan chains of their clock domain and
+flushed by the scan shift simulation like every other flip-flop. Their data
+input is tied low. Each spare is named after its cluster (``spare_c4_or2x2_0``,
+``u_ctrl.spare_drain_nor2x1_3``), and the spare figures of
+``make spare-figures`` list them by type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Area
+   * - tile
+     - 12 full clusters, 3 columns by 4 rows, every register within about
+       20 um of one
+     - 240, 24 of them flip-flops on ``clk``
+     - 28.9 um2
+   * - top
+     - 2 large clusters (register port, with 3 flip-flops on ``reg_clk`` and 3 on
+       ``clk``; drain buffer, 3 on ``clk``), 9 full clusters up the controller
+       column, 14 small clusters by the registers of the reset tree
+     - 519, 41 of them flip-flops
+     - 57.0 um2
+
+A full cluster holds two inverters, a buffer, two NAND2, two NOR2, one each of
+AND2, OR2, AOI21, OAI21, AO22, AOI22, XOR2 and XNOR2, two flip-flops and three
+ties; a large one holds 24 AND2, 24 OR2, 12 NAND2, 12 NOR2 and 30 other gates
+(the plan, Spare cells). The ECO of release 1.2 used 45 of the top's spares (3
+flip-flops and 42 gates, two of them buffers for hold), all of the tile's
+remain free, and the picture ``doc/images/tdr_top_spares.png`` marks the free
+spares red and the used ones green.
+
+The next metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A later change is made the same way as ``ERROR`` bit 7, and needs no new base
+layers while the spares can carry it:
+
+1. Write the change as patches in a folder of ``eco/`` to copies of the RTL, the
+   model, the bench and the cases (``eco/nonfinite/`` and ``eco/nonfinite.mk``
+   show the form), and specify it in the interface document.
+2. Synthesize the patched RTL with every cell but the spare types kept out
+   (``make nonfinite-synth``), and take the changed registers' cones against
+   the last signed-off top with ``scripts/eco_cones.py``. The script cuts each
+   cone where it meets a net that the base already carries and fails if any
+   output port changes.
+3. Run ``eco/spare_eco.tcl`` on that database. It assigns each new flip-flop to
+   the nearest free spare flip-flop of its clock and each gate to the nearest
+   free spare of its type, rewires only pins, routes the touched nets again,
+   mends hold misses at the patch's endpoints with spare buffers, and fails if
+   a cell was added, moved, removed or resized.
+4. Give the ECO its own sign-off configuration with a ``[frozen]`` table that
+   keeps base layers, pins, outline and ports, and its own constraints for any
+   spare flip-flop that a crossing now uses (``signoff/tdr_top_nonfinite.toml``).
+
+A change that needs more than a cluster holds of one type takes spares from the
+next clusters, which costs wire. Spares of the tile are reached the same way on
+the tile's database, and a tile ECO changes all twelve instances.
+
 1.2 GHz grade
 -------------
 

@@ -114,4 +114,19 @@ tdr_top_eco,power_mw,159.935
 tdr_top_eco,setup_slack_ns,0.018622
 tdr_top_eco,synth_cells,9181
 tdr_top_eco,timed_endpoints,34288
-tdr_top_eco,wire_length_um,215787
+tdr_top_eco,wire_length_um,210923
+tdr_top_nonfinite,bench_drain_flits_per_kcycle,1000
+tdr_top_nonfinite,bench_operand_flits_per_kcycle,2000
+tdr_top_nonfinite,cell_area_um2,3265.92
+tdr_top_nonfinite,core_area_um2,98762.8
+tdr_top_nonfinite,die_area_um2,98990.9
+tdr_top_nonfinite,excepted_endpoints,208
+tdr_top_nonfinite,exceptions,20
+tdr_top_nonfinite,hold_slack_ns,0.008973
+tdr_top_nonfinite,max_delays_ns,1
+tdr_top_nonfinite,period_ns,1
+tdr_top_nonfinite,power_mw,161.953
+tdr_top_nonfinite,setup_slack_ns,0.010642
+tdr_top_nonfinite,synth_cells,13301
+tdr_top_nonfinite,timed_endpoints,34376
+tdr_top_nonfinite,wire_length_um,212675

@@ -86,7 +86,9 @@ def main():
     blocks = layout.layer(3, 0)
     outline = layout.layer(4, 0)
     taken = layout.layer(5, 0)
-    top.shapes(outline).insert(db.DBox(*die))
+    x0, y0, x1, y1 = die
+    for edge in ((x0, y0, x1, y0 + 0.5), (x0, y1 - 0.5, x1, y1), (x0, y0, x0 + 0.5, y1), (x1 - 0.5, y0, x1, y1)):
+        top.shapes(outline).insert(db.DBox(*edge))
     counted = 0
     marked = 0
     for name, master, x, y, orient in components:
@@ -124,7 +126,7 @@ def main():
     styles = [
         (cells, "#b8b8b8", 0, 1),
         (blocks, "#6a8fbf", 2, 1),
-        (outline, "#000000", 1, 2),
+        (outline, "#000000", 0, 1),
         (spares, "#d01010", 0, 3),
         (taken, "#008000", 0, 3),
     ]
