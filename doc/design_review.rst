@@ -209,8 +209,8 @@ covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
        held-data crossing, with its reason.
      - sign-off of ``signoff/tdr_top_nonfinite.toml`` (crossings, slack,
        exceptions), flat timing of the ECO'd top, and the patched bench's run
-       of back-to-back register accesses at random clock phases
-       (``runs/nonfinite_eco.rst``)
+       ``nonfinite_regs`` of back-to-back register accesses at random clock
+       phases (``runs/nonfinite_eco.rst``)
    * - 21
      - A spare flip-flop with its pins tied is a plain flip-flop, or a scan
        flip-flop whose enable is not ``scan_en`` and which is on no chain; the

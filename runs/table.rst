@@ -60,6 +60,20 @@ release, flat recovered      routed, extracted     +11.8   0     +8.7   --      
 1g2 clean run, tile          whole sign-off        +20.5   0     +11.4  --       0     3,943      release_1g2
 1g2 clean run, top           whole sign-off        +1.9    0     +0.5   --       0     3,223      release_1g2
 1g2 clean run, flat          routed, extracted     -27.6   -375  -18.8  --       --    --         release_1g2
+spares, tile                 whole sign-off        +17.6   0     +10.4  --       0     3,979      spares
+spares, top, first plan      partial trial, ECO    --      --    -199.5 --       --    --         nonfinite_eco
+spares, top                  final, flow report    +5.7    0     +6.8   --       0     --         spares
+spares, top                  whole sign-off        +7.6    0     +9.0   --       0     3,262      spares
+spares, flat                 routed, extracted     -0.1    -0.1  +9.0   --       --    --         spares
+spares, top, area 20         final, flow report    +5.5    0     +6.8   --       0     --         spares
+spares, top, hold margin 5   final, flow report    +5.6    0     +5.1   --       0     --         spares
+spares, top, fewer hold bufs final, flow report    +2.3    0     +2.6   --       0     --         spares
+spares, top recovered, 450   whole sign-off        -15.3   -44   +9.0   --       0     --         spares
+spares, tile recovered       whole sign-off        +17.4   0     +11.5  --       0     3,983      spares
+spares, top recovered        whole sign-off        +8.8    0     +9.0   --       0     3,266      spares
+spares, flat recovered       routed, extracted     +1.0    0     +9.0   --       --    --         spares
+ECO'd top, bit 7             whole sign-off        +10.6   0     +9.0   --       0     3,266      nonfinite_eco
+ECO'd top, flat              routed, extracted     +0.9    0     +9.0   --       --    --         nonfinite_eco
 ============================ ===================== ======= ===== ====== ======== ===== ========== ================
 
 The top's first placement (ACC_DEPTH 12, tile views written from a placed tile,
@@ -79,3 +93,11 @@ that run's top files and the clean checkout's tile sign-off files.
 Rows that start with ``1g2`` are the 1.2 GHz grade at 833 ps (``GRADE=1g2``).
 Their flat row reads hold at SS, where the grade's global-buffer inputs are
 shortest against the clock; at FF flat hold was -0.0 ps.
+
+Rows that start with ``spares`` are the 1.0 GHz grade's spare base of release
+1.2 before its release run. The trial's hold row is the layout tool's reading of
+the spare pair of the write-data crossing under the base's constraints alone;
+the three ``final, flow report`` rows after the whole sign-off are the changes
+to the top's routed ECO tried against the closed base's flat-timing miss, and
+``recovered, 450`` is the recovered top while the tile's recovery still read its
+group ports against 450 ps.
