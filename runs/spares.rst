@@ -112,8 +112,9 @@ Cost against release 1.0
 ------------------------
 
 Release 1.0's figures are those of its release run (``runs/release.rst``), and
-its routing figures those of a rebuild of the same commit's 1.0 GHz grade made
-for this comparison. The spare base's are from its whole sign-off runs and
+its routing figures those of a build of ``1a18655``, the last commit before the
+spares, whose 1.0 GHz grade expands as at release 1.0 (flow only, not signed off
+again). The spare base's are from its whole sign-off runs and
 checks.
 
 .. list-table::
@@ -168,7 +169,8 @@ is the flow's answer to a slightly different placement. The tile closed with
 more setup than in 1.0 but took more LVT and SLVT cells on the way. At the top,
 the 41 spare flops joined the clock tree, which came out about 11 ps later and
 with the global-buffer port registers spread farther about its mean (21.5 ps at
-SS against 13.8 ps in 1.0, ``make top-clock-report``). The operand skid
+SS against 13.8 ps without spares in the build of ``1a18655``, ``make
+top-clock-report``). The operand skid
 buffer's registers sit about 22 ps early, so ``gb_op_data[225]`` into
 ``u_ctrl.u_op_skid.out_data[225]`` closed at +7.6 ps in the top's sign-off,
 behind 126 ps of hold buffers that the repair after the tree had put on it, and

@@ -8,17 +8,29 @@ buffer into a clockwise and a counterclockwise half, twelve hardened ring stops
 groups' FP32 partial sums into four accumulator banks, and a return ring sums
 the banks in stop order and drains each reduced flit back to the global buffer.
 
-![recovered top of the release run, 422.4 x 234.4 um](doc/images/tdr_top_small.png)
+![recovered top of release 1.0, 422.4 x 234.4 um](doc/images/tdr_top_small.png)
+
+**Version 1.2, commit `0ead7cb`: signed off but for flat timing of the
+closed base.** The 1.0 GHz grade with spare cells in both levels' base layers and
+`ERROR` bit 7 (`SUM_NONFINITE`) added to the recovered top as a metal-only ECO
+on those spares. One `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release` from
+a clean checkout of that commit rebuilt the spare base of both levels, their
+leakage recovery and the ECO, and all five whole sign-off runs (`tdr_tile`,
+`tdr_top`, `tdr_tile_eco`, `tdr_top_eco`, `tdr_top_nonfinite`) ended in SIGNOFF
+PASS under the release bars (`runs/release_1_2.rst`). The project's own checks
+passed on the closed base, the recovered base and the ECO'd top, but for flat
+timing of the closed base, which missed setup by 0.1 ps at one global-buffer
+input after three attempts (`runs/spares.rst`); the recovered base and the
+ECO'd top pass it. The hand-off is the ECO'd top with the base's recovered tile
+(`make handoff HANDOFF_FROM=nonfinite`).
 
 **Version 1.0, commit `c09bb23`: signed off.** One `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of that commit rebuilt both
 levels and both leakage-recovery ECOs to GDS, and each of the four whole
-sign-off runs (`tdr_tile`, `tdr_top`, `tdr_tile_eco`, `tdr_top_eco`) ended in
-SIGNOFF PASS under the release bars. The project's own checks passed on the
-closed and on the recovered design, and the hand-off of the recovered design was
-collected (`runs/release.rst`). The 1.0 GHz grade still builds as released: its
-constraints, configurations, RTL, hooks and settings are unchanged, and `make
--n` of its stages prints the commands of version 1.0 (`runs/release_1g2.rst`).
+sign-off runs ended in SIGNOFF PASS under the release bars (`runs/release.rst`).
+Release 1.2 changed the 1.0 GHz grade's base, so release 1.0 is rebuilt from its
+own commit: `git checkout c09bb23`, then `make signoff FLOW_THREADS=8
+SIGNOFF_FLAGS=--release` in that checkout with an empty build folder.
 
 **Version 1.1, 1.2 GHz grade, commit `4245e9f`: signed off.** The same block
 at 833 ps (`GRADE=1g2`). One `make signoff GRADE=1g2 SIGNOFF_FLAGS=--release`
@@ -30,51 +42,55 @@ closed and on the recovered design, flat timing across both levels included,
 and the hand-off of the recovered design was collected (`runs/release_1g2.rst`,
 Release 1.1, second run). An earlier release run, of `f8225f3`, passed the four
 sign-offs but missed flat timing by 2.1 ps; that is recorded beside it. The
-closure is described in `runs/grade_1g2.rst`.
+closure is described in `runs/grade_1g2.rst`. The grade still builds as
+released: none of the files that its stages or sign-off read changed in release
+1.2, and `make -n` of its stage targets prints the same 67 commands as at
+`4245e9f` (`runs/release_1_2.rst`).
 
 ![recovered top of the 1.2 GHz grade's release run, 422.4 x 234.4 um](doc/images/tdr_top_1g2_small.png)
 
-## Targets, 1.0 GHz grade
+## Targets, 1.0 GHz grade, release 1.2
 
-Every figure comes from the release run of `c09bb23` (`runs/release.rst`):
-*tile*, *top*, *tile ECO* and *top ECO* are its whole sign-off runs of
-`signoff/tdr_tile.toml`, `tdr_top.toml`, `tdr_tile_eco.toml` and
-`tdr_top_eco.toml`; *checks* are the project's own scripts on the closed
-levels, and *ECO checks* the same on the recovered levels (`make eco-checks`);
-*recovery* is the ECO stage's own log. The handed-off design is the recovered
-one.
+Every figure comes from the release run of 1.2, the clean-checkout `make
+signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release` of `0ead7cb`
+(`runs/release_1_2.rst`): *tile*, *top*, *tile ECO*, *top ECO* and *ECO'd top*
+are its whole sign-off runs of `signoff/tdr_tile.toml`, `tdr_top.toml`,
+`tdr_tile_eco.toml`, `tdr_top_eco.toml` and `tdr_top_nonfinite.toml`; *checks*
+are the project's own scripts on the closed base, *ECO checks* on the recovered
+base and *ECO'd checks* on the ECO'd top. Release 1.0's figures, without spares,
+are in `runs/release.rst`, and what the spares cost against them in
+`runs/spares.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C), 5% OCV, setup | 1.0 ns, 30 ps uncertainty | closed: tile +14.7 ps, top +19.1 ps, flat +12.1 ps; recovered: tile +13.2 ps, top +18.9 ps, flat +11.8 ps | tile, top, tile ECO, top ECO; checks and ECO checks (flat timing) |
-| hold at FF, 10 ps uncertainty | met | closed: tile +10.8 ps, top +8.7 ps, flat +8.7 ps; recovered: tile +10.9 ps, top +8.7 ps, flat +8.7 ps | as above |
-| register clock | 4.0 ns, asynchronous | met, crossings bounded by 1.0 ns | top, top ECO (slack, crossings) |
-| global-buffer, group, register ports | 650, 400, 2000 ps | sdc check passes | top, top ECO (sdc) |
-| tile clock pins at the top | within 10 ps of each other | 5.4 ps at SS, 3.2 ps at TT, 5.6 ps at FF | checks (`top-clock-report`) |
-| controller's registers against the tiles' | within 30 ps | 7.3 ps early at SS, 5.4 ps at TT, 4.8 ps at FF | checks (`top-clock-report`) |
-| operand hop | at most 3 cycles | 2 | tile (bench `forward`) |
-| return hop, add included | at most 7 cycles | 5 | tile (bench `forward`) |
-| sustained operand injection | at least 1900 ring flits per 1000 cycles | 2000 | top (bench `workload`) |
-| drain burst | at least 950 flits per 1000 cycles | 1000 | top (bench `drain`) |
-| Vt mix, tile | SLVT at most 35%, RVT at least 30% | closed 4.8% SLVT, 80.3% RVT; recovered 1.6% SLVT, 91.0% RVT | checks; ECO checks |
-| Vt mix, top's own cells | SLVT at most 35%, RVT at least 30% | closed 3.3% SLVT, 92.9% RVT; recovered 1.1% SLVT, 97.1% RVT | checks; ECO checks |
-| standard-cell leakage at TT | recorded before and after recovery | closed: tile 0.0188 mW, top 0.0135 mW, all levels 0.2395 mW; recovered: tile 0.0090 mW, top 0.0080 mW, all levels 0.1164 mW (sign-off's power check: tile 0.0215 to 0.0098 mW, top 0.0181 to 0.0093 mW, goals 0.012) | checks; ECO checks; tile, top, tile ECO, top ECO (power) |
-| tile utilization | 60% | 60.7% at the floorplan, 67.6% routed | checks; tile |
-| channels | at most 12 um | 4.698 to 5.130 um in rows, 11.880 between rows, 11.772 east | checks |
-| static IR drop, tile | 1% of the 3% per rail | 0.45% | tile |
-| static IR drop, top | 2% of the 3% per rail | 1.18% with the tiles' power, at the generated bump list | top |
-| DRC, LVS | no marker beyond a stock block's; clean | clean at both levels, closed and recovered (DRC in the deck's sampled windows) | all four |
-| coverage, mutants | sign-off's bars | 100% of lines and branches at both levels; tile 30 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | tile, top |
-| tile size | about 25,000 cells (limit 50,000) | 21,264 synthesized, 25,901 placed | tile |
-| top's own size | about 16,000 cells (limit 32,000) | 9,181 synthesized, 22,629 placed | top; checks |
-| block outline | about 1.8 : 1, die at most 100,000 um2 | 422.39 x 234.36 um, 1.80 : 1, 98,991 um2 | top (goals); checks |
-| tile outline | about twice as tall as wide, die at most 6,300 um2 | 59.238 x 105.30 um, 1.78 : 1, 6,237.8 um2 | tile (goals); checks |
+| core clock at SS (0.63 V, 100 C), 5% OCV, setup | 1.0 ns, 30 ps uncertainty | closed: tile +17.6 ps, top +7.6 ps, flat **-0.1 ps** (open); recovered: tile +17.4 ps, top +8.8 ps, flat +1.0 ps; ECO'd top +10.6 ps, flat +0.9 ps | tile, top, tile ECO, top ECO, ECO'd top; checks, ECO checks, ECO'd checks (flat timing) |
+| hold at FF, 10 ps uncertainty | met | closed: tile +10.4 ps, top +9.0 ps, flat +9.0 ps; recovered: tile +11.5 ps, top +9.0 ps, flat +9.0 ps; ECO'd top +9.0 ps, flat +9.0 ps | as above |
+| register clock | 4.0 ns, asynchronous | met, crossings bounded by 1.0 ns, bit 7's spare flops included | top, top ECO, ECO'd top (slack, crossings) |
+| global-buffer, group, register ports | 650, 400, 2000 ps | sdc check passes | top, top ECO, ECO'd top (sdc) |
+| tile clock pins at the top | within 10 ps of each other | 1.4 ps at SS, 1.5 ps at TT, 1.2 ps at FF | checks (`top-clock-report`) |
+| controller's registers against the tiles' | within 30 ps | 8.1 ps early at SS, 8.6 ps at TT, 9.2 ps at FF | checks (`top-clock-report`) |
+| operand hop; return hop | at most 3; at most 7 cycles | 2; 5 | tile (bench `forward`) |
+| sustained operand injection; drain burst | at least 1900; 950 flits per 1000 cycles | 2000; 1000 | top, ECO'd top (bench `workload`, `drain`) |
+| `ERROR` bit 7 | set by an infinity or NaN in any lane of a return flit, sticky, write-one-to-clear | bench `nonfinite` and `nonfinite_regs` pass with the ten other runs on the patched RTL and its netlist; equivalence with the patched synthesis | ECO'd top (bench, gatesim, equiv) |
+| metal-only ECO | no cell added, moved, removed or resized | 0, 0, 0, 0; base layers, pins, outline and ports frozen; 45 spares used, 121 nets routed again | ECO'd top (frozen, goals) |
+| Vt mix, tile | SLVT at most 35%, RVT at least 30% | closed 5.8% SLVT, 79.1% RVT; recovered 1.9% SLVT, 89.7% RVT | checks; ECO checks |
+| Vt mix, top's own cells | SLVT at most 35%, RVT at least 30% | closed 6.2% SLVT, 90.7% RVT; recovered 3.8%, 95.0%; ECO'd top 3.8%, 95.0% | checks; ECO checks; ECO'd checks |
+| standard-cell leakage at TT | recorded before and after recovery | closed: tile 0.0223 mW, top 0.0223 mW, all levels 0.2894 mW; recovered: tile 0.0102 mW, top 0.0145 mW, all levels 0.1365 mW; ECO'd top 0.0145 mW, all levels 0.1365 mW; spares 0.12 to 0.39% of their level's (sign-off's power check: tile 0.0259 to 0.0110 mW, top 0.0291 to 0.0185 mW, goals 0.012 and 0.022) | checks; ECO checks; spare figures; all five (power) |
+| tile utilization | 60% | 60.7% at the floorplan, 63.9% placed with spares, 68.2% routed | checks; tile |
+| channels | at most 12 um | as release 1.0 | checks |
+| static IR drop, tile; top | 1%; 2% of the 3% per rail | 0.31%; 1.19% with the tiles' power (recovered 0.31%; 1.19%) | tile, top, tile ECO, top ECO |
+| DRC, LVS | no marker beyond a stock block's; clean | clean at both levels, closed, recovered and ECO'd (DRC in the deck's sampled windows) | all five |
+| coverage, mutants | sign-off's bars | 100% of lines and branches at both levels; tile 30 of 30, top 29 of 30 as in 1.0; ECO'd top 29 of 30 on the patched RTL, the same survivor (none of the 30 drawn fell in the bit-7 logic) | tile, top, ECO'd top |
+| tile size; top's own size | about 25,000 (limit 50,000); about 16,000 (limit 32,000) cells | 21,264 synthesized, 26,251 placed; 9,093 synthesized, 23,378 placed | tile; top |
+| block and tile outline | as released | 422.39 x 234.36 um, 98,991 um2; 59.238 x 105.30 um | top, tile (goals); checks |
 
-The tile has 3,139.8 um2 of synthesized cells and 3,945.8 um2 routed. The Vt
-mix was met before leakage recovery, since synthesis and repair used mostly RVT
-cells, so the recovery ECO works on leakage alone: it raised 2,899 cells of the
-tile and 889 of the top to a higher threshold and resized 123 and
-143, ordered by leakage saved per picosecond of slack, as in the joint
+The spares are 240 cells and 28.9 um2 in the tile (12 clusters) and 519 cells
+and 57.0 um2 at the top (25 clusters), RVT at the smallest drive, gates tied
+low and dont_touch, flip-flops on scan (`doc/images/tdr_top_spares.png`,
+`runs/spares.rst`). The ECO of bit 7 took 3 spare flip-flops and 42 spare gates
+of the top, no farther than 48.9 um from their inputs
+(`runs/nonfinite_eco.rst`). The recovery raised 2,968 cells of the tile and
+1,002 of the top to a higher threshold and resized 167 and 68, as in the joint
 threshold allocation and sizing of "Design Optimizations of a High Performance
 Microprocessor Using Combinations of Dual-VT Allocation and Transistor Sizing",
 sections II and III.
@@ -134,7 +150,9 @@ The test command, which CI runs, is:
 
 It runs the reference model's self-test, a check that the top's generated bump
 list matches its outline, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels and on the 1.2 GHz grade's top, the proof that the grade's drain
+at both levels and on the 1.2 GHz grade's top, the patched model's tests, the
+check of the patched cases against the patched generator and `signoff run
+--only lock,design,bench` of the ECO of `ERROR` bit 7 on the patched copies, the proof that the grade's drain
 buffer equals the 1.0 GHz grade's (`make drain-equivalence`, and
 `make drain-equivalence-broken`, which must find a counterexample), the tile's
 flow through placement with its placement and floorplan checks, equivalence of
@@ -152,9 +170,16 @@ level on a copy of its closed database (`make tile-eco top-eco`, scripts in
 (`signoff/tdr_tile_eco.toml`, `signoff/tdr_top_eco.toml`), the same checks on
 the recovered levels (`make eco-checks`, which also writes the record
 `build/eco/leakage_recovery.rst`), the clock report on the recovered levels
-(`make eco-clock-report`) and the hand-off of the recovered design. Every step
-runs even when one before it failed, and the target fails at the end.
-`make signoff SIGNOFF_FLAGS=--release` applies the release bars to every run.
+(`make eco-clock-report`) and the hand-off of the recovered design. For the
+1.0 GHz grade it then makes the metal-only ECO of `ERROR` bit 7 on the
+recovered top (`make nonfinite-eco`: the patched RTL in `eco/nonfinite/`
+synthesized in the spare types, its cones taken by `scripts/eco_cones.py` and
+wired onto spares by `eco/spare_eco.tcl`), signs it off
+(`signoff/tdr_top_nonfinite.toml`), runs the same checks on it (`make
+nonfinite-checks`) and hands it off with the recovered tile (`make handoff
+HANDOFF_FROM=nonfinite`, into `build/handoff_nonfinite`). Every step runs even
+when one before it failed, and the target fails at the end. `make signoff
+SIGNOFF_FLAGS=--release` applies the release bars to every run.
 
 `GRADE=1g2` on any of these targets selects the 1.2 GHz grade: its constraints
 (`constraints/tdr_*_1g2.*.sdc`), its sign-off configurations
@@ -165,6 +190,14 @@ buffer's proof. `make path-classes` reports the worst slack by class of path on
 a saved stage of each level, `make top-link-delays` measures the links between
 stops on the routed top, and `make cell-origins` counts each level's cells by
 the step that made them.
+
+The 1.0 GHz grade's spare cells are placed by `flow/spares/`, which only that
+grade passes to the flow. `make spare-figures` counts them by type with their
+area and TT leakage on every database of the grade, and `make spare-images`
+draws `doc/images/tdr_tile_spares.png` and `tdr_top_spares.png`. `make
+nonfinite-sources` writes the patched copies of the RTL, model, bench and cases
+into `build/nonfinite/src`, and `make nonfinite-bench` runs every top run on
+them in the simulator.
 
 `make tile-views top-views` write the abstract LEF and per-corner Liberty views,
 and `make handoff` collects each level's database, DEF, GDS, views, netlist,
@@ -183,8 +216,8 @@ the power grid. The layout targets are listed in `tools/README.rst`.
 
 The machine's `signoff` command is the project's sign-off; only a SIGNOFF PASS
 is signed off. The team's synthesis, layout, simulation and equivalence tools,
-OpenROAD, OpenROAD-flow-scripts with its asap7 platform, Verilator, KLayout and
-Python 3 are also needed, and the mutant proof and the drain buffer's proof
+OpenROAD, OpenROAD-flow-scripts with its asap7 platform, Verilator, KLayout
+(with its Python module, for the spare pictures) and Python 3 are also needed, and the mutant proof and the drain buffer's proof
 need SymbiYosys, Yosys and Yices. `tools/` holds everything that names the team's tools, with their
 versions and which tool runs each step.
 
@@ -201,9 +234,31 @@ The outline was reshaped afterwards, with the RTL unchanged, to a tile of
 
 ## Open items
 
-`tb/pending` is empty: no target of either grade is open.
+`tb/pending` lists one miss: flat timing of the 1.0 GHz grade's closed spare
+base, -0.1 ps of setup at SS at `gb_op_data[225]` into
+`u_ctrl.u_op_skid.out_data[225]`, which the top's own sign-off reads at
++7.6 ps. The spare flip-flops joined the top's clock tree, whose global-buffer
+port registers now spread 21.5 ps about their mean at SS (13.8 ps without
+spares), and three changes to the top's routed ECO did not win the setup back
+(`runs/spares.rst`). The recovered base and the ECO'd top pass flat timing, by
++1.0 and +0.9 ps.
 
 These remain open or unchecked:
+
+- The spares cost the 1.0 GHz grade's top slack and leakage through the flow,
+  not through their own cells: the closed top closes at +7.6 ps of setup against
+  19.1 ps in release 1.0, and its own cells leak 0.0291 mW closed and
+  0.0185 mW recovered in sign-off's reading, against 0.0181 and 0.0093 mW.
+  The recovered top's leakage goal moved from 0.012 to 0.022 mW with it.
+- `eco/spare_eco.tcl` and `scripts/eco_cones.py` match nets by random
+  simulation with the scan enable held at 0; equivalence of the ECO'd top with
+  the patched synthesis rests on sign-off's own check, which passed.
+- The tile's spares are not used by any ECO yet, so only the top's have been
+  shown to carry a change.
+- Sign-off's 30 mutants of the ECO'd top's patched RTL drew none from the
+  logic of bit 7; that logic was tested by the patched bench's own runs, and
+  by mutants of a stand-in RTL while the bench was written, not by mutants of
+  the patch itself.
 
 - One mutant survives at the top of both grades: `underflow_carried` held at 0
   in one inject adder. It can't be seen at the ports, since a rounding carry
@@ -240,22 +295,24 @@ These remain open or unchecked:
   the same netlist.
 - GDS files carry the time they were streamed, so a rebuilt level needs its
   sign-off run again before the top's levels check accepts it.
-- The 1.0 GHz grade's figures in `runs/signoff.csv` are from runs before its
-  release; its release runs lie within the check's 2% of them (top cell area
-  1.8% below).
+- The 1.0 GHz grade's figures in `runs/signoff.csv` are from runs before
+  release 1.0, but for the top's and the recovered top's wire length, which the
+  spare base moved by 2.2% and 2.3% and which were recorded again, and the
+  ECO'd top's, recorded on the spare base (`signoff run --record`).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the design review (`design_review.rst`), the integration notes (`integration.rst`), pictures |
+| `eco/` | the leakage recovery, the spare-cell ECO script (`spare_eco.tcl`), and the patches of `ERROR` bit 7 (`nonfinite/`, applied by `nonfinite.mk`) |
 | `rtl/` | SystemVerilog, one module per file; `rtl/1g2/` holds the 1.2 GHz grade's variant of a module |
 | `tb/` | the testbenches of both levels and the open-items list `tb/pending` |
 | `model/` | the bit-exact reference model, its case generator, and the Murphi models |
 | `formal/` | the proof of the top's surviving adder mutant and the drain buffer's proof of equivalence |
 | `tests/cases/` | cases generated by `model/gen_cases.py` |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, pins, grid, scan and clock scripts of each level; `flow/tdr_top_1g2/` the 1.2 GHz grade's top settings and repair hooks |
+| `flow/` | floorplan, pins, grid, scan and clock scripts of each level; `flow/tdr_top_1g2/` the 1.2 GHz grade's top settings and repair hooks; `flow/spares/` the 1.0 GHz grade's spare cells |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations of both grades, the locked limits and the top's generated bump list |
 | `runs/` | the run table and the records of runs that decided something |
