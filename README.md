@@ -8,7 +8,7 @@ buffer into a clockwise and a counterclockwise half, twelve hardened ring stops
 groups' FP32 partial sums into four accumulator banks, and a return ring sums
 the banks in stop order and drains each reduced flit back to the global buffer.
 
-![recovered top of release 1.0, 422.4 x 234.4 um](doc/images/tdr_top_small.png)
+![ECO'd top of release 1.2, 422.4 x 234.4 um: spare cells red, those that the ECO of ERROR bit 7 used green](doc/images/tdr_top_spares.png)
 
 **Version 1.2, commit `0ead7cb`: signed off but for flat timing of the
 closed base.** The 1.0 GHz grade with spare cells in both levels' base layers and
