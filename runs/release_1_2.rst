@@ -7,8 +7,9 @@ recovered top (``runs/nonfinite_eco.rst``). Version 1.2 is commit ``0ead7cb``.
 
 ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release`` ran on a fresh clone of
 ``0ead7cb``, with an empty build folder and an empty ``HOME``, from
-START. It ended at END after DURATION, in at most MEMORY, with exit status
-STATUS: every step ran, and all passed but the flat timing of the closed base.
+17:39:01. It ended at 18:50:56 after 1 h 11 min 55 s, in at most 8.7 GB, with
+exit status 2: every step ran, and all passed but the flat timing of the closed
+base.
 The clone stood outside the project's parent folder, so each sign-off's lock
 check had nothing to compare and read N/A. ``signoff lock`` in a clone of the
 same commit beside the project gave LOCK PASS (16 locked files equal, 0 pending
@@ -18,7 +19,67 @@ lower priority.
 Results
 -------
 
-RESULTS_TABLE
+.. list-table::
+   :header-rows: 1
+   :widths: 22 66 8
+
+   * - Step
+     - Result
+     - Pass
+   * - tile, whole sign-off
+     - SIGNOFF PASS, 27 checks, release bars; setup +17.6 ps SS, hold +10.4 ps FF, IR 0.31%, leakage 0.0259 mW at TT
+     - yes
+   * - top, whole sign-off
+     - SIGNOFF PASS, 29 checks, release bars; setup +7.6 ps SS, hold +9.0 ps FF, IR 1.19%, power 162.8 mW, leakage 0.0291 mW
+     - yes
+   * - scan shift, reset check
+     - 52 chains of the top flushed, the tile's 4 in its sign-off step; 6 reset runs, RTL, synthesized and routed
+     - yes
+   * - Vt mix
+     - tile 5.8% SLVT, 79.1% RVT, 0.0223 mW at TT; top 6.2%, 90.7%, 0.0223 mW; all levels 5.8%, 79.9%, 0.2894 mW
+     - yes
+   * - floorplan checks, bump list
+     - both clean, tile at 63.9% placed; committed bump list equals a fresh one
+     - yes
+   * - clock report
+     - tile pins 1.4 / 1.5 / 1.2 ps apart at SS / TT / FF; controller 8.1 / 8.6 / 9.2 ps before the tiles (limit 30)
+     - yes
+   * - flat timing, closed
+     - setup -0.1 ps SS at gb_op_data[225]; hold +16.1 ps SS and +9.0 ps FF; shift mode met
+     - no
+   * - mutant proof
+     - PASS by k-induction at depth 6, 10 s
+     - yes
+   * - tile recovery
+     - 2,968 swaps, 167 resizes; setup 15.49 to 14.87 ps SS, hold 12.12 ps FF, 0.022255 to 0.010169 mW TT
+     - yes
+   * - top recovery
+     - 1,002 swaps, 68 resizes; setup 7.63 to 7.69 ps SS, hold 10.01 ps FF, 0.021938 to 0.013340 mW TT
+     - yes
+   * - tile ECO, whole sign-off
+     - SIGNOFF PASS, 28 checks, frozen included; setup +17.4 ps SS, hold +11.5 ps FF, leakage 0.0110 mW (goal 0.012)
+     - yes
+   * - top ECO, whole sign-off
+     - SIGNOFF PASS, 30 checks, frozen and record included; setup +8.8 ps SS, hold +9.0 ps FF, IR 1.19%, leakage 0.0185 mW (goal 0.022)
+     - yes
+   * - ECO checks
+     - 4 and 52 chains flushed; reset on both recovered netlists; Vt tile 1.9% SLVT, top 3.8%, all levels 0.1365 mW; flat timing setup +1.0 ps SS, hold +19.8 ps SS and +9.0 ps FF; clock report PASS
+     - yes
+   * - hand-off of the recovered base
+     - 30 files and manifest, both verdicts PASS
+     - yes
+   * - ECO of bit 7
+     - 40 gates and 3 flops on spares, 2 spare buffers for hold, 121 nets routed again, 88,054 cells unchanged; setup 6.97 to 7.01 ps SS, hold 10.01 ps FF; crossing flops named
+     - yes
+   * - ECO'd top, whole sign-off
+     - SIGNOFF PASS, 30 checks: frozen (0 changes to base layers, pins, outline, ports), goals (0 cells added, removed, moved, resized), equiv against the patched synthesis, bench (12 runs), coverage, mutants 29 of 30, crossings, record; setup +10.6 ps SS, hold +9.0 ps FF, leakage 0.0185 mW
+     - yes
+   * - ECO'd checks
+     - 52 chains flushed; reset check; flat timing setup +0.9 ps SS, hold +19.7 ps SS and +9.0 ps FF, shift met; clock report PASS; Vt 3.8% SLVT, 95.0% RVT, 0.0145 mW
+     - yes
+   * - hand-off of release 1.2
+     - 29 files and manifest in build/handoff_nonfinite, both verdicts PASS
+     - yes
 
 The closed base's flat timing reads ``gb_op_data[225]`` into
 ``u_ctrl.u_op_skid.out_data[225]`` at -0.1 ps of setup at SS, where the top's

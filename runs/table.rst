@@ -74,6 +74,14 @@ spares, top recovered        whole sign-off        +8.8    0     +9.0   --      
 spares, flat recovered       routed, extracted     +1.0    0     +9.0   --       --    --         spares
 ECO'd top, bit 7             whole sign-off        +10.6   0     +9.0   --       0     3,266      nonfinite_eco
 ECO'd top, flat              routed, extracted     +0.9    0     +9.0   --       --    --         nonfinite_eco
+release 1.2, tile            whole sign-off        +17.6   0     +10.4  --       0     3,979      release_1_2
+release 1.2, top             whole sign-off        +7.6    0     +9.0   --       0     3,262      release_1_2
+release 1.2, flat            routed, extracted     -0.1    -0.1  +9.0   --       --    --         release_1_2
+release 1.2, tile recovered  whole sign-off        +17.4   0     +11.5  --       0     3,983      release_1_2
+release 1.2, top recovered   whole sign-off        +8.8    0     +9.0   --       0     3,266      release_1_2
+release 1.2, flat recovered  routed, extracted     +1.0    0     +9.0   --       --    --         release_1_2
+release 1.2, ECO'd top       whole sign-off        +10.6   0     +9.0   --       0     3,266      release_1_2
+release 1.2, flat ECO'd      routed, extracted     +0.9    0     +9.0   --       --    --         release_1_2
 ============================ ===================== ======= ===== ====== ======== ===== ========== ================
 
 The top's first placement (ACC_DEPTH 12, tile views written from a placed tile,
