@@ -10,8 +10,8 @@ the banks in stop order and drains each reduced flit back to the global buffer.
 
 ![ECO'd top of release 1.2, 422.4 x 234.4 um: spare cells red, those that the ECO of ERROR bit 7 used green](doc/images/tdr_top_spares.png)
 
-**Version 1.2, commit `0ead7cb`: signed off but for flat timing of the
-closed base.** The 1.0 GHz grade with spare cells in both levels' base layers and
+**Version 1.2, commit `0ead7cb`: not signed off in full, since flat timing of
+the closed base misses by 0.1 ps; every sign-off run passes.** The 1.0 GHz grade with spare cells in both levels' base layers and
 `ERROR` bit 7 (`SUM_NONFINITE`) added to the recovered top as a metal-only ECO
 on those spares. One `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release` from
 a clean checkout of that commit rebuilt the spare base of both levels, their
