@@ -40,6 +40,7 @@ module tdr_ctrl #(
   input  logic                 cw_in_valid,
   output logic                 cw_in_ready,
   input  logic [11:0]          cw_in_mask,
+  input  logic [7:0]           cw_in_tag,
 
   output logic                 ccw_out_valid,
   input  logic                 ccw_out_ready,
@@ -49,6 +50,7 @@ module tdr_ctrl #(
   input  logic                 ccw_in_valid,
   output logic                 ccw_in_ready,
   input  logic [11:0]          ccw_in_mask,
+  input  logic [7:0]           ccw_in_tag,
 
   output logic                 ret_out_valid,
   output logic [3:0]           ret_out_slot,
@@ -102,6 +104,8 @@ module tdr_ctrl #(
   logic [3:0]           desc_error;
   logic                 sink_cw_error;
   logic                 sink_ccw_error;
+  logic                 cw_fence_back;
+  logic                 ccw_fence_back;
   logic                 tile_error;
   logic                 sent_cw;
   logic                 sent_ccw;
@@ -207,6 +211,8 @@ module tdr_ctrl #(
     .ccw_out_mask(ccw_out_mask),
     .ccw_out_tag(ccw_out_tag),
     .desc_error(desc_error),
+    .cw_fence_back(cw_fence_back),
+    .ccw_fence_back(ccw_fence_back),
     .sent_cw(sent_cw),
     .sent_ccw(sent_ccw),
     .head_occupancy(head_occupancy)
@@ -219,7 +225,9 @@ module tdr_ctrl #(
     .in_valid(cw_in_valid),
     .in_ready(cw_in_ready),
     .in_mask(cw_in_mask),
-    .error(sink_cw_error)
+    .in_tag(cw_in_tag),
+    .error(sink_cw_error),
+    .fence(cw_fence_back)
   );
 
   tdr_operand_sink u_ccw_sink (
@@ -228,7 +236,9 @@ module tdr_ctrl #(
     .in_valid(ccw_in_valid),
     .in_ready(ccw_in_ready),
     .in_mask(ccw_in_mask),
-    .error(sink_ccw_error)
+    .in_tag(ccw_in_tag),
+    .error(sink_ccw_error),
+    .fence(ccw_fence_back)
   );
 
   // Slots, return and drain

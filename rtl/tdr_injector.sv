@@ -2,7 +2,16 @@
 // register, so it can take over in the cycle its predecessor sends its last
 // flit. Each operand flit is split into a clockwise and a counterclockwise half,
 // loaded into the two output registers in the same cycle, and a descriptor that
-// fails a check consumes its flits unsent.
+// fails a check consumes its flits unsent. An empty half goes as a placeholder
+// (mask 0) that no stop copies and that travels to the ring's end, so every
+// flit holds a place on both rings behind the flits sent before it.
+//
+// A half that leaves its ring early (its last stop comes before a stop that the
+// other half names) holds no such place. Such a flit waits while a flit that
+// named one of those stops on both rings may still be on its way: the injector
+// then sends a fence, a placeholder with slot 15 on both rings, and sends the
+// flit once both ring ends have seen the fence, since by then every half ahead
+// of it has reached its stops.
 module tdr_injector #(
   parameter int ACC_DEPTH = tdr_pkg::ACC_DEPTH
 ) (
@@ -35,6 +44,9 @@ module tdr_injector #(
   output logic [127:0]         ccw_out_data,
   output logic [11:0]          ccw_out_mask,
   output logic [7:0]           ccw_out_tag,
+
+  input  logic                 cw_fence_back,
+  input  logic                 ccw_fence_back,
 
   output logic [3:0]           desc_error,
   output logic                 sent_cw,
@@ -82,6 +94,24 @@ module tdr_injector #(
   logic        ccw_free;
   logic [11:0] reversed_ccw;
 
+  // Stops where a half could get ahead of an earlier flit's other half, and pairs
+  logic [11:0] h_below_ccw;
+  logic [11:0] h_reversed_cw;
+  logic [11:0] h_above_reversed;
+  logic [11:0] h_above_cw;
+  logic [11:0] h_ahead;
+  logic [11:0] a_ahead;
+  logic [11:0] a_pairs;
+  logic [11:0] pair_open;
+  logic [11:0] pair_fenced;
+  logic        a_blocked;
+  logic        fence_go;
+  logic        fence_out;
+  logic        cw_back;
+  logic        ccw_back;
+  logic        fence_done;
+  logic        send;
+
   assign open16 = 16'(slot_open);
   assign free16 = 16'(slot_free);
   assign parity16 = 16'(slot_parity);
@@ -120,10 +150,58 @@ module tdr_injector #(
   assign h_drop = h_bad_slot | h_bad_mask | h_closed;
   assign h_go = h_valid & run & (h_zero | h_drop | ~h_busy);
 
+  // The clockwise half passes stops 0 up to its highest stop, the counterclockwise half
+  // stops 11 down to its lowest. A clockwise stop below every counterclockwise stop, or a
+  // counterclockwise stop above every clockwise stop, is one where this flit's half can
+  // arrive after its other half has left the ring. An empty half is a placeholder that
+  // passes every stop.
+  for (genvar i = 0; i < 12; i++) begin : g_reverse_cw
+    assign h_reversed_cw[i] = h_cw_mask[11 - i];
+    assign h_above_cw[i] = h_above_reversed[11 - i];
+  end
+
+  assign h_below_ccw = (h_ccw_mask - 12'd1) & ~h_ccw_mask;
+  assign h_above_reversed = (h_reversed_cw - 12'd1) & ~h_reversed_cw;
+  assign h_ahead = ((h_ccw_mask != 12'd0) ? (h_cw_mask & h_below_ccw) : 12'd0)
+                 | ((h_cw_mask != 12'd0) ? (h_ccw_mask & h_above_cw) : 12'd0);
+
   // Hand-over to the active register
   assign cw_free = ~cw_out_valid | cw_out_ready;
   assign ccw_free = ~ccw_out_valid | ccw_out_ready;
-  assign op_pop = a_valid & op_valid & (a_discard | ((~a_has_cw | cw_free) & (~a_has_ccw | ccw_free)));
+  assign a_blocked = (a_ahead & (pair_open | pair_fenced)) != 12'd0;
+  assign op_pop = a_valid & op_valid & (a_discard | (cw_free & ccw_free & ~a_blocked));
+  assign send = op_pop & ~a_discard & (a_has_cw | a_has_ccw);
+
+  // A fence covers the pairs sent before it; one is out at a time
+  assign fence_go = a_valid & ~a_discard & ((a_ahead & pair_open) != 12'd0) & ~fence_out
+                  & cw_free & ccw_free;
+  assign fence_done = fence_out & (cw_back | cw_fence_back) & (ccw_back | ccw_fence_back);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_open <= '0;
+      pair_fenced <= '0;
+      fence_out <= 1'b0;
+      cw_back <= 1'b0;
+      ccw_back <= 1'b0;
+    end else begin
+      if (fence_go) begin
+        pair_open <= '0;
+        pair_fenced <= pair_open;
+        fence_out <= 1'b1;
+      end else begin
+        if (op_pop & ~a_discard) begin
+          pair_open <= pair_open | a_pairs;
+        end
+        if (fence_done) begin
+          pair_fenced <= '0;
+          fence_out <= 1'b0;
+        end
+      end
+      cw_back <= fence_out & ~fence_done & (cw_back | cw_fence_back);
+      ccw_back <= fence_out & ~fence_done & (ccw_back | ccw_fence_back);
+    end
+  end
 
   assign a_done = ~a_valid | (op_pop & a_last);
   assign advance = h_go & a_done;
@@ -163,6 +241,8 @@ module tdr_injector #(
       a_has_ccw <= (h_ccw_mask != 12'd0);
       a_cw_mask <= h_cw_mask;
       a_ccw_mask <= reversed_ccw;
+      a_ahead <= h_ahead;
+      a_pairs <= h_cw_mask & h_ccw_mask;
       a_kind <= h_kind;
       a_parity <= parity16[h_slot];
       a_slot <= h_slot;
@@ -175,25 +255,26 @@ module tdr_injector #(
       cw_out_valid <= 1'b0;
       ccw_out_valid <= 1'b0;
     end else begin
-      cw_out_valid <= (op_pop & ~a_discard & a_has_cw) | ~cw_free;
-      ccw_out_valid <= (op_pop & ~a_discard & a_has_ccw) | ~ccw_free;
+      cw_out_valid <= send | fence_go | ~cw_free;
+      ccw_out_valid <= send | fence_go | ~ccw_free;
     end
   end
 
-  // A free output register takes the candidate half every cycle, and valid says whether it was sent
+  // A free output register takes the candidate half every cycle, and valid says whether it was
+  // sent. An empty half's mask is 0, and a fence has mask 0 and slot 15.
   always_ff @(posedge clk) begin
     if (cw_free) begin
       cw_out_data <= op_data[127:0];
-      cw_out_mask <= a_cw_mask;
-      cw_out_tag <= {a_kind, 1'b0, a_parity, a_slot};
+      cw_out_mask <= fence_go ? 12'd0 : a_cw_mask;
+      cw_out_tag <= {a_kind, 1'b0, a_parity, fence_go ? 4'hF : a_slot};
     end
   end
 
   always_ff @(posedge clk) begin
     if (ccw_free) begin
       ccw_out_data <= op_data[255:128];
-      ccw_out_mask <= a_ccw_mask;
-      ccw_out_tag <= {a_kind, 1'b1, a_parity, a_slot};
+      ccw_out_mask <= fence_go ? 12'd0 : a_ccw_mask;
+      ccw_out_tag <= {a_kind, 1'b1, a_parity, fence_go ? 4'hF : a_slot};
     end
   end
 

@@ -1,8 +1,8 @@
 // Operand forwarding for one ring direction. O0 is a skid buffer with a
 // registered ready and O1 is the output register. A flit with mask bit 0 set is
 // copied into the two-entry eject buffer, a flit with any other bit set goes on
-// to O1 with its mask shifted right, and the flit leaves O0 only when every
-// place it goes can take it.
+// to O1 with its mask shifted right, a placeholder (mask 0) goes on to O1, and
+// the flit leaves O0 only when every place it goes can take it.
 module tdr_operand_path (
   input  logic                           clk,
   input  logic                           rst_n,
@@ -57,10 +57,10 @@ module tdr_operand_path (
   logic eject_push;
 
   assign head_eject = head_mask[0];
-  assign head_forward = |head_mask[STOPS-1:1];
+  assign head_forward = |head_mask[STOPS-1:1] | ~|head_mask;
   assign output_free = ~out_valid | out_ready;
 
-  // A flit with an empty mask has no destination and leaves at once
+  // A placeholder holds its place on the ring up to the ring's end
   assign head_pop = head_valid & (~head_eject | eject_free) & (~head_forward | output_free);
   assign eject_push = head_pop & head_eject;
 

@@ -973,6 +973,87 @@ module tdr_top_tb;
     plan.plan_rounds(0, rounds, 1'b1, 1'b1, 1'b1);
     wait_traffic("paired traffic");
     check_registers("after paired traffic");
+    check_pairing_order();
+  endtask
+
+  // A group that pairs halves in program order, with the 40 flits of contract rule 4. Stop 1
+  // waits for both halves of one flit while its counterclockwise half is held up behind a
+  // slow group at stop 5, and the flits after it name stop 1 on the clockwise ring alone.
+  // Their counterclockwise half is empty, or names stop 11 alone and so leaves that ring
+  // before the held half. Those flits must not fill the buffer ahead of the awaited half, or
+  // it can never pass the shared eject register.
+  task automatic check_pairing_order();
+    localparam int PAIRED = 1;
+    localparam int SLOW = 5;
+    localparam int FIRST_CCW = 11;
+    logic [127:0] first [STOPS];
+    logic [127:0] second [STOPS];
+    logic [11:0] other_half;
+    int case_index;
+    int plan_index;
+    int slot;
+    int kind;
+    bit parity;
+    bit arrived;
+    longint start;
+
+    for (int form = 0; form < 2; form++) begin
+      plan.set_groups(0, 0, 100, 100, 0, 1'b0);
+      descriptor_gap_percent = 0;
+      operand_gap_percent = 0;
+      drain_ready_percent = 100;
+      plan.groups[SLOW].buffer_flits = 1;
+      plan.groups[SLOW].consume_percent = 0;
+      plan.groups[PAIRED].buffer_flits = 40;
+      other_half = form == 0 ? 12'h000 : 12'h1 << FIRST_CCW;
+
+      // an opening flit to every stop, then 10 for the slow group alone on the counterclockwise
+      // ring, one flit to stop 1 on both rings and 60 to stop 1 on the clockwise ring alone
+      for (int index = 0; index < STOPS; index++) begin
+        first[index] = {4{32'h8000_0000}};
+        second[index] = {4{32'h8000_0000}};
+      end
+      second[PAIRED] = {4{32'h3F80_0000}};
+      case_index = add_case_round(ALL_STOPS, 12'h000, 1, first, second, {4{32'h3F80_0000}});
+      plan_index = plan.plan_round(case_index, 1'b0, 1'b0, 1'b0);
+      slot = plan.plan_slot[plan_index];
+      parity = plan.plan_parity[plan_index];
+      kind = plan.case_kind[case_index];
+      plan.add_descriptor(12'h000, 12'h1 << SLOW, kind, slot, 1'b0, 10, parity);
+      plan.add_descriptor(12'h1 << PAIRED, 12'h1 << PAIRED, kind, slot, 1'b0, 1, parity);
+      plan.add_descriptor(12'h1 << PAIRED, other_half, kind, slot, 1'b0, 60, parity);
+      plan.groups[SLOW].round_expected[plan_index] += 10;
+      plan.groups[PAIRED].round_expected[plan_index] += 62;
+      if (form == 1)
+        plan.groups[FIRST_CCW].round_expected[plan_index] += 60;
+      traffic_on = 1'b1;
+
+      // the opening flit is freed at once; from the pair on, nothing is freed until it is whole
+      wait_stop_received(PAIRED, plan_index, 1, 400);
+      while (plan.groups[PAIRED].buffered != 0)
+        @(posedge clk);
+      plan.groups[PAIRED].consume_percent = 0;
+      wait_cycles(600);
+
+      // the slow group recovers, and the awaited half must reach stop 1
+      plan.groups[SLOW].buffer_flits = 0;
+      plan.groups[SLOW].consume_percent = 100;
+      arrived = 1'b0;
+      start = cycle;
+      while (!arrived && cycle - start < 2000) begin
+        @(posedge clk);
+        arrived = grp_eject_valid[PAIRED] === 1'b1 && grp_eject_ready[PAIRED] === 1'b1
+                  && grp_eject_tag[8*PAIRED + 5] === 1'b1;
+      end
+      if (!arrived) begin
+        fail($sformatf("stop %0d never received the counterclockwise half of its pair (counterclockwise mask %h behind it): %0d flits held, %s",
+                       PAIRED, other_half, plan.groups[PAIRED].buffered, plan.describe()));
+        return;
+      end
+      plan.groups[PAIRED].consume_percent = 100;
+      wait_traffic("the flits behind the pair");
+      check_registers("after the flits behind the pair");
+    end
   endtask
 
   // fp_add.txt through the return adders and the accumulators of every stop and lane

@@ -1,8 +1,6 @@
-diff --git a/tb/tdr_ring_plan_pkg.sv b/tb/tdr_ring_plan_pkg.sv
-index e9d11e2..e6e7500 100644
 --- a/tb/tdr_ring_plan_pkg.sv
 +++ b/tb/tdr_ring_plan_pkg.sv
-@@ -6,6 +6,7 @@ package tdr_ring_plan_pkg;
+@@ -6,6 +6,7 @@
    localparam int ACC_DEPTH = tdr_pkg::ACC_DEPTH;
    localparam logic [31:0] ALL_SLOTS = (32'h1 << ACC_DEPTH) - 1;
    localparam logic [11:0] ALL_STOPS = 12'hFFF;
@@ -10,7 +8,7 @@ index e9d11e2..e6e7500 100644
  
    // Arrays of queues and of handles are sized to a power of two. Verilator 5.046 loses
    // pushes into an element picked at run time when the array needs a bounds check.
-@@ -29,6 +30,7 @@ package tdr_ring_plan_pkg;
+@@ -29,6 +30,7 @@
      logic [11:0] case_cw [$];
      logic [11:0] case_ccw [$];
      logic [127:0] case_sum [$];
@@ -18,7 +16,7 @@ index e9d11e2..e6e7500 100644
      int case_part_start [$];
      int case_part_count [$];
      logic [127:0] case_part_data [$];
-@@ -39,6 +41,9 @@ package tdr_ring_plan_pkg;
+@@ -39,6 +41,9 @@
      int plan_slot [$];
      bit plan_parity [$];
      bit plan_drained [$];
@@ -28,7 +26,7 @@ index e9d11e2..e6e7500 100644
      int slot_rounds [ARRAY_SIZE][$];
      bit next_parity [ACC_DEPTH];
      int descriptor_halves [$];
-@@ -49,7 +54,7 @@ package tdr_ring_plan_pkg;
+@@ -49,7 +54,7 @@
      eject_entry_t eject_expect [ARRAY_SIZE][2][$];
      longint halves_planned = 0;
      longint rounds_drained = 0;
@@ -37,7 +35,7 @@ index e9d11e2..e6e7500 100644
      int round_flits [STOPS];
  
      tdr_group_model groups [ARRAY_SIZE];
-@@ -69,6 +74,9 @@ package tdr_ring_plan_pkg;
+@@ -69,6 +74,9 @@
        plan_slot.delete();
        plan_parity.delete();
        plan_drained.delete();
@@ -47,7 +45,7 @@ index e9d11e2..e6e7500 100644
        for (int slot = 0; slot < ACC_DEPTH; slot++) begin
          slot_rounds[slot].delete();
          next_parity[slot] = 1'b0;
-@@ -102,7 +110,9 @@ package tdr_ring_plan_pkg;
+@@ -102,7 +110,9 @@
        logic [11:0] cw_mask;
        logic [11:0] ccw_mask;
        logic [31:0] word [4];
@@ -57,7 +55,7 @@ index e9d11e2..e6e7500 100644
  
        case_slot.delete();
        case_kind.delete();
-@@ -110,6 +120,7 @@ package tdr_ring_plan_pkg;
+@@ -110,6 +120,7 @@
        case_cw.delete();
        case_ccw.delete();
        case_sum.delete();
@@ -65,7 +63,7 @@ index e9d11e2..e6e7500 100644
        case_part_start.delete();
        case_part_count.delete();
        case_part_data.delete();
-@@ -125,6 +136,7 @@ package tdr_ring_plan_pkg;
+@@ -125,6 +136,7 @@
          if (line.len() < 2)
            continue;
          if (line.substr(0, 5) == "ROUND ") begin
@@ -73,7 +71,7 @@ index e9d11e2..e6e7500 100644
            if (in_round)
              problem($sformatf("%s: a round without SUM", path));
            if ($sscanf(line, "ROUND %d %d %d %h %h", slot, kind, flits, cw_mask, ccw_mask) != 5)
-@@ -159,11 +171,18 @@ package tdr_ring_plan_pkg;
+@@ -159,11 +171,18 @@
              lasts++;
              next_stop = stop + 1;
            end
@@ -92,7 +90,7 @@ index e9d11e2..e6e7500 100644
            case_sum.push_back({word[3], word[2], word[1], word[0]});
            in_round = 1'b0;
          end else begin
-@@ -312,9 +331,20 @@ package tdr_ring_plan_pkg;
+@@ -312,9 +331,20 @@
            case_part_last.push_back(1'b1);
          end
          case_sum.push_back({lane_sum[3], lane_sum[2], lane_sum[1], lane_sum[0]});
@@ -113,7 +111,7 @@ index e9d11e2..e6e7500 100644
      function logic [63:0] encode_descriptor(logic [11:0] cw_mask, logic [11:0] ccw_mask, logic [1:0] kind,
                                              int slot, bit open, int count);
        logic [63:0] value;
-@@ -389,6 +419,9 @@ package tdr_ring_plan_pkg;
+@@ -389,6 +419,9 @@
        plan_slot.push_back(slot);
        plan_parity.push_back(parity);
        plan_drained.push_back(1'b0);
@@ -123,7 +121,7 @@ index e9d11e2..e6e7500 100644
        slot_rounds[slot].push_back(plan);
        for (int stop = 0; stop < STOPS; stop++)
          round_flits[stop] = 0;
-@@ -450,8 +483,9 @@ package tdr_ring_plan_pkg;
+@@ -450,8 +483,9 @@
        return text;
      endfunction
  
@@ -135,7 +133,7 @@ index e9d11e2..e6e7500 100644
        int slot = int'(tag[3:0]);
        int plan;
        int case_index;
-@@ -472,9 +506,25 @@ package tdr_ring_plan_pkg;
+@@ -472,9 +506,25 @@
          if (!groups[stop].round_finished(plan))
            problem($sformatf("slot %0d drained before stop %0d sent its last partial", slot, stop));
        plan_drained[plan] = 1'b1;
@@ -161,11 +159,9 @@ index e9d11e2..e6e7500 100644
      // An ejected flit against the flits sent to this stop in this direction, in order
      function void check_eject(int stop, logic [7:0] tag, logic [127:0] data);
        int direction = int'(tag[5]);
-diff --git a/tb/tdr_top_tb.sv b/tb/tdr_top_tb.sv
-index 7b81dee..ba8f370 100644
 --- a/tb/tdr_top_tb.sv
 +++ b/tb/tdr_top_tb.sv
-@@ -132,6 +132,10 @@ module tdr_top_tb;
+@@ -132,6 +132,10 @@
  
    // Bench state
    longint cycle = 0;
@@ -176,7 +172,7 @@ index 7b81dee..ba8f370 100644
    int error_count = 0;
  
    function automatic void fail(string message);
-@@ -231,6 +235,7 @@ module tdr_top_tb;
+@@ -231,6 +235,7 @@
      bit releasing;
  
      cycle++;
@@ -184,7 +180,7 @@ index 7b81dee..ba8f370 100644
  
      if (rst_n === 1'b0) begin
        if (!core_low) begin
-@@ -275,7 +280,7 @@ module tdr_top_tb;
+@@ -275,7 +280,7 @@
        if (gb_drain_valid === 1'b1 && gb_drain_ready === 1'b1) begin
          drain_cycle.push_back(cycle);
          drain_slot.push_back(int'(gb_drain_tag[3:0]));
@@ -193,7 +189,7 @@ index 7b81dee..ba8f370 100644
          last_progress = cycle;
        end else if (gb_drain_valid !== 1'b0 && gb_drain_valid !== 1'b1 && core_armed) begin
          fail("drain valid is unknown");
-@@ -304,6 +309,7 @@ module tdr_top_tb;
+@@ -304,6 +309,7 @@
            fail($sformatf("stop %0d eject valid is unknown", stop));
          end
          if (grp_inject_valid[stop] === 1'b1 && grp_inject_ready[stop] === 1'b1) begin
@@ -201,7 +197,7 @@ index 7b81dee..ba8f370 100644
            plan.groups[stop].injected();
            if (accept_marker > 0 && cycle >= accept_marker && first_accept[stop] == 0)
              first_accept[stop] = cycle;
-@@ -430,9 +436,20 @@ module tdr_top_tb;
+@@ -430,9 +436,20 @@
      CFG_WAIT_LOW
    } cfg_state_t;
  
@@ -222,7 +218,7 @@ index 7b81dee..ba8f370 100644
    longint cfg_issued = 0;
    longint cfg_done = 0;
    cfg_state_t cfg_state = CFG_IDLE;
-@@ -477,6 +494,9 @@ module tdr_top_tb;
+@@ -477,6 +494,9 @@
          if (cfg_state != CFG_IDLE) begin
            cfg_req <= 1'b0;
            cfg_results.push_back('x);
@@ -232,7 +228,7 @@ index 7b81dee..ba8f370 100644
            cfg_done++;
            cfg_state = CFG_IDLE;
          end
-@@ -494,6 +514,7 @@ module tdr_top_tb;
+@@ -494,6 +514,7 @@
          if (cfg_ack === 1'b1) begin
            cfg_value = cfg_rdata;
            cfg_ack_times.push_back($realtime);
@@ -240,7 +236,7 @@ index 7b81dee..ba8f370 100644
            if (!cfg_current.keep) begin
              cfg_req <= 1'b0;
              cfg_write <= 1'($urandom);
-@@ -507,6 +528,7 @@ module tdr_top_tb;
+@@ -507,6 +528,7 @@
                           cfg_current.address));
            cfg_req <= 1'b0;
            cfg_value = 'x;
@@ -248,7 +244,7 @@ index 7b81dee..ba8f370 100644
            cfg_waited = 0;
            cfg_state = CFG_WAIT_LOW;
          end
-@@ -518,6 +540,8 @@ module tdr_top_tb;
+@@ -518,6 +540,8 @@
              fail($sformatf("acknowledge of %h never fell", cfg_current.address));
            cfg_req <= 1'b0;
            cfg_results.push_back(cfg_value);
@@ -257,7 +253,7 @@ index 7b81dee..ba8f370 100644
            cfg_done++;
            cfg_state = CFG_IDLE;
          end
-@@ -537,6 +561,11 @@ module tdr_top_tb;
+@@ -537,6 +561,11 @@
          cfg_write <= cfg_current.write;
          cfg_addr <= cfg_current.address;
          cfg_wdata <= cfg_current.data;
@@ -269,7 +265,7 @@ index 7b81dee..ba8f370 100644
          cfg_waited = 0;
          cfg_state = CFG_WAIT_ACK;
          if (cfg_requests.size() != 0)
-@@ -596,7 +625,7 @@ module tdr_top_tb;
+@@ -596,7 +625,7 @@
    // Every register against the bench's own count, with the ring idle
    task automatic check_registers(string what);
      logic [7:0] address [8] = '{CTRL, STATUS, SLOT_OPEN, SLOT_RESERVED, ERROR, OP_COUNT, DRAIN_COUNT, PARAMS};
@@ -278,7 +274,7 @@ index 7b81dee..ba8f370 100644
      logic [31:0] expected [8];
      logic [31:0] value;
      expected = '{{31'b0, run_expected}, 32'h0, 32'h0, 32'h0, 32'(plan.errors_expected),
-@@ -695,6 +724,7 @@ module tdr_top_tb;
+@@ -695,6 +724,7 @@
        plan.case_part_last.push_back(1'b1);
      end
      plan.case_sum.push_back(sum);
@@ -286,7 +282,7 @@ index 7b81dee..ba8f370 100644
      return plan.case_sum.size() - 1;
    endfunction
  
-@@ -1057,14 +1087,14 @@ module tdr_top_tb;
+@@ -1138,14 +1168,14 @@
        round++;
        void'(plan.plan_round(round, index % 2 == 1, 1'b0, 1'b0));
        wait_traffic($sformatf("the round after bad descriptor %0d", index));
@@ -304,7 +300,7 @@ index 7b81dee..ba8f370 100644
      end
  
      // several at once, cleared together
-@@ -1075,10 +1105,10 @@ module tdr_top_tb;
+@@ -1156,10 +1186,10 @@
      round++;
      void'(plan.plan_round(round, 1'b0, 1'b0, 1'b0));
      wait_traffic("a round after four bad descriptors");
@@ -317,7 +313,7 @@ index 7b81dee..ba8f370 100644
  
      // out-of-contract partials from the groups: tag bits 5 and 6, a slot beyond ACC_DEPTH,
      // the wrong parity, and a late duplicate after the round drained
-@@ -1107,10 +1137,10 @@ module tdr_top_tb;
+@@ -1188,10 +1218,10 @@
          wait_cycles(40);
        end
        plan.errors_expected[TILE] = 1'b1;
@@ -330,7 +326,7 @@ index 7b81dee..ba8f370 100644
      end
  
      // later rounds still complete, the late duplicate's slot included
-@@ -1217,6 +1247,7 @@ module tdr_top_tb;
+@@ -1298,6 +1328,7 @@
      begin
        logic [7:0] address [$];
        int choice [$];
@@ -338,7 +334,7 @@ index 7b81dee..ba8f370 100644
        cfg_results.delete();
        for (int access = 0; access < 80; access++) begin
          choice.push_back($urandom_range(9));
-@@ -1242,8 +1273,7 @@ module tdr_top_tb;
+@@ -1323,8 +1354,7 @@
              fail($sformatf("PARAMS reads %h in back-to-back accesses", value));
            6: if (value !== 32'h0)
              fail($sformatf("unlisted address %h reads %h in back-to-back accesses", address[access], value));
@@ -348,7 +344,7 @@ index 7b81dee..ba8f370 100644
            8: if (value[4:0] > DESC_DEPTH)
              fail($sformatf("STATUS reads %h in back-to-back accesses", value));
            9: begin
-@@ -1411,6 +1441,461 @@ module tdr_top_tb;
+@@ -1492,6 +1522,461 @@
      check_registers("after register-port resets");
    endtask
  
@@ -810,7 +806,7 @@ index 7b81dee..ba8f370 100644
    // Sequence
    initial begin
      bit known;
-@@ -1462,6 +1947,8 @@ module tdr_top_tb;
+@@ -1543,6 +2028,8 @@
        "reset_reg": run_reset_reg();
        "special": run_special();
        "adders": run_adders();

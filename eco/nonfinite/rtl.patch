@@ -1,8 +1,6 @@
-diff --git a/rtl/tdr_cfg_port.sv b/rtl/tdr_cfg_port.sv
-index bbd9562..7d52ef8 100644
 --- a/rtl/tdr_cfg_port.sv
 +++ b/rtl/tdr_cfg_port.sv
-@@ -11,7 +11,7 @@ module tdr_cfg_port (
+@@ -11,7 +11,7 @@
    input  logic        cfg_req,
    output logic        cfg_ack,
    input  logic        cfg_write,
@@ -11,7 +9,7 @@ index bbd9562..7d52ef8 100644
    /* verilator lint_off UNUSEDSIGNAL */
    input  logic [7:0]  cfg_addr,
    input  logic [31:0] cfg_wdata,
-@@ -21,7 +21,7 @@ module tdr_cfg_port (
+@@ -21,7 +21,7 @@
    output logic        req,
    output logic        field_write,
    output logic [5:0]  field_addr,
@@ -20,7 +18,7 @@ index bbd9562..7d52ef8 100644
    input  logic        core_ack,
    input  logic [31:0] core_rdata
  );
-@@ -78,7 +78,7 @@ module tdr_cfg_port (
+@@ -78,7 +78,7 @@
      if (start) begin
        field_write <= cfg_write;
        field_addr <= cfg_addr[7:2];
@@ -29,13 +27,11 @@ index bbd9562..7d52ef8 100644
      end
    end
  
-diff --git a/rtl/tdr_ctrl.sv b/rtl/tdr_ctrl.sv
-index 328a6e8..f8ed48c 100644
 --- a/rtl/tdr_ctrl.sv
 +++ b/rtl/tdr_ctrl.sv
-@@ -103,13 +103,14 @@ module tdr_ctrl #(
-   logic                 sink_cw_error;
-   logic                 sink_ccw_error;
+@@ -107,13 +107,14 @@
+   logic                 cw_fence_back;
+   logic                 ccw_fence_back;
    logic                 tile_error;
 +  logic                 nonfinite_error;
    logic                 sent_cw;
@@ -49,7 +45,7 @@ index 328a6e8..f8ed48c 100644
    logic                 core_ack;
    logic [31:0]          core_rdata;
  
-@@ -268,7 +269,8 @@ module tdr_ctrl #(
+@@ -278,7 +279,8 @@
      .gb_drain_data(gb_drain_data),
      .gb_drain_tag(gb_drain_tag),
      .drain_done(drain_done),
@@ -59,7 +55,7 @@ index 328a6e8..f8ed48c 100644
    );
  
    assign sts_out_held = '1;
-@@ -294,6 +296,7 @@ module tdr_ctrl #(
+@@ -304,6 +306,7 @@
      .sink_cw_error(sink_cw_error),
      .sink_ccw_error(sink_ccw_error),
      .tile_error(tile_error),
@@ -67,8 +63,6 @@ index 328a6e8..f8ed48c 100644
      .sent_cw(sent_cw),
      .sent_ccw(sent_ccw),
      .drain_done(drain_done)
-diff --git a/rtl/tdr_drain_buffer.sv b/rtl/tdr_drain_buffer.sv
-index 957dbb7..7755312 100644
 --- a/rtl/tdr_drain_buffer.sv
 +++ b/rtl/tdr_drain_buffer.sv
 @@ -1,7 +1,8 @@
@@ -81,7 +75,7 @@ index 957dbb7..7755312 100644
  module tdr_drain_buffer #(
    parameter int ACC_DEPTH = tdr_pkg::ACC_DEPTH
  ) (
-@@ -21,7 +22,9 @@ module tdr_drain_buffer #(
+@@ -21,7 +22,9 @@
    output logic [7:0]           gb_drain_tag,
  
    output logic                 drain_done,
@@ -92,7 +86,7 @@ index 957dbb7..7755312 100644
  );
  
    localparam int PTR_BITS = $clog2(ACC_DEPTH);
-@@ -41,6 +44,7 @@ module tdr_drain_buffer #(
+@@ -41,6 +44,7 @@
    logic [3:0]           head_slot;
    logic [127:0]         head_data;
    logic [15:0]          parity16;
@@ -100,7 +94,7 @@ index 957dbb7..7755312 100644
  
    // Return flit from the last stop
    always_ff @(posedge clk) begin
-@@ -56,6 +60,13 @@ module tdr_drain_buffer #(
+@@ -56,6 +60,13 @@
      arrived_data <= ret_in_data;
    end
  
@@ -114,11 +108,9 @@ index 957dbb7..7755312 100644
    // Places, one per slot
    for (genvar p = 0; p < ACC_DEPTH; p++) begin : g_place
      logic         gated_clk;
-diff --git a/rtl/tdr_reg_file.sv b/rtl/tdr_reg_file.sv
-index f73fdd1..c204f84 100644
 --- a/rtl/tdr_reg_file.sv
 +++ b/rtl/tdr_reg_file.sv
-@@ -11,7 +11,7 @@ module tdr_reg_file #(
+@@ -11,7 +11,7 @@
    input  logic                 req_async,
    input  logic                 field_write,
    input  logic [5:0]           field_addr,
@@ -127,7 +119,7 @@ index f73fdd1..c204f84 100644
    output logic                 ack,
    output logic [31:0]          rdata,
  
-@@ -23,6 +23,7 @@ module tdr_reg_file #(
+@@ -23,6 +23,7 @@
    input  logic                 sink_cw_error,
    input  logic                 sink_ccw_error,
    input  logic                 tile_error,
@@ -135,7 +127,7 @@ index f73fdd1..c204f84 100644
    input  logic                 sent_cw,
    input  logic                 sent_ccw,
    input  logic                 drain_done
-@@ -41,11 +42,11 @@ module tdr_reg_file #(
+@@ -41,11 +42,11 @@
    logic        sampled;
    logic        access_write;
    logic [5:0]  access_addr;
@@ -150,7 +142,7 @@ index f73fdd1..c204f84 100644
    logic [31:0] op_count;
    logic [31:0] drain_count;
    logic        drained;
-@@ -86,7 +87,7 @@ module tdr_reg_file #(
+@@ -86,7 +87,7 @@
        ADDR_STATUS: read_value = {27'd0, occupancy};
        ADDR_SLOT_OPEN: read_value = 32'(slot_open);
        ADDR_SLOT_RESERVED: read_value = 32'(slot_reserved);
@@ -159,7 +151,7 @@ index f73fdd1..c204f84 100644
        ADDR_OP_COUNT: read_value = op_count;
        ADDR_DRAIN_COUNT: read_value = drain_count;
        ADDR_PARAMS: read_value = {8'd0, 8'(tdr_pkg::DESC_DEPTH), 8'(ACC_DEPTH), 8'(tdr_pkg::STOPS)};
-@@ -113,7 +114,7 @@ module tdr_reg_file #(
+@@ -113,7 +114,7 @@
  
    // Sticky errors
    // A new error wins over a clear in the same cycle.
