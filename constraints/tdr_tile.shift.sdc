@@ -14,8 +14,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# Scan enable is held for the whole shift, so every flop loads from its scan input
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free, so that its own paths from the pin to every scan flip-flop's
+# and clock gate's enable are timed here, within the half shift period that its port budget
+# below leaves. The functional mode holds it at 0. With it free, the functional paths are
+# timed at the shift period too.
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -25,7 +27,7 @@ set_load 3 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Every port gets half the shift period. Only the chains move in this mode, and 5 ns on
+# Every port gets half the shift period, and 5 ns on
 # each side of a port covers the longest scan route between the tiles and the top's scan pins.
 set_input_delay {*}$core -max 5000 [get_ports -filter "direction == input" {cw_* ccw_* ret_* sts_* grp_* rst_n scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" {cw_* ccw_* ret_* sts_* grp_* rst_n scan_en scan_in*}]

@@ -18,8 +18,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# Scan enable is held for the whole shift, so every flop loads from its scan input
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free, so that its own paths from the pin to every scan flip-flop's
+# and clock gate's enable are timed here, within the half shift period that its port budget
+# below leaves. The functional mode holds it at 0. With it free, the functional paths are
+# timed at the shift period too.
 
 # Each stop shifts the mask once, so its top bit leaves every tile as a constant 0 that the
 # tile's timing view gives no arc. Stating it keeps the next stop's mask inputs timed.
@@ -34,8 +36,8 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register_side [at_mean_arrival reg_clk]
 
-# Every port gets half the shift period. Only the chains move in this mode, and 5 ns on
-# each side of a port covers the scan route from the west edge to the farthest tile.
+# Every port gets half the shift period. 5 ns on each side of a port covers the scan route
+# and the scan enable's tree from the west edge to the farthest tile.
 set core_inputs {gb_* grp_* scan_en}
 for {set chain 0} {$chain < 51} {incr chain} {
   lappend core_inputs "scan_in\[$chain\]"
