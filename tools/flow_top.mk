@@ -155,10 +155,10 @@ $(TOP_TIMING): $(TOP_PLACED)
 .PHONY: top-timing
 top-timing: $(TOP_TIMING)
 
-# Sign-off's early checks on the synthesized netlist
+# Sign-off's early checks on the placed top, with its stitched chains and taps
 .PHONY: top-early
-top-early: $(TOP_NETLIST)
-	$(SIGNOFF) run signoff/$(TOP_NAME).toml --early $(TOP_NETLIST)
+top-early: $(TOP_PLACED)
+	$(SIGNOFF) run signoff/$(TOP_NAME).toml --early $(TOP_PLACED)
 
 # Routed timing, one session for each mode and corner, with the flow's extracted parasitics
 # and the tile's view of that corner
