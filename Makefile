@@ -50,6 +50,45 @@ signoff-bench-top-nonfinite:
 	$(MAKE) --no-print-directory nonfinite-sources nonfinite-model-test nonfinite-cases-check
 	signoff run signoff/tdr_top_nonfinite.toml --only lock,design,bench --out $(CI_BUILD)/bench_top_nonfinite
 
+# A third form of the pairing run, on a patched copy of the bench: the slow group's flits open
+# the round. The broken target runs that form alone on RTL whose stops drop placeholders, and
+# must fail.
+PAIRING_BUILD ?= build/pairing
+
+define pairing_copy
+	rm -rf $(1)
+	mkdir -p $(1)/src
+	cp -r rtl tb $(1)/src/
+	patch -p1 --no-backup-if-mismatch -s -d $(1)/src < tests/benches/pairing_opening.patch
+	$(if $(2),patch -p1 --no-backup-if-mismatch -s -d $(1)/src < $(2))
+	printf '%s\n' $(1)/src/rtl/tdr_pkg.sv \
+	  $$(ls $(1)/src/rtl/*.sv | grep -vx '$(1)/src/rtl/tdr_pkg.sv' | sort) \
+	  $(TB_CELLS) $(addprefix $(1)/src/,$(TOP_TB_FILES)) > $(1)/top.f
+endef
+
+.PHONY: pairing-opening pairing-opening-broken
+pairing-opening: TB_BUILD := $(PAIRING_BUILD)/mended
+pairing-opening:
+	$(call pairing_copy,$(PAIRING_BUILD)/mended)
+	$(call tb_run,top,tdr_top_tb,pairing)
+
+pairing-opening-broken: TB_BUILD := $(PAIRING_BUILD)/broken
+pairing-opening-broken: override TB_PLUSARGS += +pairing_form=2
+pairing-opening-broken:
+	$(call pairing_copy,$(PAIRING_BUILD)/broken,tests/benches/drop_placeholders.patch)
+	@if $(MAKE) --no-print-directory pairing-opening-broken-run TB_BUILD=$(PAIRING_BUILD)/broken \
+	    TB_PLUSARGS='$(TB_PLUSARGS)'; then \
+	  echo "pairing-opening-broken: the bench passed on stops that drop placeholders"; exit 1; \
+	else \
+	  grep -q 'never received the counterclockwise half' $(PAIRING_BUILD)/broken/top_pairing.log \
+	    || { echo "pairing-opening-broken: the run failed for another reason"; exit 1; }; \
+	  echo "pairing-opening-broken: the bench caught the deadlock of form 2"; \
+	fi
+
+.PHONY: pairing-opening-broken-run
+pairing-opening-broken-run:
+	$(call tb_run,top,tdr_top_tb,pairing)
+
 # Power bumps of the top, as sign-off's feed points on the M9 straps
 # The list follows the tile's outline, the top's channels and its grid, so CI regenerates it
 # and fails when the committed copy differs.

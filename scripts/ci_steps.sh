@@ -9,6 +9,8 @@ steps=(
   "signoff-bench-top"
   "signoff-bench-top-1g2"
   "signoff-bench-top-nonfinite"
+  "pairing-opening"
+  "pairing-opening-broken"
   "drain-equivalence"
   "drain-equivalence-broken"
   "tile-place"
