@@ -8,7 +8,8 @@ found case 16. The 1.2 GHz grade was reviewed against the released design's
 recorded paths, which gave cases 17 to 19, and the spare cells and the
 metal-only ECO of ``ERROR`` bit 7 were worked through the released RTL,
 constraints, sign-off configuration and floorplan check, which gave cases 20 to
-24. Each row gives the failing case
+24. Case 25, found after release 1.2, works flits with one empty or
+early-leaving half through the bound of case 13. Each row gives the failing case
 as found, its severity, what the plan does about it, and the test or run that
 covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
 ``tdr_top_tb`` likewise, and both are listed in the sign-off configurations.
@@ -122,8 +123,9 @@ covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
        stops in both directions for good.
      - high
      - The contract asks a group that pairs halves to buffer at least 40
-       flits, above the 38 that the opposite direction can hold
-       (plan, Group buffer depth).
+       flits, above the 38 that the opposite direction can hold, since every
+       later flit keeps a place on that ring behind the awaited half (case 25;
+       plan, Group buffer depth).
      - top ``pairing`` (groups of depth 40, both directions to the same stops,
        random stalls); slot-protocol model, switch ``LARGE_PAIR_BUFFER``
    * - 14
@@ -261,3 +263,22 @@ covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
        AO22, or AOI22 and an inverter, for a mux.
      - the Vt-mix check and the placement check on the spare base
        (``runs/spares.rst``)
+   * - 25
+     - Stop 1's group pairs halves with 40 places. A flit for stop 1 on both
+       rings has its counterclockwise half held behind a slow group at stop
+       5, and the flits after it name stop 1 on the clockwise ring alone,
+       their counterclockwise half empty or naming stop 11 alone. Those
+       halves take no place behind the held one, so the injector keeps
+       sending; 40 clockwise halves fill the group, the shared eject register
+       holds the next one, and the held half can never reach the group.
+     - high
+     - Every flit holds a place on both rings behind the flits sent before
+       it: an empty half goes as a placeholder that the stops pass on to the
+       ring's end, and a flit whose half leaves its ring before a stop that
+       its other half names waits, while an earlier flit named that stop on
+       both rings, for a fence sent on both rings to reach both ring ends.
+       The bound of 38 flits then holds for every mask pattern (plan, Group
+       buffer depth).
+     - top ``pairing`` (``check_pairing_order``, with the later flits'
+       counterclockwise half empty and naming stop 11 alone), at both grades
+       and on the top with ``ERROR`` bit 7

@@ -150,8 +150,8 @@ Ports                                       Clock           Input, output  Mode
 ``gb_*``                                    ``clk``         650 ps         func
 ``grp_*``                                   ``clk``         400 ps         func
 ``cfg_*``                                   ``reg_clk``     2000 ps        func
-``scan_en``, ``scan_in[50:0]``,             ``clk``         500 ps         func
-``scan_out[50:0]``
+``scan_in[50:0]``, ``scan_out[50:0]``       ``clk``         500 ps         func
+``scan_en``                                 ``clk``         held at 0      func
 ``scan_in[51]``, ``scan_out[51]``           ``reg_clk``     2000 ps        func
 every port but the resets                   either          5000 ps        shift
 ``rst_n``, ``reg_rst_n``                    its own         asynchronous   both
@@ -309,8 +309,10 @@ Scan
 ----
 
 The block has 52 chains behind ``scan_in[51:0]`` and ``scan_out[51:0]``. In
-shift mode both clocks run at 100 MHz and ``scan_en`` is held at 1. It is also
-the test enable of every clock gate. In functional mode ``scan_en`` must be 0.
+shift mode both clocks run at 100 MHz and ``scan_en`` is 1 while the chains
+shift; it must settle within the shift mode's port budget of 5 ns, half the
+shift period, after the edge at which it changes. It is also the test enable of
+every clock gate. In functional mode ``scan_en`` must be 0.
 The chains never mix clock domains, and the lengths below are those of the
 top's stitching record (``scan_chains.tsv``) of the top sign-off's layout. A
 chain marked inverted gives out the complement of what was shifted in.
@@ -330,9 +332,11 @@ A full load takes 1,367 shift cycles, 13.67 us at 100 MHz. The shift simulation
 (checks, ``make top-scan-shift``) flushed all 52 chains of the routed top with
 the tiles' routed netlist, and ``make eco-checks`` did the same on the recovered
 netlists. The recovered top's sign-off timed shift mode with +452.0 ps of
-setup at SS and +8.7 ps of hold at FF. Each mode holds ``scan_en`` constant, so
-a change of ``scan_en`` itself is not timed. Capture was not timed as a mode of
-its own, and no ATPG was run.
+setup at SS and +8.7 ps of hold at FF, with ``scan_en`` held at 1. The shift
+mode now leaves ``scan_en`` free, so its paths from the pin to every scan
+flip-flop's and clock gate's enable are timed within that 5 ns, and the
+functional paths at the shift period with them. Capture was not timed as a mode
+of its own, and no ATPG was run.
 
 What the timing views leave out
 -------------------------------
@@ -359,7 +363,7 @@ between tiles and is given above.
 
 When the chip times the block flat from its netlists, its constraints must carry
 the block's own exceptions, which the handed-off SDCs hold: ``scan_en`` at 0 in
-functional mode and 1 in shift, the constant top bit of each tile's outgoing
+functional mode (free in shift), the constant top bit of each tile's outgoing
 masks (``cw_out_mask[11]``, ``ccw_out_mask[11]``), the reset bounds and the
 crossing bounds above. Both SDCs source the sign-off command's SDC library
 ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which makes each port budget
@@ -533,7 +537,8 @@ the tile's database, and a tile ECO changes all twelve instances.
 The 1.2 GHz grade is the same block for a chip whose core clock runs at 833 ps.
 It drops into the same slot: outline, pins, bump list, power grid, tile places,
 scan chains and the behavior at every port in every cycle are those of the
-1.0 GHz grade, so the sections above hold for it except where this section says
+1.0 GHz grade of the same release without ``ERROR`` bit 7, which the grade does
+not have, so the sections above hold for it except where this section says
 otherwise. Its figures come from the release run of version 1.1, the
 clean-checkout ``make signoff GRADE=1g2 SIGNOFF_FLAGS=--release`` of commit
 ``4245e9f`` (``runs/release_1g2.rst``, Release 1.1, second run), called the
@@ -573,8 +578,8 @@ Ports                                       Clock           Input, output  Mode
 ``gb_*``                                    ``clk``         542 ps         func
 ``grp_*``                                   ``clk``         334 ps         func
 ``cfg_*``                                   ``reg_clk``     2000 ps        func
-``scan_en``, ``scan_in[50:0]``,             ``clk``         250 ps         func
-``scan_out[50:0]``
+``scan_in[50:0]``, ``scan_out[50:0]``       ``clk``         250 ps         func
+``scan_en``                                 ``clk``         held at 0      func
 ``scan_in[51]``, ``scan_out[51]``           ``reg_clk``     2000 ps        func
 every port but the resets                   either          5000 ps        shift
 ``rst_n``, ``reg_rst_n``                    its own         asynchronous   both

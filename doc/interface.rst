@@ -44,9 +44,11 @@ and the control state behind it has a synchronous reset. ``rst_n`` must be held
 low for at least 32 ``clk`` cycles, and ``reg_rst_n`` for at least 4 ``reg_clk``
 cycles, with both clocks running. The longer core reset lets the register side
 see it through its own synchronizer. The core reset reaches the controller and all
-twelve stops through a register tree of fixed depth, so the whole ring leaves
-reset in one cycle, at most 6 ``clk`` cycles after ``rst_n`` rises. In this
-document the core is in reset until that cycle.
+twelve stops through a register tree of fixed depth, so the whole ring enters
+reset in one cycle, at most 6 ``clk`` cycles after ``rst_n`` falls, and leaves
+it in one cycle, at most 6 ``clk`` cycles after ``rst_n`` rises. Every ready
+that the block drives rises in that cycle. In this document the core is in reset
+between those two cycles.
 
 Global-buffer port
 ------------------
@@ -92,9 +94,10 @@ Bits      Field        Meaning
 Descriptors and operand flits are separate streams. The controller takes
 descriptors in order into its 16-entry queue, and the descriptor at the head of
 the queue owns the next ``count`` flits of ``gb_op``. The global buffer may send
-operand flits before or after their descriptor.
+operand flits before or after their descriptor, but must offer each stream
+without waiting for the other to be taken.
 
-The head descriptor is checked when it reaches the head, in this order, and the
+The head descriptor is checked once it is at the head and ``CTRL.RUN`` is set, in this order, and the
 first failed check drops it with all ``count`` of its operand flits and sets the
 error bit named:
 
@@ -111,8 +114,20 @@ sends its flits at up to one a cycle.
 Each operand flit is split. The low half goes clockwise to stop 0 with
 ``cw_mask`` as given, and the high half goes counterclockwise to stop 11 with
 ``ccw_mask`` bit-reversed, so that bit 0 names stop 11. The two halves leave in
-the same cycle, and a half whose mask is zero is not sent. A flit whose masks
+the same cycle. A half whose mask is zero goes as a placeholder, with mask 0,
+which no stop copies and every stop passes on to the ring's end, so every flit
+holds a place on both rings behind the flits sent before it. A flit whose masks
 are both zero is consumed and sent nowhere.
+
+A half that leaves its ring early holds no such place: a clockwise half ends at
+its highest stop and a counterclockwise half at its lowest, so a clockwise stop
+below every counterclockwise one, or a counterclockwise stop above every
+clockwise one, is passed by one half after the other has left. A flit with such
+a stop waits at the controller while an earlier flit named that stop on both
+rings and may still be on its way. The controller then sends a fence, a
+placeholder with slot 15 on both rings, and sends the flit once both ring ends
+have taken the fence, which is a round trip of the rings at the least. Flits
+with the same masks never wait for each other.
 
 Operand tag
 ~~~~~~~~~~~
@@ -194,10 +209,14 @@ keeps these rules.
 3. ``grp_eject_ready`` depends only on the space in the group's own buffer,
    never on which flit comes next.
 4. A group that waits for both halves of one 256-bit flit before it frees buffer
-   space must buffer at least 40 flits. The opposite direction can hold 38
-   flits between the controller and the group's own eject register, so with a
-   smaller buffer the first direction's flits can fill it while the flit it
-   waits for is held behind them.
+   space must buffer at least 40 flits. Every later flit that brings the group a
+   half before the awaited one holds a place on the opposite ring behind the
+   awaited half until that half has reached the group's stop: its own half or a
+   placeholder, or else it waits at the controller for a fence (Descriptor
+   format). The opposite direction can hold 38 flits between the controller and
+   the group's own eject register, so with a smaller buffer the first
+   direction's flits can fill it while the flit it waits for is held behind
+   them.
 5. A group discards all received operands and every partial not yet injected
    while ``rst_n`` is low, and injects nothing of an earlier round after the
    ring leaves reset. The stops forget their rounds in reset, so a partial of an
@@ -248,15 +267,17 @@ and holds them until ``cfg_ack`` rises. It then lowers ``cfg_req``, and may
 raise the next request once ``cfg_ack`` has fallen. The register side registers
 the request with its fields, and only that request register crosses into the
 core domain. The core performs the access, and the register side loads the read
-data into its own register before it raises ``cfg_ack``. An access takes about
-four ``reg_clk`` cycles from ``cfg_req`` to ``cfg_ack``.
+data into its own register before it raises ``cfg_ack``. At the rated clocks,
+with both sides out of reset, ``cfg_ack`` rises at the 3rd or 4th ``reg_clk``
+edge after the one that first samples ``cfg_req`` high.
 
 Registers
 ~~~~~~~~~
 
 Every register is in the core domain and is reset by the core reset. A read
 returns the value at the start of the cycle in which the core performs it.
-Addresses not listed read 0, and writes to them are ignored.
+Addresses not listed read 0, and writes to them are ignored. Bits that a
+register does not list read 0, and writes to them are ignored.
 
 ======= ================= ====== ============================================================
 Address Name              Access Description
@@ -266,7 +287,7 @@ Address Name              Access Description
 0x08    ``SLOT_OPEN``     RO     bit s set while slot s is open
 0x0C    ``SLOT_RESERVED`` RO     bit s set while slot s is reserved (return flit launched, not yet drained)
 0x10    ``ERROR``         W1C    sticky error bits, below
-0x14    ``OP_COUNT``      RW     ring flits injected, counting each half, wrapping; a write clears it
+0x14    ``OP_COUNT``      RW     ring flits injected, counting each half but not placeholders or fences, wrapping; a write clears it
 0x18    ``DRAIN_COUNT``   RW     reduced flits drained, wrapping; a write clears it
 0x1C    ``PARAMS``        RO     bits 7:0 ``STOPS``, 15:8 ``ACC_DEPTH``, 23:16 ``DESC_DEPTH``
 ======= ================= ====== ============================================================
@@ -285,10 +306,11 @@ Bit ``ERROR`` name    Set when
 === ================= ================================================================
 
 A 12-bit mask shifted once per stop is empty after stop 11, so a working ring
-never sets ``SINK_CW`` or ``SINK_CCW``.
+never sets ``SINK_CW`` or ``SINK_CCW``. Placeholders and fences reach the ring's
+ends with mask 0 and set neither.
 
 Bit 7 was added in release 1.2 as a metal-only change of the top. Earlier
-releases read it as 0 and ignore ``cfg_wdata[7]``. Take cycle n as the cycle in
+releases, and the 1.2 GHz grade, read it as 0 and ignore ``cfg_wdata[7]``. Take cycle n as the cycle in
 which a return flit from stop 11 is on the controller's return input. The drain
 buffer registers the flit at the end of cycle n, the exponent fields (bits 30:23
 of each 32-bit lane) of that register are checked in cycle n+1, and if any of
@@ -311,7 +333,10 @@ and the controller launches a return flit for it into stop 0, one flit a cycle
 at most. The return flit starts with -0.0 in every lane; each stop adds its
 entry and resets it to -0.0, so the flit that reaches the controller holds the
 sum of the twelve entries in stop order. It is written into the slot's own place
-in the drain buffer and drained through ``gb_drain`` in arrival order. When the
+in the drain buffer and drained through ``gb_drain`` in arrival order. With
+``gb_drain_ready`` high, the reduced flit is offered 82 - k cycles after stop k
+takes its last partial, for the stop at which that comes latest, and one cycle
+later for each slot launched ahead of it. When the
 drain transfer happens the slot becomes free and the controller's parity for it
 toggles. A stop toggles its own parity when the return flit passes it, so both
 agree for every flit of the next round.
@@ -336,8 +361,8 @@ ring stage, eject and inject buffer and the drain buffer, frees every slot,
 clears every parity, held bit and error, sets every entry to -0.0, and resets
 the registers. Flits in flight are lost. While the core is in reset, every ready that the
 block drives and ``grp_eject_valid``, ``gb_drain_valid`` and ``cfg_ack`` are
-low. ``gb_drain_data`` reads 0 from the core reset until the first drain flit
-is offered. The groups must be reset with it (contract rule 5).
+low. ``gb_drain_data`` reads 0 from 3 cycles after the core enters reset until
+the first drain flit is offered. The groups must be reset with it (contract rule 5).
 
 ``cfg_ack`` follows the core reset through a synchronizer on ``reg_clk``: it
 falls at most 6 ``reg_clk`` cycles after ``rst_n`` falls, and stays low until
@@ -345,7 +370,8 @@ the core has left reset. An access that the core performed before the reset may
 still be acknowledged in those cycles.
 
 A register-port reset (``reg_rst_n``) resets only the register side of the
-crossing. ``cfg_ack`` is low during it. The core's registers keep their values.
+crossing. ``cfg_ack`` falls at most 4 ``reg_clk`` cycles after ``reg_rst_n``
+falls. The core's registers keep their values.
 
 =========================================== ===================================================
 Case                                        Outcome
@@ -354,26 +380,26 @@ core reset with no access pending           nothing is seen on the register port
 core reset while an access is pending       ``cfg_ack`` stays low until the core leaves reset; the access is then performed, a write against reset values
 core reset after ``cfg_ack`` rose           ``cfg_ack`` falls during the reset; the requester may lower ``cfg_req`` as usual
 register reset while an access is pending   the access may or may not be performed; no field is torn, and ``cfg_ack`` stays low until a new request is acknowledged
-first cycle after either reset ends         a request raised then is performed once both sides are out of reset
+first cycle after either reset ends         a request raised then is performed once both sides are out of reset; the register side is out of reset from the 2nd ``reg_clk`` edge after ``reg_rst_n`` rises
 =========================================== ===================================================
 
 Requests that meet
 ------------------
 
-================================================ ===========================================================
-Meeting                                          Outcome
-================================================ ===========================================================
-both directions copy to one group                round-robin between the two eject buffers; order kept within a direction, free between them
-inject and return on one entry in one cycle      the return clears the entry and its held bit; a partial checked in that cycle sees the state before the clear, and a sum written back in that cycle is lost. Under the contract this never happens
-two partials for one slot back to back           the second waits in the inject skid buffer until the first has been written back (no bypass); the skid buffer is in order, so partials behind it wait too
-descriptor push to a full queue                  refused: ``gb_desc_ready`` is low while the queue and its skid buffer are full
-push and pop on a full queue in one cycle        the pop frees a place that the push can take one cycle later, since ready is registered
-pop of an empty queue                            no pop; the injector waits
-new error in the cycle of a write-one-to-clear   the bit stays set
-counter increment in the cycle of a write        the counter is cleared; an increment within a cycle of the write may be lost
-drain arrival and read on one place              a place is read only after its flit has arrived, and is rewritten only after the slot has drained and reopened, so the two never meet
-two slots reserved in one cycle                  launched one a cycle, lowest slot first
-================================================ ===========================================================
+======================================================== ===========================================================
+Meeting                                                  Outcome
+======================================================== ===========================================================
+both directions copy to one group                        round-robin between the two eject buffers; order kept within a direction, free between them
+inject and return on one entry in one cycle              the return clears the entry and its held bit; a partial checked in that cycle sees the state before the clear, and a sum written back in that cycle is lost. Under the contract this never happens
+two partials for one slot back to back                   the second waits in the inject skid buffer until the first has been written back (no bypass); the skid buffer is in order, so partials behind it wait too
+descriptor push to a full queue                          refused: ``gb_desc_ready`` is low while the queue and its skid buffer are full
+push and pop on a full queue in one cycle                the pop frees a place that the push can take one cycle later, since ready is registered
+pop of an empty queue                                    no pop; the injector waits
+new error in the cycle of a write-one-to-clear           the bit stays set
+counter increment in the cycle of a write                the counter is cleared; an increment within a cycle of the write may be lost
+drain arrival and read on one place                      a place is read only after its flit has arrived, and is rewritten only after the slot has drained and reopened, so the two never meet
+slots held at every stop while others wait to launch     launched one a cycle, lowest waiting slot first
+======================================================== ===========================================================
 
 Scan
 ----
@@ -403,7 +429,7 @@ adjacent stops are joined directly at the top, ``cw_out`` of stop k to
 Port                   Dir   Width            Description
 ====================== ===== ================ ===========================================
 ``clk``                in    1                core clock
-``rst_n``              in    1                synchronous reset from the top's tree, registered once in the tile
+``rst_n``              in    1                synchronous reset from the top's tree, registered once in the tile; the tile's readies and valids are low after the second edge at which ``rst_n`` is low, and its readies rise at the second edge at which it is high again
 ``cw_in_valid``        in    1                clockwise flit from the previous stop
 ``cw_in_ready``        out   1
 ``cw_in_data``         in    128
@@ -428,8 +454,12 @@ Port                   Dir   Width            Description
 ====================== ===== ================ ===========================================
 
 A stop copies a flit whose mask bit 0 is set into its eject buffer, and forwards
-it with the mask shifted right by one if any other bit is set. The flit leaves
+it with the mask shifted right by one if any other bit is set. A flit with mask 0
+is a placeholder, which the stop forwards unchanged and copies nowhere. The flit leaves
 the stop's input buffer only when every place it goes can take it. The operand
-hop, from ``*_in`` to ``*_out``, is 2 cycles. The return hop, from
+hop, from ``*_in`` to ``*_out``, is 2 cycles. With nothing ahead of it, a flit
+reaches ``grp_eject`` 3 cycles after it is taken at ``*_in``. A last partial
+shows on ``sts_out_held`` 6 cycles after it is taken. A dropped partial raises
+``sts_out_err`` for one cycle, 3 cycles after it is taken. The return hop, from
 ``ret_in`` to ``ret_out`` with the add, is 5 cycles, and the status chain takes
 one cycle a stop.

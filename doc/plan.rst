@@ -153,12 +153,30 @@ Group buffer depth
 ~~~~~~~~~~~~~~~~~~
 
 A group that waits for both halves of a 256-bit flit must hold every half that
-can arrive ahead of its partner. Since the halves leave the controller
-together, the number of such halves is at most the storage of the opposite
-direction between the controller and the group's eject register: the
-controller's output register (1 flit), three flits in each of the 11 stops
-passed (O0 and O1), and the group's own stop's O0 (2) and eject buffer (2), or
-1 + 33 + 2 + 2 = 38 flits. The contract asks for 40.
+can arrive ahead of its partner. The halves of a flit leave the controller in
+the same cycle, and every later flit must keep a place on the opposite ring
+behind the awaited half until that half has reached the group's stop. Three
+rules make it so:
+
+- An empty half goes as a placeholder (mask 0), which the stops pass on to the
+  ring's end and copy nowhere.
+- A half that does not leave its ring before any stop that its other half names
+  holds its place as it is: the clockwise half must reach the highest
+  counterclockwise stop, and the counterclockwise half the lowest clockwise one.
+- A flit whose half leaves its ring before such a stop waits at the injector
+  while an earlier flit named that stop on both rings and has not been covered
+  by a fence. The injector then sends a fence, a placeholder with slot 15 on
+  both rings, one at a time, and lets the flit go once both ring ends have
+  taken it. Every half sent before the fence has then reached all its stops.
+
+So the number of halves that can arrive ahead of a partner is at most the
+storage of the opposite direction between the controller and the group's eject
+register: the controller's output register (1 flit), three flits in each of the
+11 stops passed (O0 and O1), and the group's own stop's O0 (2) and eject buffer
+(2), or 1 + 33 + 2 + 2 = 38 flits. The contract asks for 40. A fence costs a
+round trip of the rings, at least 24 cycles (two a stop), and only a flit
+whose halves end on different sides of a stop that an earlier flit named on
+both rings waits for one.
 
 Clocks, resets and modes
 ------------------------
