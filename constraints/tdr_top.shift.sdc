@@ -55,6 +55,15 @@ set_input_delay {*}$register_side -min 0 [get_ports -filter "direction == input"
 set_output_delay {*}$register_side -max 5000 [get_ports -filter "direction == output" {cfg_* scan_out[51]}]
 set_output_delay {*}$register_side -min 0 [get_ports -filter "direction == output" {cfg_* scan_out[51]}]
 
+# The scan enable also reaches the register clock's scan flip-flops, which read it against
+# their own clock with the same budget. A flip-flop reads the scan enable only against its own
+# clock, since the two clocks are apart in shift too.
+set_input_delay {*}$register_side -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$register_side -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+# The same for the core clock's flip-flops, against the register clock's copy of the budget.
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+
 # Asynchronous resets
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$register_side 0 [get_ports reg_rst_n]

@@ -57,11 +57,11 @@ lib = { slow = "build/1g2/eco/tdr_tile/views/tdr_tile_slow.lib", typical = "buil
 report = "build/signoff/tdr_tile_1g2_eco/report.json"
 
 # resets
-# Only the functional mode is searched for crossings: shift moves nothing but the chains.
+# Both modes: neither holds scan_en, so the reset pins reach the same first stages in each.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "each reset pin reaches only the first stage of a two-flop reset synchronizer on its own clock"
 
 # the register port's handshake and the core reset seen on the register clock

@@ -152,13 +152,15 @@ It runs the reference model's self-test, a check that the top's generated bump
 list matches its outline, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels and on the 1.2 GHz grade's top, the patched model's tests, the
 check of the patched cases against the patched generator and `signoff run
---only lock,design,bench` of the ECO of `ERROR` bit 7 on the patched copies, the proof that the grade's drain
+--only lock,design,bench` of the ECO of `ERROR` bit 7 on the patched copies, the
+third form of the pairing check (`make pairing-opening`, and
+`make pairing-opening-broken`, which must fail), the proof that the grade's drain
 buffer equals the 1.0 GHz grade's (`make drain-equivalence`, and
 `make drain-equivalence-broken`, which must find a counterexample), the tile's
 flow through placement with its placement and floorplan checks, equivalence of
 the placed tile with the RTL, early sign-off of the placed tile, the tile's
 routed views, the top's placement with its floorplan check, and early sign-off
-of the top's netlist, and ends with a `N passed, N failed` line.
+of the placed top, and ends with a `N passed, N failed` line.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole
 sign-off of each, and runs the project's own checks: the scan shift simulations,
