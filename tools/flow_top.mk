@@ -122,7 +122,7 @@ endef
 $(eval $(call top_stage,4_cts,3_place,do-cts,4_cts))
 $(eval $(call top_stage,5_1_grt,4_cts,do-grt,5_1_grt))
 # Detailed routing ends with the timing ECO, whose starting point is saved as 5_2_route_pre_eco
-$(eval $(call top_stage,5_route,5_1_grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_2_route_pre_eco 5_2_route 5_route,$(TOP_ROUTE_ECO_TCL)))
+$(eval $(call top_stage,5_route,5_1_grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_2_route_pre_eco 5_2_route 5_route,$(TOP_ROUTE_ECO_TCL) $(PROJECT_ROOT)/flow/tdr_top_1g2/clock_balance.tcl))
 $(eval $(call top_stage,6_final,5_route,do-finish do-gds,6_final))
 
 TOP_FINAL := $(TOP_BUILD)/6_final.def

@@ -13,6 +13,15 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 # Tile clock pins to one arrival on the routed wires, before timing is repaired against them
 source $::env(TOP_CLOCK_TRIM_ROUTED)
 
+# The controller's registers to the tiles' on the same wires, by the threshold of the
+# controller's own tree buffers, as in the 1.2 GHz grade. Unbalanced, the tree can leave the
+# controller's registers some 25 ps after the tiles' at SS, and flat timing, whose port
+# budgets count from the tiles' mean, then reads the controller's outputs that much worse
+# than the top alone does. Aimed at no gap, inputs and outputs keep in flat timing about
+# the room that the top gives them.
+set ::balance_late_target 0.0
+source [file join [file dirname [info script]] .. flow tdr_top_1g2 clock_balance.tcl]
+
 puts "Before the ECO"
 report_worst_slack -max
 report_worst_slack -min
