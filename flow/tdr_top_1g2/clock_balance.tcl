@@ -41,7 +41,10 @@
 set ::balance_min_registers 100
 set ::balance_rounds 12
 set ::balance_step 0.2
-set ::balance_late_target -3.7
+# The 1.0 GHz grade's routed ECO sets its own target before it sources this file
+if {![info exists ::balance_late_target]} {
+  set ::balance_late_target -3.7
+}
 set ::balance_early_limit 15.0
 
 # Clock tree path table of the tile's clock pin in a view: {index values}
