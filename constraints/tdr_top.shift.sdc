@@ -55,14 +55,12 @@ set_input_delay {*}$register_side -min 0 [get_ports -filter "direction == input"
 set_output_delay {*}$register_side -max 5000 [get_ports -filter "direction == output" {cfg_* scan_out[51]}]
 set_output_delay {*}$register_side -min 0 [get_ports -filter "direction == output" {cfg_* scan_out[51]}]
 
-# The scan enable also reaches the register clock's scan flip-flops, which read it against
-# their own clock with the same budget. A flip-flop reads the scan enable only against its own
-# clock, since the two clocks are apart in shift too.
-set_input_delay {*}$register_side -max 5000 -add_delay [get_ports scan_en]
-set_input_delay {*}$register_side -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-# The same for the core clock's flip-flops, against the register clock's copy of the budget.
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# The scan enable's budget counts on the core clock. It also reaches the register clock's
+# scan flip-flops, and the two clocks are apart in shift too, so that is a crossing: it is
+# bounded by one shift period from the core clock's edge.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+# A crossing has no hold relation between the two clocks.
+set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
 
 # Asynchronous resets
 set_input_delay {*}$core 0 [get_ports rst_n]
@@ -82,7 +80,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cel
 set_false_path -hold -from [get_clocks reg_clk] -to [get_cells {*u_req_sync.meta* *u_reg_file.access_*}]
 
 # Register port crossings, register clock side
-# The acknowledge, the core reset copy and the read data keep their functional bound too.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {*u_ack_sync.meta* *u_core_reset_sync.meta* *u_cfg_port.cfg_rdata*}]
+# The acknowledge, the core reset copy and the read data keep their functional bound too, at
+# their data pins: the scan enable reaches the same flip-flops under its own bound above.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {*u_ack_sync.meta*/D *u_core_reset_sync.meta*/D *u_cfg_port.cfg_rdata*/D}]
 # A crossing has no hold relation between the two clocks.
-set_false_path -hold -from [get_clocks clk] -to [get_cells {*u_ack_sync.meta* *u_core_reset_sync.meta* *u_cfg_port.cfg_rdata*}]
+set_false_path -hold -from [get_clocks clk] -to [get_pins {*u_ack_sync.meta*/D *u_core_reset_sync.meta*/D *u_cfg_port.cfg_rdata*/D}]

@@ -46,6 +46,9 @@ if {![info exists ::balance_late_target]} {
   set ::balance_late_target -3.7
 }
 set ::balance_early_limit 15.0
+# No change may take a port register of the controller farther than this from the
+# controller's mean at SS, which the clock report bounds at 30 ps
+set ::balance_port_limit 25.0
 
 # Clock tree path table of the tile's clock pin in a view: {index values}
 proc balance_view_table {lib_file kind} {
@@ -103,6 +106,36 @@ if {![llength $::balance_registers] || [llength $::balance_tile_pins] != 12} {
   utl::error FLW 954 "Clock balance: [llength $::balance_registers] registers and [llength $::balance_tile_pins] tile clock pins."
 }
 
+# Port registers, as the clock report counts them: those that a data input reaches and those
+# that launch to an output
+set ::balance_port_pins {}
+set balance_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni {scan_en rst_n reg_rst_n}} {
+    lappend balance_inputs $port
+  }
+}
+set balance_port_names {}
+foreach pin [get_fanout -from $balance_inputs -endpoints_only] {
+  set inst [$pin instance]
+  if {$inst ne "NULL" && ![get_property $inst is_macro]} {
+    foreach clock_pin [get_pins -of_objects $inst -filter "is_register_clock == 1"] {
+      dict set balance_port_names [get_full_name $clock_pin] 1
+    }
+  }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+  set inst [$pin instance]
+  if {$inst ne "NULL" && ![get_property $inst is_macro] && [get_property $pin is_register_clock]} {
+    dict set balance_port_names [get_full_name $pin] 1
+  }
+}
+foreach pin $::balance_registers {
+  if {[dict exists $balance_port_names [get_full_name $pin]]} {
+    lappend ::balance_port_pins $pin
+  }
+}
+
 proc balance_mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -123,22 +156,33 @@ proc balance_gap {} {
     lappend tile_early [expr {[get_property $pin arrival_min_rise] \
       + [balance_lookup $::tile_tree_early [get_property $pin slew_min_rise]]}]
   }
-  return [list [expr {[balance_mean $late] - [balance_mean $tile_late]}] \
-    [expr {[balance_mean $early] - [balance_mean $tile_early]}]]
+  set mean_late [balance_mean $late]
+  set port_off 0.0
+  foreach pin $::balance_port_pins {
+    set off [expr {abs([get_property $pin arrival_max_rise] - $mean_late)}]
+    if {$off > $port_off} {
+      set port_off $off
+    }
+  }
+  return [list [expr {$mean_late - [balance_mean $tile_late]}] \
+    [expr {[balance_mean $early] - [balance_mean $tile_early]}] $port_off]
 }
 
 proc balance_cost {gap} {
-  lassign $gap late early
+  lassign $gap late early port_off
   set cost [expr {abs($late - $::balance_late_target)}]
   if {abs($early) > $::balance_early_limit} {
     set cost [expr {$cost + 1000.0}]
+  }
+  if {$port_off > $::balance_port_limit} {
+    set cost [expr {$cost + 1000.0 + $port_off}]
   }
   return $cost
 }
 
 proc balance_line {gap} {
-  lassign $gap late early
-  return [format "controller %+.1f ps from the tiles late (SS), %+.1f ps early (FF)" $late $early]
+  lassign $gap late early port_off
+  return [format "controller %+.1f ps from the tiles late (SS), %+.1f ps early (FF), port registers within %.1f ps of its mean (SS)" $late $early $port_off]
 }
 
 # Buffers of the tree that reach controller registers alone, at least balance_min_registers
