@@ -296,7 +296,8 @@ chip, that means:
   which flit comes next.
 - A group that waits for both halves of a 256-bit flit before it frees buffer
   space must buffer at least 40 flits, because the opposite direction can hold
-  38 flits between the controller and the group.
+  38 flits between the controller and the group, and every later flit holds a
+  place there behind the awaited half (Release 1.3).
 - A group injects for a round only after it has received an operand flit of
   that round, and sends exactly one last partial per round, after all the
   round's halves that name its stop have arrived.
@@ -311,8 +312,10 @@ Scan
 The block has 52 chains behind ``scan_in[51:0]`` and ``scan_out[51:0]``. In
 shift mode both clocks run at 100 MHz and ``scan_en`` is 1 while the chains
 shift; it must settle within the shift mode's port budget of 5 ns, half the
-shift period, after the edge at which it changes. It is also the test enable of
-every clock gate. In functional mode ``scan_en`` must be 0.
+shift period, after the ``clk`` edge at which it changes, and the register
+clock's 58 scan flip-flops must see it settled before ``reg_clk`` shifts. It is
+also the test enable of every clock gate. In functional mode ``scan_en`` must
+be 0.
 The chains never mix clock domains, and the lengths below are those of the
 top's stitching record (``scan_chains.tsv``) of the top sign-off's layout. A
 chain marked inverted gives out the complement of what was shifted in.
@@ -332,11 +335,14 @@ A full load takes 1,367 shift cycles, 13.67 us at 100 MHz. The shift simulation
 (checks, ``make top-scan-shift``) flushed all 52 chains of the routed top with
 the tiles' routed netlist, and ``make eco-checks`` did the same on the recovered
 netlists. The recovered top's sign-off timed shift mode with +452.0 ps of
-setup at SS and +8.7 ps of hold at FF, with ``scan_en`` held at 1. The shift
-mode now leaves ``scan_en`` free, so its paths from the pin to every scan
-flip-flop's and clock gate's enable are timed within that 5 ns, and the
-functional paths at the shift period with them. Capture was not timed as a mode
-of its own, and no ATPG was run.
+setup at SS and +8.7 ps of hold at FF, with ``scan_en`` held at 1. From
+release 1.3 the shift mode leaves ``scan_en`` free, so its paths from the pin to
+every core-clock scan flip-flop's and clock gate's enable are timed within that
+5 ns, and the functional paths at the shift period with them. Into the register
+clock's scan flip-flops it would be a crossing, which the block bounds by one
+core period, and a 5 ns budget can't meet that: the shift constraints hold those
+58 scan enables at 1, so that path is not timed. Capture was not timed as a
+mode of its own, and no ATPG was run.
 
 What the timing views leave out
 -------------------------------
@@ -531,6 +537,35 @@ A change that needs more than a cluster holds of one type takes spares from the
 next clusters, which costs wire. Spares of the tile are reached the same way on
 the tile's database, and a tile ECO changes all twelve instances.
 
+Release 1.3: the pairing deadlock mended
+----------------------------------------
+
+Releases 1.0, 1.1 and 1.2 can deadlock with a group that keeps the contract: a
+group that pairs halves with 40 places could be filled by one ring's halves
+while the half it waited for was held on the other ring, when the flits after
+it had an empty other half, or one that left its ring before the held half's
+place. Release 1.3 mends it in the controller and the stops, and the interface
+document states the mechanism (Descriptor format; contract rule 4). At the
+ports:
+
+- Both halves of every flit leave the controller in the same cycle, an empty
+  half as a placeholder, so a flit with an empty half now waits while the other
+  ring's output is held up.
+- A flit whose half leaves its ring before a stop that its other half names
+  waits at the controller, after an earlier flit that named that stop on both
+  rings, for a fence to go round both rings: at least 24 cycles with the rings
+  free, longer behind a slow group. Flits with the same masks never wait for
+  each other, and a workload whose flits name each stop on one ring only never
+  sends a fence.
+- ``OP_COUNT`` counts halves as before, not placeholders or fences.
+
+Release 1.3 also times ``scan_en`` in shift mode (Scan). The 1.0 GHz grade's
+hand-off is built as in release 1.2 (``make handoff HANDOFF_FROM=nonfinite``),
+on the mended base, with the recovery and the ECO of ``ERROR`` bit 7 made again
+on it (``runs/release_1_3.rst``). The figures in the other sections are from
+the runs that they name, earlier than release 1.3, unless they say otherwise.
+The 1.2 GHz grade was not signed off at release 1.3 (1.2 GHz grade).
+
 1.2 GHz grade
 -------------
 
@@ -539,7 +574,10 @@ It drops into the same slot: outline, pins, bump list, power grid, tile places,
 scan chains and the behavior at every port in every cycle are those of the
 1.0 GHz grade of the same release without ``ERROR`` bit 7, which the grade does
 not have, so the sections above hold for it except where this section says
-otherwise. Its figures come from the release run of version 1.1, the
+otherwise. The signed-off grade is release 1.1, which behaves as the 1.0 GHz
+grade's release 1.0 and has the deadlock that release 1.3 mends; release 1.3's
+build of the grade did not close its top (``runs/release_1_3.rst``, The 1.2 GHz
+grade). Its figures come from the release run of version 1.1, the
 clean-checkout ``make signoff GRADE=1g2 SIGNOFF_FLAGS=--release`` of commit
 ``4245e9f`` (``runs/release_1g2.rst``, Release 1.1, second run), called the
 *grade run* below. All four whole sign-off runs of the grade passed there, and
