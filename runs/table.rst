@@ -82,6 +82,18 @@ release 1.2, top recovered   whole sign-off        +8.8    0     +9.0   --      
 release 1.2, flat recovered  routed, extracted     +1.0    0     +9.0   --       --    --         release_1_2
 release 1.2, ECO'd top       whole sign-off        +10.6   0     +9.0   --       0     3,266      release_1_2
 release 1.2, flat ECO'd      routed, extracted     +0.9    0     +9.0   --       --    --         release_1_2
+1g2 1.3 run 1, top           whole sign-off        -3.9    -56   +0.9   --       0     3,100      release_1_3
+1g2 1.3 run 1, flat          routed, extracted     -9.4    -402  -4.0   --       --    --         release_1_3
+1g2 1.3 run 2, top           whole sign-off        -7.2    -82   -0.4   --       0     3,096      release_1_3
+1g2 1.3 run 2, flat          routed, extracted     -19.5   -1066 -2.4   --       --    --         release_1_3
+release 1.3, tile            whole sign-off        +17.0   0     +11.3  --       0     3,956      release_1_3
+release 1.3, top             whole sign-off        +21.6   0     +9.8   --       0     3,086      release_1_3
+release 1.3, flat            routed, extracted     +10.0   0     +9.8   --       --    --         release_1_3
+release 1.3, tile recovered  whole sign-off        +16.1   0     +11.3  --       0     3,962      release_1_3
+release 1.3, top recovered   whole sign-off        +22.9   0     +9.7   --       0     3,091      release_1_3
+release 1.3, flat recovered  routed, extracted     +10.5   0     +9.7   --       --    --         release_1_3
+release 1.3, ECO'd top       whole sign-off        +22.1   0     +9.7   --       0     3,091      release_1_3
+release 1.3, flat ECO'd      routed, extracted     +10.5   0     +9.7   --       --    --         release_1_3
 ============================ ===================== ======= ===== ====== ======== ===== ========== ================
 
 The top's first placement (ACC_DEPTH 12, tile views written from a placed tile,
@@ -109,3 +121,8 @@ the three ``final, flow report`` rows after the whole sign-off are the changes
 to the top's routed ECO tried against the closed base's flat-timing miss, and
 ``recovered, 450`` is the recovered top while the tile's recovery still read its
 group ports against 450 ps.
+
+Rows that start with ``1g2 1.3`` are the 1.2 GHz grade's two builds of release
+1.3, which did not close; their TNS is sign-off's total of the missing
+endpoints, or flat timing's. Rows that start with ``release 1.3`` are the
+1.0 GHz grade's build that signs release 1.3 (runs 3 and 4 of its record).
