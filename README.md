@@ -59,7 +59,8 @@ the default thread count for version 1.1) with an empty build folder.
 
 ## Targets, 1.0 GHz grade, release 1.3
 
-Every figure comes from the build that signs release 1.3's 1.0 GHz grade
+Every figure comes from the build that signs release 1.3's 1.0 GHz grade, on
+the build inputs of commit `4c915a3` in the project's build folder
 (`runs/release_1_3.rst`, runs 3 and 4): *tile*, *top*, *tile ECO*, *top ECO*
 and *ECO'd top* are its whole sign-off runs of `signoff/tdr_tile.toml`,
 `tdr_top.toml`, `tdr_tile_eco.toml`, `tdr_top_eco.toml` and
