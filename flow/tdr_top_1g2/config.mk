@@ -4,6 +4,7 @@ TDR_TOP_GRADE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(TDR_TOP_GRADE_FLOW)/../tdr_top/config.mk
 
 export TOP_FUNC_SDC = $(TDR_ROOT)/constraints/tdr_top_1g2.func.sdc
+export PRE_CTS_TCL = $(TDR_TOP_GRADE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TDR_TOP_GRADE_FLOW)/post_cts.tcl
 # The routed ECO and its hold repair read the global buffer's operand and descriptor inputs
 # with a longer setup budget (the file gives the reasons)

@@ -72,9 +72,31 @@ foreach inst [lsort -unique $first_gates] {
 }
 puts "Gates behind the input buffers made SLVT: $swapped"
 
+# Port buffers held in place through the repair
+# Without the controller's fence, the repair moved 2,164 port buffers 10 to 30 um off their
+# pins as it sized them, which put 45 mm of wire on the group ports. They keep their places
+# and sizes here and are free again for the routed ECO.
+set held {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+}
+puts "Port buffers held through the repair: [llength $held]"
+
 repair_timing_helper
 
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
