@@ -219,3 +219,55 @@ detailed_route {*}$::all_args
 
 # The new wires
 tdr_hold_parasitics $hold_spef
+
+# Last setup misses, by threshold
+# The rounds above can leave a few operand inputs short of setup in this reading, which
+# reads the inputs 9 ps short for flat timing, while their hold has 10 ps and more (run 3
+# of release 1.3: -3.3 ps here, +4.0 ps in the top's sign-off, -4.6 ps in flat timing, and
+# +12.8 ps of hold at FF). A gate of such a path is made one threshold faster, from the
+# endpoint back, wherever every hold check through it keeps the hold margin. A swap keeps
+# the footprint, so nothing is placed or routed again.
+set quickened 0
+for {set round 1} {$round <= 3} {incr round} {
+  set changed 0
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $::setup_margin] {
+    set name [get_full_name [get_property $end endpoint]]
+    if {![dict exists $register_pins $name]} {
+      continue
+    }
+    foreach point [lreverse [lrange [get_property $end points] 1 end]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set master [$inst getMaster]
+      set faster [string map {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} [$master getName]]
+      if {$faster eq [$master getName] || [[ord::get_db] findMaster $faster] eq "NULL"} {
+        continue
+      }
+      set setup_before [get_property [get_pins $name] slack_max]
+      $inst swapMaster [[ord::get_db] findMaster $faster]
+      set pin_name [get_full_name $pin]
+      if {[get_property [get_pins $pin_name] slack_min] < $::hold_margin
+          || [get_property [get_pins $name] slack_max] <= $setup_before} {
+        $inst swapMaster $master
+        continue
+      }
+      incr quickened
+      incr changed
+      set setup_now [get_property [get_pins $name] slack_max]
+      puts [format "  %s: %s made %s, setup %.1f to %.1f ps" $name [$inst getName] $faster $setup_before $setup_now]
+      if {$setup_now >= $::setup_margin} {
+        break
+      }
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+puts "Gates made faster for setup: $quickened"
