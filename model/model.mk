@@ -1,8 +1,9 @@
-# Murphi models of the slot protocol and the tile pipeline
+# Murphi models of the slot protocol, the tile pipeline and the pairing rings
 
 MURPHI_DIR := $(dir $(lastword $(MAKEFILE_LIST)))murphi
 MURPHI_BUILD ?= build/murphi
-MURPHI_MODELS := $(MURPHI_DIR)/slot_protocol.m $(MURPHI_DIR)/tile_pipeline.m
+MURPHI_MODELS := $(MURPHI_DIR)/slot_protocol.m $(MURPHI_DIR)/tile_pipeline.m \
+                 $(MURPHI_DIR)/pairing.m
 
 .PHONY: model model-cex
 
