@@ -221,18 +221,35 @@ detailed_route {*}$::all_args
 tdr_hold_parasitics $hold_spef
 
 # Last setup misses, by threshold
-# The rounds above can leave a few operand inputs short of setup in this reading, which
-# reads the inputs 9 ps short for flat timing, while their hold has 10 ps and more (run 3
-# of release 1.3: -3.3 ps here, +4.0 ps in the top's sign-off, -4.6 ps in flat timing, and
-# +12.8 ps of hold at FF). A gate of such a path is made one threshold faster, from the
-# endpoint back, wherever every hold check through it keeps the hold margin. A swap keeps
-# the footprint, so nothing is placed or routed again.
+# The rounds above can leave a few operand inputs short of setup in this reading, while
+# their hold has 10 ps and more (run 3 of release 1.3: -3.3 ps here, +4.0 ps in the top's
+# sign-off, -4.6 ps in flat timing, and +12.8 ps of hold at FF). A gate of such a path is
+# made one threshold faster, from the endpoint back, wherever every hold check through it
+# keeps its hold margin (below). A swap keeps the footprint, so nothing is placed or routed again.
+# Paths from the global buffer's inputs aim 9 ps higher still. This reading shortens them
+# by 9 ps, and sign-off's timer, whose reference register at the mean clock arrival sits
+# 9.1 ps later at SS (the drain buffer's gb_drain_data[63] at 500.8 ps against the
+# injector's ccw_out_data[107] at 491.7 ps on the same parasitics), takes up all of that:
+# operand inputs at +6.5 ps here read +6.3 ps in sign-off and -2.3 ps in flat timing. Their
+# hold at FF, 9.5 ps in sign-off, reads within 0.3 ps of this reading, and hold at the
+# descriptor inputs up to 5.1 ps worse, so a swap here keeps 7 ps of hold, not the
+# repair's 10.
+set input_allowance 9.0
+set swap_hold_margin 7.0
 set quickened 0
 for {set round 1} {$round <= 3} {incr round} {
   set changed 0
-  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $::setup_margin] {
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$::setup_margin + $input_allowance}]] {
     set name [get_full_name [get_property $end endpoint]]
     if {![dict exists $register_pins $name]} {
+      continue
+    }
+    set start [get_property $end startpoint]
+    set target $::setup_margin
+    if {[get_property $start is_port] && [string match gb_* [get_full_name $start]]} {
+      set target [expr {$::setup_margin + $input_allowance}]
+    }
+    if {[get_property $end slack] >= $target} {
       continue
     }
     foreach point [lreverse [lrange [get_property $end points] 1 end]] {
@@ -252,7 +269,7 @@ for {set round 1} {$round <= 3} {incr round} {
       set setup_before [get_property [get_pins $name] slack_max]
       $inst swapMaster [[ord::get_db] findMaster $faster]
       set pin_name [get_full_name $pin]
-      if {[get_property [get_pins $pin_name] slack_min] < $::hold_margin
+      if {[get_property [get_pins $pin_name] slack_min] < $swap_hold_margin
           || [get_property [get_pins $name] slack_max] <= $setup_before} {
         $inst swapMaster $master
         continue
@@ -261,7 +278,7 @@ for {set round 1} {$round <= 3} {incr round} {
       incr changed
       set setup_now [get_property [get_pins $name] slack_max]
       puts [format "  %s: %s made %s, setup %.1f to %.1f ps" $name [$inst getName] $faster $setup_before $setup_now]
-      if {$setup_now >= $::setup_margin} {
+      if {$setup_now >= $target} {
         break
       }
     }
