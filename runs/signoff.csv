@@ -29,18 +29,18 @@ tdr_tile_1g2,timed_endpoints,28103
 tdr_tile_1g2,wire_length_um,136395
 tdr_tile_1g2_eco,bench_operand_hop_cycles,2
 tdr_tile_1g2_eco,bench_return_hop_cycles,5
-tdr_tile_1g2_eco,cell_area_um2,3948.13
+tdr_tile_1g2_eco,cell_area_um2,3948.85
 tdr_tile_1g2_eco,core_area_um2,5887.02
 tdr_tile_1g2_eco,die_area_um2,6237.76
 tdr_tile_1g2_eco,excepted_endpoints,0
-tdr_tile_1g2_eco,exceptions,2
-tdr_tile_1g2_eco,hold_slack_ns,0.011513
+tdr_tile_1g2_eco,exceptions,1
+tdr_tile_1g2_eco,hold_slack_ns,0.011605
 tdr_tile_1g2_eco,period_ns,0.833
-tdr_tile_1g2_eco,power_mw,15.0648
-tdr_tile_1g2_eco,setup_slack_ns,0.019986
-tdr_tile_1g2_eco,synth_cells,21662
-tdr_tile_1g2_eco,timed_endpoints,22712
-tdr_tile_1g2_eco,wire_length_um,135822
+tdr_tile_1g2_eco,power_mw,15.1188
+tdr_tile_1g2_eco,setup_slack_ns,0.019161
+tdr_tile_1g2_eco,synth_cells,21713
+tdr_tile_1g2_eco,timed_endpoints,28103
+tdr_tile_1g2_eco,wire_length_um,136488
 tdr_tile_eco,bench_operand_hop_cycles,2
 tdr_tile_eco,bench_return_hop_cycles,5
 tdr_tile_eco,cell_area_um2,3962.33
@@ -72,19 +72,19 @@ tdr_top,timed_endpoints,38832
 tdr_top,wire_length_um,205865
 tdr_top_1g2,bench_drain_flits_per_kcycle,1000
 tdr_top_1g2,bench_operand_flits_per_kcycle,2000
-tdr_top_1g2,cell_area_um2,3232.17
+tdr_top_1g2,cell_area_um2,3010.92
 tdr_top_1g2,core_area_um2,98762.8
 tdr_top_1g2,die_area_um2,98990.9
 tdr_top_1g2,excepted_endpoints,204
 tdr_top_1g2,exceptions,16
-tdr_top_1g2,hold_slack_ns,0.00028
+tdr_top_1g2,hold_slack_ns,0.000281
 tdr_top_1g2,max_delays_ns,0.833
 tdr_top_1g2,period_ns,0.833
-tdr_top_1g2,power_mw,192.59
-tdr_top_1g2,setup_slack_ns,0.006383
-tdr_top_1g2,synth_cells,9022
-tdr_top_1g2,timed_endpoints,34300
-tdr_top_1g2,wire_length_um,217772
+tdr_top_1g2,power_mw,193.426
+tdr_top_1g2,setup_slack_ns,0.010074
+tdr_top_1g2,synth_cells,9380
+tdr_top_1g2,timed_endpoints,38733
+tdr_top_1g2,wire_length_um,199384
 tdr_top_1g2_eco,bench_drain_flits_per_kcycle,1000
 tdr_top_1g2_eco,bench_operand_flits_per_kcycle,2000
 tdr_top_1g2_eco,cell_area_um2,3236.75
