@@ -281,4 +281,6 @@ covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
        buffer depth).
      - top ``pairing`` (``check_pairing_order``, with the later flits'
        counterclockwise half empty and naming stop 11 alone), at both grades
-       and on the top with ``ERROR`` bit 7
+       and on the top with ``ERROR`` bit 7; ``make pairing-opening``; the
+       Murphi model ``pairing.m`` at three stops, whose switches for the
+       placeholders and the fence each give a deadlock

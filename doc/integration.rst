@@ -564,7 +564,8 @@ hand-off is built as in release 1.2 (``make handoff HANDOFF_FROM=nonfinite``),
 on the mended base, with the recovery and the ECO of ``ERROR`` bit 7 made again
 on it (``runs/release_1_3.rst``). The figures in the other sections are from
 the runs that they name, earlier than release 1.3, unless they say otherwise.
-The 1.2 GHz grade was not signed off at release 1.3 (1.2 GHz grade).
+The 1.2 GHz grade's closed levels were signed off at release 1.3, its
+recovered top was not (1.2 GHz grade).
 
 1.2 GHz grade
 -------------
@@ -576,8 +577,8 @@ scan chains and the behavior at every port in every cycle are those of the
 not have, so the sections above hold for it except where this section says
 otherwise. The signed-off grade is release 1.1, which behaves as the 1.0 GHz
 grade's release 1.0 and has the deadlock that release 1.3 mends; release 1.3's
-build of the grade did not close its top (``runs/release_1_3.rst``, The 1.2 GHz
-grade). Its figures come from the release run of version 1.1, the
+build of the grade signed off its closed levels but not its recovered top
+(``runs/release_1_3.rst``, Run 5). Its figures come from the release run of version 1.1, the
 clean-checkout ``make signoff GRADE=1g2 SIGNOFF_FLAGS=--release`` of commit
 ``4245e9f`` (``runs/release_1g2.rst``, Release 1.1, second run), called the
 *grade run* below. All four whole sign-off runs of the grade passed there, and

@@ -251,6 +251,80 @@ changed, and the release bars were not applied. The pictures
 ``doc/images/tdr_top_spares.png`` and ``tdr_tile_spares.png`` were drawn again
 from this build (``make spare-images``).
 
+Run 5: the 1.2 GHz grade's top closed
+-------------------------------------
+
+A new build folder (the machine had been replaced) rebuilt both levels of the
+grade from ``970050b`` at 4 threads, and a clone of ``4245e9f`` beside it was
+laid out to the tree for comparison. Both trees came out exactly as in runs 1
+and 2 and in the earlier comparison (54.6 ps against 29.0 ps of skew). Listing
+the leaf buffers showed the cause: every leaf stood in the 2 um port strip west
+of the controller's fence or just east of it, since the tree builder keeps its
+buffers out of a fence that they are not members of. The mended design's
+clusters came out larger (up to 57 registers a leaf, against 32), at up to
+28 um from their registers. With the fence taken away before the tree
+(``flow/tdr_top_1g2/pre_cts.tcl``) the same placement gave 26.9 ps, 258 leaves
+and 59 ps of slew.
+
+Without the fence, the repair after the tree moved 2,164 port buffers 10 to
+30 um off their pins as it sized them, which added 45 mm of wire on the group
+ports (the top's wire grew from 205,865 um to 282,540 um). They are now held
+firm through that repair (``flow/tdr_top_1g2/post_cts.tcl``), and the top has
+199,384 um of wire.
+
+The top then passed setup in sign-off (+4.0 ps at SS) and missed hold by
+3.5 ps at FF at the descriptor inputs in one build, and in the next passed both
+(+4.0 ps, +0.3 ps) while flat timing missed setup by 4.6 ps at 17 operand
+inputs, whose hold had 10 ps and more. Sign-off's timer puts the reference
+register at the mean clock arrival 9.1 ps later at SS than the layout tool does
+(``gb_drain_data[63]`` at 500.8 ps against ``ccw_out_data[107]`` at 491.7 ps
+on the same parasitics), which takes up the routed ECO's 9 ps allowance for the
+inputs, and flat timing reads the operand inputs another 8.6 ps short. The
+routed ECO now ends with a threshold step (``flow/tdr_top_1g2/hold_eco.tcl``):
+gates on a register path short of setup are made one threshold faster where
+every hold check through them keeps 7 ps, and paths from the global buffer's
+inputs aim 9 ps higher (387 swaps, mostly hold buffers from RVT to LVT). In
+shift mode the crossing search found the register port's write data with no
+qualifier, a different set of bits in each build; the grade's configurations
+now give the fields scheme ``other`` in shift, printed as not verified, while
+the functional mode verifies the qualifier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 30
+
+   * - Figure
+     - Run 2 (``0c17006``)
+     - Run 5 (``1da4fcb``)
+   * - clock tree of ``clk`` at the tree stage
+     - 54.6 ps skew, 249 leaves, 88.1 ps slew
+     - 26.9 ps, 258 leaves, 59.3 ps
+   * - routed ECO, own reading
+     - setup -23.6 ps, hold +1.5 ps
+     - setup -1.6 ps (an output), hold +3.2 ps
+   * - top sign-off (``--record``)
+     - FAIL: setup -7.2 ps SS, hold -0.4 ps FF, crossings
+     - SIGNOFF PASS, 29 checks: setup +10.1 ps SS, hold +0.3 ps FF
+   * - flat timing
+     - setup -19.5 ps SS, hold -2.4 ps FF
+     - pass: setup +1.5 ps SS, hold +8.5 ps SS and +2.0 ps FF; shift met
+   * - clock report, SS
+     - port registers within 24.5 ps
+     - PASS: tile pins within 1.8 ps, controller 7.5 ps before the tiles, port registers within 13.2 ps
+   * - scan, Vt mix
+     - not run
+     - 52 chains flushed; top 16.2% SLVT, 78.5% RVT
+
+The grade's tile signed off in this build (SIGNOFF PASS, setup +24.1 ps SS,
+hold +11.6 ps FF), and so did its recovered tile (``tdr_tile_1g2_eco``, SIGNOFF
+PASS), both with ``--record``. The recovery of the top was not run on the
+closed top above. Run on the build before the threshold step's second change,
+the recovered top failed sign-off's setup by 2.8 ps, so the grade's hand-off
+(the recovered design) is not signed off at release 1.3; its rows in
+``runs/signoff.csv`` are still release 1.1's. The 1.0 GHz grade is unchanged by
+these steps: its flow keeps the fence through the tree, whose figures met their
+limits in runs 3 and 4.
+
 CI
 --
 

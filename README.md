@@ -30,11 +30,16 @@ It was not a clean-checkout release run, and the release bars were not applied.
 The hand-off is the ECO'd top with the base's recovered tile (`make handoff
 HANDOFF_FROM=nonfinite`).
 
-**Version 1.3, 1.2 GHz grade: not signed off.** The grade's tile closes with
-the mended RTL, but its top missed setup at the global-buffer inputs in both of
-its builds (sign-off -3.9 and -7.2 ps at SS, flat timing -9.4 and -19.5 ps) and
-its recovery did not complete (`runs/release_1_3.rst`, The 1.2 GHz grade). The
-last signed-off 1.2 GHz grade is release 1.1 below, which has the deadlock.
+**Version 1.3, 1.2 GHz grade: closed levels signed off, hand-off not.** In a
+new build folder, built from committed files through `1da4fcb` at 4 threads
+with `--record` (`runs/release_1_3.rst`, Run 5), the grade's tile, recovered
+tile and closed top ended in SIGNOFF PASS (top +10.1 ps of setup at SS and
++0.3 ps of hold at FF), and flat timing, the clock report, the scan flush and
+the Vt mix passed on the closed levels. The top's recovery was not run again on
+that top, and on the build before it the recovered top missed setup by 2.8 ps,
+so the grade's hand-off (`HANDOFF_FROM=eco`) is not signed off at 1.3. The
+release bars were not applied. Release 1.1 below remains the last grade whose
+hand-off was signed off, and it has the deadlock.
 
 **Earlier versions, each of which has the deadlock:**
 
@@ -101,8 +106,8 @@ Dual-VT Allocation and Transistor Sizing", sections II and III.
 
 ## Targets, 1.2 GHz grade, release 1.1
 
-These are release 1.1's figures, which has the deadlock; release 1.3's build of
-the grade did not close (`runs/release_1_3.rst`). Every figure comes from the
+These are release 1.1's figures, which has the deadlock; release 1.3's closed
+levels are in `runs/release_1_3.rst`, Run 5. Every figure comes from the
 release run, the clean-checkout `make signoff
 GRADE=1g2 SIGNOFF_FLAGS=--release` of `4245e9f` (`runs/release_1g2.rst`,
 Release 1.1, second run): *tile*, *top*,
@@ -248,23 +253,34 @@ pass every sign-off check and every project check in release 1.3's build.
 
 These remain open or unchecked:
 
-- The 1.2 GHz grade is not signed off at release 1.3: its top misses setup at
-  the global-buffer inputs (sign-off -3.9 ps, then -7.2 ps at SS; flat timing
-  -9.4 and -19.5 ps) with the mended RTL. Its tree came out with 54.6 ps of skew
-  at the tree stage against 29.0 ps in a rebuild of release 1.1, 249 leaf
-  buffers against 323, and register clock pins with up to 88 ps of slew; the
-  cause was not found and no change to the tree was tried
-  (`runs/release_1_3.rst`). Its second build also failed sign-off's crossings
-  check in shift mode at the register port's write data. Release 1.1 is the last
-  signed-off 1.2 GHz grade, and it has the deadlock.
+- The 1.2 GHz grade's recovered top is not signed off at release 1.3 (see
+  above). The grade's top takes its controller fence away before the clock tree
+  and holds port buffers through the repair after it; the 1.0 GHz grade keeps
+  the fence, so its tree's leaves stand at the column's edges, although its
+  tree met its limits. The grade's routed ECO ends with a threshold step whose
+  9 ps aim for the global buffer's inputs follows from sign-off's timer placing
+  the mean clock arrival 9.1 ps later than the layout tool's; that difference
+  was measured on one build and not explained.
+- In the 1.2 GHz grade's shift mode the register port's fields take crossing
+  scheme `other`, taken on its reason and not verified, because the search
+  finds the write data's crossings there with no qualifier.
+- The 1.0 GHz grade's release 1.3 and the 1.2 GHz grade's Run 5 were not
+  clean-checkout release runs.
 - In shift mode the scan enables of the register clock's 58 scan flip-flops
   (the register side of the port and its spare flip-flops) are held at 1 and not
   timed. Into them the scan enable would be a crossing from the core clock,
   which the specification bounds by 1 ns, and its 5 ns budget can't meet that.
   Every other scan enable and clock-gate test enable is timed from the pin.
 - The mend's bound of 38 flits is derived in the plan (Group buffer depth) and
-  tested by the pairing run's forms; it was not proved, and the Murphi
-  slot-protocol model has no placeholders or fences.
+  tested by the pairing run's forms. The Murphi model `pairing.m` checks the
+  placeholders and fences at three stops, and its switches for each give a
+  deadlock, but one place fewer than its derived bound does not deadlock there,
+  so the full-size bound is not proved.
+- A group that frees halves strictly in program order, holding later halves
+  behind an earlier single half from the other ring, is not covered by the
+  mend: the injector fences only behind flits that named a stop on both rings.
+  Rule 4 of the groups' contract speaks only of groups that pair the halves of
+  one flit. This was found by reasoning over the model and was not simulated.
 - A fence costs a round trip of the rings (at least 24 cycles) for a flit whose
   halves end on different sides of a stop that an earlier flit named on both
   rings. No bench run measures the rate of such a workload; the workload and
@@ -304,8 +320,8 @@ These remain open or unchecked:
 - GDS files carry the time they were streamed, so a rebuilt level needs its
   sign-off run again before the top's levels check accepts it.
 - The 1.0 GHz grade's figures in `runs/signoff.csv` were recorded by release
-  1.3's build (`signoff run --record`); the 1.2 GHz grade's tile figures by a
-  `--record` run on its first build, and its other rows are those of release 1.1.
+  1.3's build (`signoff run --record`); the 1.2 GHz grade's tile, recovered tile
+  and closed top by Run 5, and its recovered top's rows are those of release 1.1.
 
 ## Layout of the repository
 
