@@ -272,8 +272,9 @@ ports (the top's wire grew from 205,865 um to 282,540 um). They are now held
 firm through that repair (``flow/tdr_top_1g2/post_cts.tcl``), and the top has
 199,384 um of wire.
 
-The top then passed setup in sign-off (+4.0 ps at SS) and missed hold by
-3.5 ps at FF at the descriptor inputs in one build, and in the next passed both
+The top then passed setup in sign-off (+6.7 ps at SS) and missed hold by
+3.5 ps at FF at the descriptor inputs in one build (the fence alone), and in the
+next (port buffers held) passed both
 (+4.0 ps, +0.3 ps) while flat timing missed setup by 4.6 ps at 17 operand
 inputs, whose hold had 10 ps and more. Sign-off's timer puts the reference
 register at the mean clock arrival 9.1 ps later at SS than the layout tool does

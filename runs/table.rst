@@ -94,6 +94,12 @@ release 1.3, top recovered   whole sign-off        +22.9   0     +9.7   --      
 release 1.3, flat recovered  routed, extracted     +10.5   0     +9.7   --       --    --         release_1_3
 release 1.3, ECO'd top       whole sign-off        +22.1   0     +9.7   --       0     3,091      release_1_3
 release 1.3, flat ECO'd      routed, extracted     +10.5   0     +9.7   --       --    --         release_1_3
+1g2 1.3 run 5, top, fix 1    whole sign-off        +6.7    0     -3.5   --       0     2,888      release_1_3
+1g2 1.3 run 5, top, fix 2    whole sign-off        +4.0    0     +0.3   --       0     --         release_1_3
+1g2 1.3 run 5, flat, fix 2   routed, extracted     -4.6    -23   +2.0   --       --    --         release_1_3
+1g2 1.3 run 5, top recovered whole sign-off        -2.8    --    +0.0   --       --    --         release_1_3
+1g2 1.3 run 5, top, final    whole sign-off        +10.1   0     +0.3   --       0     3,011      release_1_3
+1g2 1.3 run 5, flat, final   routed, extracted     +1.5    0     +2.0   --       --    --         release_1_3
 ============================ ===================== ======= ===== ====== ======== ===== ========== ================
 
 The top's first placement (ACC_DEPTH 12, tile views written from a placed tile,
