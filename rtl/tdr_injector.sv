@@ -3,15 +3,16 @@
 // flit. Each operand flit is split into a clockwise and a counterclockwise half,
 // loaded into the two output registers in the same cycle, and a descriptor that
 // fails a check consumes its flits unsent. An empty half goes as a placeholder
-// (mask 0) that no stop copies and that travels to the ring's end, so every
-// flit holds a place on both rings behind the flits sent before it.
+// (mask 0) that no stop copies and that travels to the ring's end.
 //
 // A half that leaves its ring early (its last stop comes before a stop that the
-// other half names) holds no such place. Such a flit waits while a flit that
-// named one of those stops on both rings may still be on its way: the injector
-// then sends a fence, a placeholder with slot 15 on both rings, and sends the
-// flit once both ring ends have seen the fence, since by then every half ahead
-// of it has reached its stops.
+// other half names) holds no place behind an earlier half for that stop on its
+// ring. We keep, for each ring, the stops that its halves have named since the
+// last fence. A flit exposed at such a stop first sends a fence, a placeholder
+// with slot 15 on both rings. Until both ring ends have seen it, exposed flits
+// go within a budget per stop (38 less the ring's storage up to the stop), and
+// beyond it each one goes after a pad, a placeholder on both rings that holds
+// the place instead.
 module tdr_injector #(
   parameter int ACC_DEPTH = tdr_pkg::ACC_DEPTH
 ) (
@@ -94,18 +95,30 @@ module tdr_injector #(
   logic        ccw_free;
   logic [11:0] reversed_ccw;
 
-  // Stops where a half could get ahead of an earlier flit's other half, and pairs
+  // Exposed stops, named stops, fences and pads
   logic [11:0] h_below_ccw;
   logic [11:0] h_reversed_cw;
   logic [11:0] h_above_reversed;
   logic [11:0] h_above_cw;
-  logic [11:0] h_ahead;
-  logic [11:0] a_ahead;
-  logic [11:0] a_pairs;
-  logic [11:0] pair_open;
-  logic [11:0] pair_fenced;
-  logic        a_blocked;
+  logic [11:0] h_exposed_cw;
+  logic [11:0] h_exposed_ccw;
+  logic [11:0] a_exposed_cw;
+  logic [11:0] a_exposed_ccw;
+  logic [11:0] a_ccw_stops;
+  logic [11:0] cw_named;
+  logic [11:0] ccw_named;
+  logic [11:0] cw_fenced;
+  logic [11:0] ccw_fenced;
+  logic [5:0]  cw_deficit;
+  logic [5:0]  ccw_deficit;
+  logic [11:0] cw_spent;
+  logic [11:0] ccw_spent;
+  logic        a_waits;
+  logic        a_over;
+  logic        a_late_cw;
+  logic        a_late_ccw;
   logic        fence_go;
+  logic        pad_go;
   logic        fence_out;
   logic        cw_back;
   logic        ccw_back;
@@ -151,10 +164,10 @@ module tdr_injector #(
   assign h_go = h_valid & run & (h_zero | h_drop | ~h_busy);
 
   // The clockwise half passes stops 0 up to its highest stop, the counterclockwise half
-  // stops 11 down to its lowest. A clockwise stop below every counterclockwise stop, or a
-  // counterclockwise stop above every clockwise stop, is one where this flit's half can
-  // arrive after its other half has left the ring. An empty half is a placeholder that
-  // passes every stop.
+  // stops 11 down to its lowest. A clockwise stop below every counterclockwise stop is
+  // exposed to a counterclockwise half still on its way, and a counterclockwise stop above
+  // every clockwise stop to a clockwise one. An empty half is a placeholder that passes
+  // every stop.
   for (genvar i = 0; i < 12; i++) begin : g_reverse_cw
     assign h_reversed_cw[i] = h_cw_mask[11 - i];
     assign h_above_cw[i] = h_above_reversed[11 - i];
@@ -162,44 +175,91 @@ module tdr_injector #(
 
   assign h_below_ccw = (h_ccw_mask - 12'd1) & ~h_ccw_mask;
   assign h_above_reversed = (h_reversed_cw - 12'd1) & ~h_reversed_cw;
-  assign h_ahead = ((h_ccw_mask != 12'd0) ? (h_cw_mask & h_below_ccw) : 12'd0)
-                 | ((h_cw_mask != 12'd0) ? (h_ccw_mask & h_above_cw) : 12'd0);
+  assign h_exposed_ccw = (h_ccw_mask != 12'd0) ? (h_cw_mask & h_below_ccw) : 12'd0;
+  assign h_exposed_cw = (h_cw_mask != 12'd0) ? (h_ccw_mask & h_above_cw) : 12'd0;
 
   // Hand-over to the active register
   assign cw_free = ~cw_out_valid | cw_out_ready;
   assign ccw_free = ~ccw_out_valid | ccw_out_ready;
-  assign a_blocked = (a_ahead & (pair_open | pair_fenced)) != 12'd0;
-  assign op_pop = a_valid & op_valid & (a_discard | (cw_free & ccw_free & ~a_blocked));
+  // A flit exposed at a stop that its ring's halves named since the last fence waits for a
+  // fence. Behind the fence, the halves ahead of an exposed stop s take no more than the
+  // opposite ring's storage up to s (5 + 3 per stop passed) of the 38 places, so up to
+  // 3 x s exposed flits for a counterclockwise half and 33 - 3 x s for a clockwise one may go
+  // ahead of the pads.
+  for (genvar i = 0; i < 12; i++) begin : g_budget
+    assign a_ccw_stops[i] = a_ccw_mask[11 - i];
+    if (i == 0) begin : g_ccw_none
+      assign ccw_spent[i] = 1'b1;
+    end else begin : g_ccw
+      assign ccw_spent[i] = ccw_deficit >= 6'(3 * i);
+    end
+    if (i == 11) begin : g_cw_none
+      assign cw_spent[i] = 1'b1;
+    end else begin : g_cw
+      assign cw_spent[i] = cw_deficit >= 6'(33 - 3 * i);
+    end
+  end
+
+  assign a_waits = ((a_exposed_ccw & ccw_named) | (a_exposed_cw & cw_named)) != 12'd0;
+  assign a_late_ccw = (a_exposed_ccw & ccw_fenced) != 12'd0;
+  assign a_late_cw = (a_exposed_cw & cw_fenced) != 12'd0;
+  assign a_over = ((a_exposed_ccw & ccw_fenced & ccw_spent) | (a_exposed_cw & cw_fenced & cw_spent))
+                  != 12'd0;
+  assign op_pop = a_valid & op_valid & (a_discard | (cw_free & ccw_free & ~a_waits & ~a_over));
   assign send = op_pop & ~a_discard & (a_has_cw | a_has_ccw);
 
-  // A fence covers the pairs sent before it; one is out at a time
-  assign fence_go = a_valid & ~a_discard & ((a_ahead & pair_open) != 12'd0) & ~fence_out
-                  & cw_free & ccw_free;
+  // One fence is out at a time. A pad holds a place on both rings for one exposed flit.
+  assign fence_go = a_valid & ~a_discard & a_waits & ~fence_out & cw_free & ccw_free;
+  assign pad_go = a_valid & ~a_discard & op_valid & ~a_waits & a_over & cw_free & ccw_free;
   assign fence_done = fence_out & (cw_back | cw_fence_back) & (ccw_back | ccw_fence_back);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pair_open <= '0;
-      pair_fenced <= '0;
+      cw_named <= '0;
+      ccw_named <= '0;
+      cw_fenced <= '0;
+      ccw_fenced <= '0;
       fence_out <= 1'b0;
       cw_back <= 1'b0;
       ccw_back <= 1'b0;
     end else begin
       if (fence_go) begin
-        pair_open <= '0;
-        pair_fenced <= pair_open;
+        cw_named <= '0;
+        ccw_named <= '0;
+        cw_fenced <= cw_named;
+        ccw_fenced <= ccw_named;
         fence_out <= 1'b1;
       end else begin
-        if (op_pop & ~a_discard) begin
-          pair_open <= pair_open | a_pairs;
+        if (send) begin
+          cw_named <= cw_named | a_cw_mask;
+          ccw_named <= ccw_named | a_ccw_stops;
         end
         if (fence_done) begin
-          pair_fenced <= '0;
+          cw_fenced <= '0;
+          ccw_fenced <= '0;
           fence_out <= 1'b0;
         end
       end
       cw_back <= fence_out & ~fence_done & (cw_back | cw_fence_back);
       ccw_back <= fence_out & ~fence_done & (ccw_back | ccw_fence_back);
+    end
+  end
+
+  // Exposed flits behind the fence, less pads
+  always_ff @(posedge clk) begin
+    if (!rst_n || fence_go || fence_done) begin
+      cw_deficit <= '0;
+      ccw_deficit <= '0;
+    end else if (pad_go) begin
+      if (cw_deficit != 6'd0)
+        cw_deficit <= cw_deficit - 6'd1;
+      if (ccw_deficit != 6'd0)
+        ccw_deficit <= ccw_deficit - 6'd1;
+    end else if (send) begin
+      if (a_late_cw)
+        cw_deficit <= cw_deficit + 6'd1;
+      if (a_late_ccw)
+        ccw_deficit <= ccw_deficit + 6'd1;
     end
   end
 
@@ -241,8 +301,8 @@ module tdr_injector #(
       a_has_ccw <= (h_ccw_mask != 12'd0);
       a_cw_mask <= h_cw_mask;
       a_ccw_mask <= reversed_ccw;
-      a_ahead <= h_ahead;
-      a_pairs <= h_cw_mask & h_ccw_mask;
+      a_exposed_cw <= h_exposed_cw;
+      a_exposed_ccw <= h_exposed_ccw;
       a_kind <= h_kind;
       a_parity <= parity16[h_slot];
       a_slot <= h_slot;
@@ -255,17 +315,17 @@ module tdr_injector #(
       cw_out_valid <= 1'b0;
       ccw_out_valid <= 1'b0;
     end else begin
-      cw_out_valid <= send | fence_go | ~cw_free;
-      ccw_out_valid <= send | fence_go | ~ccw_free;
+      cw_out_valid <= send | fence_go | pad_go | ~cw_free;
+      ccw_out_valid <= send | fence_go | pad_go | ~ccw_free;
     end
   end
 
   // A free output register takes the candidate half every cycle, and valid says whether it was
-  // sent. An empty half's mask is 0, and a fence has mask 0 and slot 15.
+  // sent. An empty half and a pad have mask 0, and a fence has mask 0 and slot 15.
   always_ff @(posedge clk) begin
     if (cw_free) begin
       cw_out_data <= op_data[127:0];
-      cw_out_mask <= fence_go ? 12'd0 : a_cw_mask;
+      cw_out_mask <= (fence_go | pad_go) ? 12'd0 : a_cw_mask;
       cw_out_tag <= {a_kind, 1'b0, a_parity, fence_go ? 4'hF : a_slot};
     end
   end
@@ -273,7 +333,7 @@ module tdr_injector #(
   always_ff @(posedge clk) begin
     if (ccw_free) begin
       ccw_out_data <= op_data[255:128];
-      ccw_out_mask <= fence_go ? 12'd0 : a_ccw_mask;
+      ccw_out_mask <= (fence_go | pad_go) ? 12'd0 : a_ccw_mask;
       ccw_out_tag <= {a_kind, 1'b1, a_parity, fence_go ? 4'hF : a_slot};
     end
   end

@@ -974,6 +974,7 @@ module tdr_top_tb;
     wait_traffic("paired traffic");
     check_registers("after paired traffic");
     check_pairing_order();
+    check_program_order();
   endtask
 
   // A group that pairs halves in program order, with the 40 flits of contract rule 4. Stop 1
@@ -1054,6 +1055,83 @@ module tdr_top_tb;
       wait_traffic("the flits behind the pair");
       check_registers("after the flits behind the pair");
     end
+  endtask
+
+  // A group that frees its buffer in program order, with 40 flits. Stop 1 waits for a flit
+  // whose only half for it is on the counterclockwise ring, held up behind a slow group at
+  // stop 5. No flit names stop 1 on both rings. The flits after it name stop 1 on the
+  // clockwise ring and stop 11 alone on the counterclockwise ring, which they leave before
+  // the held half. They must not fill the buffer ahead of the awaited half, or it can never
+  // pass the shared eject register.
+  task automatic check_program_order();
+    localparam int WAITING = 1;
+    localparam int SLOW = 5;
+    localparam int FIRST_CCW = 11;
+    logic [127:0] first [STOPS];
+    logic [127:0] second [STOPS];
+    int case_index;
+    int plan_index;
+    int slot;
+    int kind;
+    bit parity;
+    bit arrived;
+    longint start;
+
+    plan.set_groups(0, 0, 100, 100, 0, 1'b0);
+    descriptor_gap_percent = 0;
+    operand_gap_percent = 0;
+    drain_ready_percent = 100;
+    plan.groups[SLOW].buffer_flits = 1;
+    plan.groups[SLOW].consume_percent = 0;
+    plan.groups[WAITING].buffer_flits = 40;
+
+    // an opening flit to every stop, then 10 for the slow group alone on the counterclockwise
+    // ring, one flit to stop 1 alone on the counterclockwise ring, and 60 to stop 1 on the
+    // clockwise ring and stop 11 on the counterclockwise ring
+    for (int index = 0; index < STOPS; index++) begin
+      first[index] = {4{32'h8000_0000}};
+      second[index] = {4{32'h8000_0000}};
+    end
+    second[WAITING] = {4{32'h3F80_0000}};
+    case_index = add_case_round(ALL_STOPS, 12'h000, 1, first, second, {4{32'h3F80_0000}});
+    plan_index = plan.plan_round(case_index, 1'b0, 1'b0, 1'b0);
+    slot = plan.plan_slot[plan_index];
+    parity = plan.plan_parity[plan_index];
+    kind = plan.case_kind[case_index];
+    plan.add_descriptor(12'h000, 12'h1 << SLOW, kind, slot, 1'b0, 10, parity);
+    plan.add_descriptor(12'h000, 12'h1 << WAITING, kind, slot, 1'b0, 1, parity);
+    plan.add_descriptor(12'h1 << WAITING, 12'h1 << FIRST_CCW, kind, slot, 1'b0, 60, parity);
+    plan.groups[SLOW].round_expected[plan_index] += 10;
+    plan.groups[WAITING].round_expected[plan_index] += 61;
+    plan.groups[FIRST_CCW].round_expected[plan_index] += 60;
+    traffic_on = 1'b1;
+
+    // the opening flit is freed at once; from the counterclockwise half on, nothing is freed
+    // until that half is in, since it comes next in the program
+    wait_stop_received(WAITING, plan_index, 1, 400);
+    while (plan.groups[WAITING].buffered != 0)
+      @(posedge clk);
+    plan.groups[WAITING].consume_percent = 0;
+    wait_cycles(600);
+
+    // the slow group recovers, and the awaited half must reach stop 1
+    plan.groups[SLOW].buffer_flits = 0;
+    plan.groups[SLOW].consume_percent = 100;
+    arrived = 1'b0;
+    start = cycle;
+    while (!arrived && cycle - start < 2000) begin
+      @(posedge clk);
+      arrived = grp_eject_valid[WAITING] === 1'b1 && grp_eject_ready[WAITING] === 1'b1
+                && grp_eject_tag[8*WAITING + 5] === 1'b1;
+    end
+    if (!arrived) begin
+      fail($sformatf("stop %0d never received the counterclockwise half that comes next in its program: %0d flits held, %s",
+                     WAITING, plan.groups[WAITING].buffered, plan.describe()));
+      return;
+    end
+    plan.groups[WAITING].consume_percent = 100;
+    wait_traffic("the flits behind the awaited half");
+    check_registers("after the flits behind the awaited half");
   endtask
 
   // fp_add.txt through the return adders and the accumulators of every stop and lane
