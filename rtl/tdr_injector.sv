@@ -181,6 +181,7 @@ module tdr_injector #(
   // Hand-over to the active register
   assign cw_free = ~cw_out_valid | cw_out_ready;
   assign ccw_free = ~ccw_out_valid | ccw_out_ready;
+
   // A flit exposed at a stop that its ring's halves named since the last fence waits for a
   // fence. Behind the fence, the halves ahead of an exposed stop s take no more than the
   // opposite ring's storage up to s (5 + 3 per stop passed) of the 38 places, so up to
@@ -188,16 +189,8 @@ module tdr_injector #(
   // ahead of the pads.
   for (genvar i = 0; i < 12; i++) begin : g_budget
     assign a_ccw_stops[i] = a_ccw_mask[11 - i];
-    if (i == 0) begin : g_ccw_none
-      assign ccw_spent[i] = 1'b1;
-    end else begin : g_ccw
-      assign ccw_spent[i] = ccw_deficit >= 6'(3 * i);
-    end
-    if (i == 11) begin : g_cw_none
-      assign cw_spent[i] = 1'b1;
-    end else begin : g_cw
-      assign cw_spent[i] = cw_deficit >= 6'(33 - 3 * i);
-    end
+    assign ccw_spent[i] = ccw_deficit > 6'(3 * i);
+    assign cw_spent[i] = cw_deficit > 6'(33 - 3 * i);
   end
 
   assign a_waits = ((a_exposed_ccw & ccw_named) | (a_exposed_cw & cw_named)) != 12'd0;
@@ -245,11 +238,12 @@ module tdr_injector #(
     end
   end
 
-  // Exposed flits behind the fence, less pads
+  // Exposed flits behind the fence, less pads, counted from 1 so that a pad lets one
+  // exposed flit go where the budget is 0
   always_ff @(posedge clk) begin
     if (!rst_n || fence_go || fence_done) begin
-      cw_deficit <= '0;
-      ccw_deficit <= '0;
+      cw_deficit <= 6'd1;
+      ccw_deficit <= 6'd1;
     end else if (pad_go) begin
       if (cw_deficit != 6'd0)
         cw_deficit <= cw_deficit - 6'd1;
