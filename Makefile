@@ -80,7 +80,7 @@ pairing-opening-broken:
 	    TB_PLUSARGS='$(TB_PLUSARGS)'; then \
 	  echo "pairing-opening-broken: the bench passed on stops that drop placeholders"; exit 1; \
 	else \
-	  grep -q 'never received the counterclockwise half' $(PAIRING_BUILD)/broken/top_pairing.log \
+	  grep -q 'never received the counterclockwise half of its pair' $(PAIRING_BUILD)/broken/top_pairing.log \
 	    || { echo "pairing-opening-broken: the run failed for another reason"; exit 1; }; \
 	  echo "pairing-opening-broken: the bench caught the deadlock of form 2"; \
 	fi
@@ -88,6 +88,38 @@ pairing-opening-broken:
 .PHONY: pairing-opening-broken-run
 pairing-opening-broken-run:
 	$(call tb_run,top,tdr_top_tb,pairing)
+
+# Flit slots lost as a stop moves between the rings, on the working tree's injector and on
+# MOVES_PREVIOUS's, which is release 1.3's. The working tree's may lose at most MOVES_BOUND.
+MOVES_BUILD ?= build/moves
+MOVES_PREVIOUS ?= 6d7d997
+MOVES_BOUND ?= 23
+
+define moves_copy
+	rm -rf $(1)
+	mkdir -p $(1)/src
+	cp -r rtl tb $(1)/src/
+	patch -p1 --no-backup-if-mismatch -s -d $(1)/src < tests/benches/stop_moves.patch
+	$(if $(2),git show $(2):rtl/tdr_injector.sv > $(1)/src/rtl/tdr_injector.sv)
+	printf '%s\n' $(1)/src/rtl/tdr_pkg.sv \
+	  $$(ls $(1)/src/rtl/*.sv | grep -vx '$(1)/src/rtl/tdr_pkg.sv' | sort) \
+	  $(TB_CELLS) $(addprefix $(1)/src/,$(TOP_TB_FILES)) > $(1)/top.f
+endef
+
+.PHONY: stop-moves stop-moves-mended stop-moves-previous
+stop-moves: stop-moves-previous stop-moves-mended
+	$(PYTHON) scripts/stop_moves.py --bound=mended:$(MOVES_BOUND) \
+	  previous=$(MOVES_BUILD)/previous/top_moves.log mended=$(MOVES_BUILD)/mended/top_moves.log
+
+stop-moves-mended: TB_BUILD := $(MOVES_BUILD)/mended
+stop-moves-mended:
+	$(call moves_copy,$(MOVES_BUILD)/mended)
+	$(call tb_run,top,tdr_top_tb,moves)
+
+stop-moves-previous: TB_BUILD := $(MOVES_BUILD)/previous
+stop-moves-previous:
+	$(call moves_copy,$(MOVES_BUILD)/previous,$(MOVES_PREVIOUS))
+	$(call tb_run,top,tdr_top_tb,moves)
 
 # Power bumps of the top, as sign-off's feed points on the M9 straps
 # The list follows the tile's outline, the top's channels and its grid, so CI regenerates it
