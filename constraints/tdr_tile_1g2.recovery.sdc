@@ -11,14 +11,21 @@
 # the tile's own, and the closed tile keeps 384 ps.
 #
 # The top's own part is the tile's slack at a port against 384 ps, plus 384 ps, less
-# the top's slack at that tile pin and its 334 ps. ``make path-classes GRADE=1g2
-# PATH_CLASS_STAGE=6_final`` on the grade's closed levels, with the controller's clock
-# balanced to the tiles' on the routed wires (run 18 of the grade's record), read at SS:
-#   group inputs, grp_eject_ready: tile 57.4 ps, top 48.5 ps, so the top takes 58.9 ps
-#   group outputs, grp_eject_data: tile 98.5 ps, top 62.3 ps, so the top takes 86.2 ps
-# The budgets below round those up to the next picosecond.
+# the top's slack at that tile pin and its 334 ps. The worst of each port family at SS, in
+# the sign-off reports of the grade's closed tile and top of release 1.3 (run 5):
+#   grp_eject_ready: tile 61.7 ps, top 32.3 ps (stop 2), so the top takes 79.4 ps
+#   grp_inject_valid: tile 183.9 ps, top 98.8 ps, so the top takes 135.1 ps
+#   grp_inject_data: tile 140.6 ps, top 58.3 ps, so the top takes 132.3 ps
+#   grp_inject_tag: tile 144.2 ps, top 67.4 ps, so the top takes 126.8 ps
+#   grp_eject_data: tile 129.1 ps, top 135.9 ps, so the top takes 43.2 ps
+# An earlier reading gave grp_eject_ready 58.9 ps, and against that the recovered top of
+# run 5 missed setup at stop 2's pin by 5.1 ps. The budgets below round these up to the
+# next picosecond, and the outputs keep the larger 87 ps of that reading.
 
 source [file join [file dirname [info script]] tdr_tile_1g2.func.sdc]
 
-set_input_delay {*}$core -max [expr {334 + 59}] [get_ports -filter "direction == input" grp_*]
+set_input_delay {*}$core -max [expr {334 + 80}] [get_ports grp_eject_ready]
+set_input_delay {*}$core -max [expr {334 + 136}] [get_ports grp_inject_valid]
+set_input_delay {*}$core -max [expr {334 + 133}] [get_ports grp_inject_data*]
+set_input_delay {*}$core -max [expr {334 + 127}] [get_ports grp_inject_tag*]
 set_output_delay {*}$core -max [expr {334 + 87}] [get_ports -filter "direction == output" grp_*]
