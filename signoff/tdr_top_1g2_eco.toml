@@ -92,16 +92,6 @@ scheme = "qualified"
 from = ["u_ctrl.u_cfg_port.field_*"]
 reason = "address, direction and write data are loaded with the request and held until it is acknowledged, and the core samples them only once the synchronized request arrives"
 
-# In shift the register clock's flip-flops are held in scan, and the search finds the write
-# data's crossings with no qualifier, since it sees no request synchroniser in that mode. The
-# core takes the fields only in capture, through the same select as in the functional mode,
-# where the entry above verifies it.
-[[crossing]]
-scheme = "other"
-from = ["u_ctrl.u_cfg_port.field_*"]
-modes = ["shift"]
-reason = "in shift the fields move with the register clock's scan chain, whose scan enables the mode holds at 1, and the core samples them only in a capture cycle, through the synchronized request that the functional mode's qualified entry checks"
-
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl.u_reg_file.rdata*"]
