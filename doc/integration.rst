@@ -567,6 +567,33 @@ the runs that they name, earlier than release 1.3, unless they say otherwise.
 The 1.2 GHz grade's closed levels were signed off at release 1.3, its
 recovered top was not (1.2 GHz grade).
 
+Release 1.4: groups that use their operands in program order
+------------------------------------------------------------
+
+Release 1.3 can still deadlock with a group that keeps the contract, has 40
+places and uses its operands in the order of its program. Such a group may wait
+for a half that came alone on one ring while the flits after it bring it halves
+on the other ring and leave the first ring before its stop, so they hold no
+place behind the awaited half. Release 1.4 mends it in the controller. The
+stops, and so the tiles, are unchanged. At the ports:
+
+- The controller keeps, for each ring, the stops that its halves have named
+  since the last fence. A flit that names a stop on one ring, while its half on
+  the other ring leaves that ring before the stop, waits for a fence if the
+  other ring's halves named the stop. In release 1.3 only a stop that one flit
+  named on both rings counted.
+- While the fence is out, such flits go within a budget for the stop and then
+  one cycle after a pad each, so they run at half rate until the fence is back.
+  A pad is a placeholder on both rings, with mask 0 and the flit's own tag
+  fields, and reaches both ring ends. ``OP_COUNT`` counts neither pads nor
+  fences.
+- A workload that keeps the split of stops between the rings fixed never waits
+  and runs at the full rate. A stop that moves from one ring to the other costs
+  up to 23 flit slots, against 22 in release 1.3 (interface, Group ports).
+- Contract rule 4 now names any group that waits for one particular half,
+  whether both halves of a flit or the next half of its program. The 40 places
+  are unchanged.
+
 1.2 GHz grade
 -------------
 

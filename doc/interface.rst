@@ -119,15 +119,27 @@ which no stop copies and every stop passes on to the ring's end, so every flit
 holds a place on both rings behind the flits sent before it. A flit whose masks
 are both zero is consumed and sent nowhere.
 
-A half that leaves its ring early holds no such place: a clockwise half ends at
+A half that leaves its ring early holds no such place. A clockwise half ends at
 its highest stop and a counterclockwise half at its lowest, so a clockwise stop
 below every counterclockwise one, or a counterclockwise stop above every
-clockwise one, is passed by one half after the other has left. A flit with such
-a stop waits at the controller while an earlier flit named that stop on both
-rings and may still be on its way. The controller then sends a fence, a
-placeholder with slot 15 on both rings, and sends the flit once both ring ends
-have taken the fence, which is a round trip of the rings at the least. Flits
-with the same masks never wait for each other.
+clockwise one, is passed by one half after the other has left its ring. Such a
+stop is exposed: a group there could be waiting for an earlier half on the ring
+that the flit has left, and the flit would bring it a half that takes no place
+behind the awaited one.
+
+The controller keeps, for each ring, the stops that its halves have named since
+the last fence. A flit exposed at a stop that the other ring's halves have named
+waits, and the controller sends a fence, a placeholder with slot 15 on both
+rings. Once both ring ends have taken the fence, every half sent before it has
+reached its stops. Until then, flits exposed at a stop named before the fence
+may go ahead within a budget, which at stop s is 3 x s flits whose
+counterclockwise half has left early and 33 - 3 x s flits whose clockwise half
+has. Beyond the budget each exposed flit goes one cycle after a pad, a
+placeholder on both rings, which keeps the place for it, so exposed flits then
+go at half rate. One fence is out at a time, and a flit exposed at a stop named
+after the fence waits until it has come back. Flits with the same masks never
+wait for each other, and a workload that keeps the split of stops between the
+rings fixed never sends a fence or a pad.
 
 Operand tag
 ~~~~~~~~~~~
@@ -208,15 +220,17 @@ keeps these rules.
    it for the next round.
 3. ``grp_eject_ready`` depends only on the space in the group's own buffer,
    never on which flit comes next.
-4. A group that waits for both halves of one 256-bit flit before it frees buffer
-   space must buffer at least 40 flits. Every later flit that brings the group a
-   half before the awaited one holds a place on the opposite ring behind the
-   awaited half until that half has reached the group's stop: its own half or a
-   placeholder, or else it waits at the controller for a fence (Descriptor
-   format). The opposite direction can hold 38 flits between the controller and
-   the group's own eject register, so with a smaller buffer the first
-   direction's flits can fill it while the flit it waits for is held behind
-   them.
+4. A group that waits for one particular half before it frees buffer space,
+   such as both halves of one 256-bit flit or the next half in its program,
+   must buffer at least 40 flits. Every later flit that brings the group a half
+   ahead of the awaited one holds a place on the opposite ring behind it until
+   the awaited half has reached the group's stop (its own half, a placeholder
+   or a pad), or is one of the exposed flits within the stop's budget
+   (Descriptor format). At most 38 halves can then arrive ahead of the
+   awaited one: the opposite ring's storage between the controller and the
+   group's eject register, and the stop's budget, which makes up the rest at
+   stops nearer the controller. With a smaller buffer the first ring's halves
+   can fill it while the awaited half is held behind them.
 5. A group discards all received operands and every partial not yet injected
    while ``rst_n`` is low, and injects nothing of an earlier round after the
    ring leaves reset. The stops forget their rounds in reset, so a partial of an
@@ -242,9 +256,33 @@ rounds of one slot must carry at least about 93 flits.
 That rate also needs each stop to receive from one direction at a time. A stop
 that both directions copy to shares its eject register between them, so each
 runs at half rate, and since the two halves of a flit leave together, both
-rings slow down. This happens for up to 22 cycles whenever a stop moves from
-one direction's mask to the other's between rounds, so a workload that keeps
-the split of stops between the directions fixed sustains the full rate.
+rings slow down. When a stop moves between rounds onto the ring that reaches it
+sooner, the halves still on their way to it on the other ring pass its eject
+register at half rate, and the fence and pads of the move (Descriptor format)
+add to that. A workload that keeps the split of stops between the directions
+fixed sustains the full rate. With rounds of 16 flits and every group ready, a
+move costs these flit slots:
+
+==== ======================= ============================
+Stop To the clockwise ring   To the counterclockwise ring
+==== ======================= ============================
+0    23                      0
+1    21                      0
+2    18                      0
+3    16                      0
+4    12                      0
+5    7                       5
+6    5                       7
+7    0                       12
+8    0                       16
+9    0                       18
+10   0                       21
+11   0                       23
+==== ======================= ============================
+
+The figures are flit slots lost against the full rate (two cycles at half rate
+make one). They are from ``make stop-moves``, which also gives release 1.3's
+injector, whose largest cost is 22.
 
 Register port
 -------------

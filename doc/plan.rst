@@ -152,31 +152,49 @@ slots in turn the same rounds gave 2000.
 Group buffer depth
 ~~~~~~~~~~~~~~~~~~
 
-A group that waits for both halves of a 256-bit flit must hold every half that
-can arrive ahead of its partner. The halves of a flit leave the controller in
-the same cycle, and every later flit must keep a place on the opposite ring
-behind the awaited half until that half has reached the group's stop. Three
-rules make it so:
+A group that waits for one particular half, both halves of a 256-bit flit or
+the next half in its program, must hold every half that can arrive ahead of it.
+Flits of one ring arrive in the order sent, so the halves ahead of the awaited
+one all come on the opposite ring from later flits. The halves of a flit leave
+the controller in the same cycle, and a later flit whose half on the awaited
+half's ring passes the group's stop keeps a place behind the awaited half until
+that half has reached the stop. Four rules bound the rest:
 
 - An empty half goes as a placeholder (mask 0), which the stops pass on to the
   ring's end and copy nowhere.
 - A half that does not leave its ring before any stop that its other half names
   holds its place as it is: the clockwise half must reach the highest
   counterclockwise stop, and the counterclockwise half the lowest clockwise one.
-- A flit whose half leaves its ring before such a stop waits at the injector
-  while an earlier flit named that stop on both rings and has not been covered
-  by a fence. The injector then sends a fence, a placeholder with slot 15 on
-  both rings, one at a time, and lets the flit go once both ring ends have
-  taken it. Every half sent before the fence has then reached all its stops.
+- A flit that names a stop on one ring while its half on the other ring leaves
+  before that stop is exposed there. The injector keeps, for each ring, the
+  stops that its halves have named since the last fence. A flit exposed at one
+  of them waits while the injector sends a fence, a placeholder with slot 15 on
+  both rings, one at a time. Every half sent before the fence has reached all
+  its stops once both ring ends have taken it.
+- Until the fence is back, exposed flits go within the stop's budget, and
+  beyond it each one follows a pad (a placeholder on both rings), which takes
+  the place that the flit's own half does not.
 
-So the number of halves that can arrive ahead of a partner is at most the
-storage of the opposite direction between the controller and the group's eject
-register: the controller's output register (1 flit), three flits in each of the
-11 stops passed (O0 and O1), and the group's own stop's O0 (2) and eject buffer
-(2), or 1 + 33 + 2 + 2 = 38 flits. The contract asks for 40. A fence costs a
-round trip of the rings, at least 24 cycles (two a stop), and only a flit
-whose halves end on different sides of a stop that an earlier flit named on
-both rings waits for one.
+The storage of the opposite ring between the controller and a group's eject
+register is the controller's output register (1 flit), three flits in each stop
+passed (O0 and O1), and the group's own stop's O0 (2) and eject buffer (2), or
+5 + 3k flits for a stop with k stops before it on that ring. That is 38 flits
+for the last stop (k = 11). The budget gives each stop the rest of the 38, 33 -
+3k exposed flits, so at stop s it is 3 x s when the awaited half is
+counterclockwise and 33 - 3 x s when it is clockwise. So at most 38 halves can
+arrive ahead of the awaited one at any stop, whatever the masks and whichever
+half the group waits for. The contract asks for 40.
+
+A workload that keeps the split of stops between the rings fixed has no exposed
+stop that the other ring named, and never sends a fence or a pad. A stop that
+moves onto the ring that reaches it sooner is exposed in the new split, as is
+stop 5 or 6 when it moves to the other side of the split, so the first flit of
+the new split sends a fence and waits one cycle. The fence takes a round trip of the rings, at least 24
+cycles (two a stop), and in that time the flits go at full rate while the moved
+stop's budget lasts and at half rate after it. With rounds of 16 flits, ``make
+stop-moves`` measures up to 23 flit slots lost at a move (stop 0 moving to the
+clockwise ring), where release 1.3's injector, which loses them only at the
+shared eject register, lost 22 (interface, Group ports).
 
 Clocks, resets and modes
 ------------------------
