@@ -94,10 +94,10 @@ $(ECO_TOP)/closed/6_final.odb: $(TOP_BUILD)/6_final.odb
 	mkdir -p $(@D)
 	cp $< $@
 
-# The top reads its functional constraints; the 1.2 GHz grade's top reads its own recovery
-# constraints, which source them and hold setup short on the global buffer's operand and
-# descriptor inputs and at the tiles' pins
-ECO_TOP_SDC ?= $(if $(GRADE),constraints/$(TOP_NAME).recovery.sdc,$(TOP_SDC))
+# Each grade's top reads its own recovery constraints, which source its functional ones and
+# hold setup short at the global buffer's outputs, and in the 1.2 GHz grade at the tiles'
+# pins as well
+ECO_TOP_SDC ?= constraints/$(TOP_NAME).recovery.sdc
 ECO_TOP_OWN_SDC := $(filter-out $(TOP_SDC),$(ECO_TOP_SDC))
 
 $(eval $(call content_stamp,$(ECO_TOP)/settings.sha256,$(PROJECT_ROOT)/eco/vt_recovery.tcl $(ECO_TOP_OWN_SDC),\
