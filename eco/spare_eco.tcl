@@ -431,6 +431,80 @@ proc route_touched {nets} {
 }
 route_touched $touched
 
+# Slew at the patch's inputs
+# A base net that the patch loads can end slower than sign-off's limit of 320 ps where its
+# driver is small: on release 1.4's recovered base an INVxp33 drove two patch gates 14 um
+# away at 527 ps. The patch's loads on such a net go behind a spare buffer next to the
+# net's driver, so that the base cell sees one small load.
+set slew_limit 300.0
+timing_now $out_dir/6_final.spef
+set slow_nets [dict create]
+set patch_insts {}
+dict for {name spare} $gate_spare {
+  lappend patch_insts $spare
+}
+dict for {spare_name data} $flop_data {
+  lappend patch_insts [$block findInst $spare_name]
+}
+foreach inst $patch_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [string match eco_nonfinite_* [$net getName]]
+        || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "" && [get_property $pin slew_max] > $slew_limit} {
+      dict lappend slow_nets [$net getName] $iterm
+      puts [format "Slew %.0f ps at %s/%s on base net %s" [get_property $pin slew_max] [$inst getName] \
+        [[$iterm getMTerm] getName] [$net getName]]
+    }
+  }
+}
+set slew_buffers 0
+if {[dict size $slow_nets]} {
+  global_route -start_incremental
+  set round_nets [dict create]
+  dict for {name iterms} $slow_nets {
+    set net [$block findNet $name]
+    lassign [take_spare BUFx2 [net_driver_location $net]] buffer distance
+    set link [odb::dbNet_create $block eco_nonfinite_slew_$slew_buffers]
+    $buffer setDoNotTouch 0
+    foreach term [$buffer getITerms] {
+      if {[$term isInputSignal]} {
+        set old [$term getNet]
+        $old setDoNotTouch 0
+        dict set round_nets [$old getName] $old
+        $term disconnect
+        $term connect $net
+      } elseif {[$term isOutputSignal]} {
+        $term connect $link
+      }
+    }
+    $buffer setDoNotTouch 1
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $link
+      if {![string match *_flop_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+      }
+    }
+    dict set round_nets $name $net
+    dict set round_nets [$link getName] $link
+    dict set touched $name $net
+    dict set touched [$link getName] $link
+    incr slew_buffers
+    set record [open $out_dir/assignment.tsv a]
+    puts $record [join [list slew $name [$buffer getName] BUFx2 [format %.1f [expr {double($distance) / $dbu}]]] \t]
+    close $record
+    puts "Slew: [$buffer getName] drives the patch's [llength $iterms] loads of $name"
+  }
+  route_touched $round_nets
+}
+puts "Slew buffers from the spares: $slew_buffers"
+
 # Hold of the patch's endpoints
 # A short path into a new register, such as from an input port that the base never read,
 # gets a spare buffer in front of its first patch gate, nearest to that gate, as long as
