@@ -9,7 +9,9 @@ recorded paths, which gave cases 17 to 19, and the spare cells and the
 metal-only ECO of ``ERROR`` bit 7 were worked through the released RTL,
 constraints, sign-off configuration and floorplan check, which gave cases 20 to
 24. Case 25, found after release 1.2, works flits with one empty or
-early-leaving half through the bound of case 13. Each row gives the failing case
+early-leaving half through the bound of case 13, and case 26, found after
+release 1.3, works a group that uses its operands in program order through the
+same bound. Each row gives the failing case
 as found, its severity, what the plan does about it, and the test or run that
 covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
 ``tdr_top_tb`` likewise, and both are listed in the sign-off configurations.
@@ -274,13 +276,30 @@ covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
      - high
      - Every flit holds a place on both rings behind the flits sent before
        it: an empty half goes as a placeholder that the stops pass on to the
-       ring's end, and a flit whose half leaves its ring before a stop that
-       its other half names waits, while an earlier flit named that stop on
-       both rings, for a fence sent on both rings to reach both ring ends.
-       The bound of 38 flits then holds for every mask pattern (plan, Group
-       buffer depth).
+       ring's end. A flit whose half leaves its ring before a stop that the
+       other ring's halves named since the last fence waits for a fence, and
+       until both ring ends have taken it, goes within the stop's budget or
+       after a pad. At most 38 halves then arrive ahead of an awaited one at
+       any stop (plan, Group buffer depth).
      - top ``pairing`` (``check_pairing_order``, with the later flits'
        counterclockwise half empty and naming stop 11 alone), at both grades
        and on the top with ``ERROR`` bit 7; ``make pairing-opening``; the
        Murphi model ``pairing.m`` at three stops, whose switches for the
-       placeholders and the fence each give a deadlock
+       placeholders, the fence and the pads each fill the pairing group
+   * - 26
+     - Stop 1's group uses its operands in program order with 40 places. A
+       flit for stop 1 on the counterclockwise ring alone is held behind a
+       slow group at stop 5, and the flits after it name stop 1 clockwise and
+       stop 11 alone counterclockwise. No flit named stop 1 on both rings, so
+       the injector of case 25 sends no fence; 40 clockwise halves fill the
+       group, and the awaited half can never pass the shared eject register.
+     - high
+     - The injector keeps the stops named on each ring separately, so an
+       exposed flit waits for a fence behind any earlier half for its stop on
+       the other ring, paired or alone. The budget and the pads keep the rate
+       when a stop moves from one ring to the other (case 25's fix).
+     - top ``pairing`` (``check_program_order``), at both grades and on the
+       top with ``ERROR`` bit 7; the Murphi model ``pairing.m``, whose
+       program-order group fills when a lone half's stops are not counted
+       (switch ``LONE_HALVES``); ``make stop-moves`` for the rate of a moved
+       stop

@@ -17,8 +17,7 @@ shift
 # shortest trace on every run
 threads=4
 [ $mode = switches ] && threads=1
-# a switch run may search longer: the pairing model's fence switch reaches its deadlock
-# after about 340 s on one thread
+# a switch run, on one thread, may search longer
 limit=${MODEL_TIME_LIMIT:-300}
 [ $mode = switches ] && limit=${MODEL_TIME_LIMIT:-900}
 failures=0

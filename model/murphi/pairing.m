@@ -1,42 +1,53 @@
--- Operand rings of three stops with the injector's placeholders and fences,
--- and a group at stop 0 that pairs the two halves of a flit. Left out: the
--- nine other stops (so the 38-flit bound is not checked here), descriptor
--- checks, slots, parity and the return ring, data and tags, reset and cycle
--- timing. A stream is at most three descriptors and exactly 16 flits, and a
--- descriptor is one of four mask shapes, its count decided as it runs. The
--- groups at stops 1 and 2 take in any order and may stall.
+-- Operand rings of three stops with the injector's placeholders, fences and
+-- pads, a group at stop 0 that pairs the two halves of a flit, and a group at
+-- stop 2 that uses its halves in program order. Left out: the nine other stops
+-- (so neither the 38-flit bound nor the full-size budgets are checked here),
+-- descriptor checks, slots, parity and the return ring, data and tags, reset
+-- and cycle timing. A stream is at most two descriptors and exactly 16
+-- flits, and a descriptor is one of five mask shapes, its count decided as it
+-- runs. The group at stop 1 takes in any order, and every group may stall.
 
 const
   STOPS: 3;
-  DESCRIPTORS: 3;
+  DESCRIPTORS: 2;
   FLITS: 16;
   PAIR_STOP: 0;
+  ORDER_STOP: 2;
 
   -- Rule switches, true as specified. Each one turned off must fail the check
   -- named beside it.
-  PLACEHOLDERS: true;     -- deadlock
-  FENCES: true;           -- deadlock
+  PLACEHOLDERS: true;     -- the pairing group keeps a place for the partner
+  FENCES: true;           -- the pairing group keeps a place for the partner
+  PADS: true;             -- the pairing group keeps a place for the partner
+  LONE_HALVES: true;      -- the program-order group keeps a place for its next half
 
-  -- Halves that can get ahead of their partner at stop 0, plus one place for
-  -- the partner. The counterclockwise ring holds 1 + 3 x 2 + 2 + 2 = 11
-  -- halves between the controller and stop 0's eject register.
+  -- Halves that can get ahead of the one a group waits for, plus one place
+  -- for it. A ring holds 1 + 3 x 2 + 2 + 2 = 11 halves between the controller
+  -- and the eject register of its last stop (stop 0 counterclockwise, stop 2
+  -- clockwise). Both groups sit at such a stop.
   PAIR_BUFFER: 12;
+  ORDER_BUFFER: PAIR_BUFFER;
+  AHEAD: PAIR_BUFFER - 1;
 
   FENCE: DESCRIPTORS;
-  EMPTY: DESCRIPTORS + 1;
+  PAD: DESCRIPTORS + 1;
+  EMPTY: DESCRIPTORS + 2;
 
 type
   stop_t: 0..STOPS-1;
   direction_t: enum { CW, CCW };
   descriptor_t: 0..DESCRIPTORS-1;
   flit_count_t: 0..FLITS;
+  half_count_t: 0..2*FLITS;
+  deficit_t: 0..AHEAD;
   mask_code_t: 0..7;
-  shape_t: enum { PAIR, PAIR_HOLD, CW_ALONE, CCW_EARLY };
+  shape_t: enum { PAIR, PAIR_HOLD, CW_ALONE, CCW_EARLY, CW_FAR };
 
-  -- a half of one of the descriptors' flits, a fence, or nothing
-  half_t: 0..DESCRIPTORS+1;
+  -- a half of one of the descriptors' flits, a fence, a pad, or nothing
+  half_t: 0..DESCRIPTORS+2;
 
   mask_t: array[stop_t] of boolean;
+  flit_masks_t: array[direction_t] of mask_t;
 
   path_t: record
     skid: array[0..1] of half_t;
@@ -51,7 +62,8 @@ type
 
 var
   -- Stream
-  masks: array[descriptor_t] of array[direction_t] of mask_t;
+  masks: array[descriptor_t] of flit_masks_t;
+  exposure: array[descriptor_t] of flit_masks_t;
   sent: array[descriptor_t] of flit_count_t;
   started: 0..DESCRIPTORS;
   retired: 0..DESCRIPTORS;
@@ -59,8 +71,10 @@ var
 
   -- Injector
   controller_output: array[direction_t] of half_t;
-  pair_open: array[stop_t] of boolean;
-  pair_fenced: array[stop_t] of boolean;
+  testable: flit_masks_t;
+  named: array[direction_t] of mask_t;
+  fenced: array[direction_t] of mask_t;
+  deficit: array[direction_t] of deficit_t;
   fence_out: boolean;
   fence_back: array[direction_t] of boolean;
 
@@ -70,7 +84,8 @@ var
   prefer_ccw: array[stop_t] of boolean;
 
   -- Groups. Both are counts of what the rings hold, so they add no states.
-  received: array[direction_t] of array[descriptor_t] of flit_count_t;
+  -- Only the pairing and the program-order group keep received.
+  received: array[stop_t] of array[direction_t] of array[descriptor_t] of flit_count_t;
   outstanding: array[direction_t] of array[stop_t] of flit_count_t;
 
 -- Ring order
@@ -90,11 +105,6 @@ begin
   return order(d, k) = STOPS-1;
 end;
 
-function last_stop(d: direction_t): stop_t;
-begin
-  if d = CW then return STOPS-1; else return 0; end;
-end;
-
 function other(d: direction_t): direction_t;
 begin
   if d = CW then return CCW; else return CW; end;
@@ -107,7 +117,7 @@ end;
 
 -- Masks
 
-function named(h: half_t; d: direction_t; k: stop_t): boolean;
+function named_by(h: half_t; d: direction_t; k: stop_t): boolean;
 begin
   return h < FENCE & masks[h][d][k];
 end;
@@ -122,35 +132,37 @@ begin
   return masks[i][CW][k] & masks[i][CCW][k];
 end;
 
--- A placeholder or a fence goes to the ring's end, a half to its last stop
+-- A placeholder, a pad or a fence goes to the ring's end, a half to its last stop
 function forwards(h: half_t; d: direction_t; k: stop_t): boolean;
 begin
-  if h = FENCE then return true; end;
+  if h = FENCE | h = PAD then return true; end;
   if is_empty(h, d) then return true; end;
   return exists j: stop_t do order(d, j) > order(d, k) & masks[h][d][j] end;
 end;
 
--- Stops at which this flit's half can arrive after its other half has left
-function ahead(i: descriptor_t; k: stop_t): boolean;
-begin
-  return (masks[i][CW][k] & !is_empty(i, CCW)
-          & forall j: stop_t do masks[i][CCW][j] -> j > k end)
-       | (masks[i][CCW][k] & !is_empty(i, CW)
-          & forall j: stop_t do masks[i][CW][j] -> j < k end);
-end;
-
 -- Masks, bit k for stop k: a pair at stop 0, a pair that also names stop 1
--- counterclockwise, and stop 0 clockwise with an empty or an early-leaving
--- counterclockwise half
+-- counterclockwise, stop 0 clockwise with an empty or an early-leaving
+-- counterclockwise half, and stops 1 and 2 clockwise alone
 function shape_code(shape: shape_t; d: direction_t): mask_code_t;
 begin
-  if d = CW then return 1; end;
+  if d = CW then
+    if shape = CW_FAR then return 6; else return 1; end;
+  end;
   switch shape
   case PAIR:      return 1;
   case PAIR_HOLD: return 3;
-  case CW_ALONE:  return 0;
-  else            return 4;
+  case CCW_EARLY: return 4;
+  else            return 0;
   end;
+end;
+
+-- Stops to which a flit brings a half on the other ring after its half on
+-- ring d has left, so that it holds no place on d behind an earlier half
+-- for them. An empty half is a placeholder and passes every stop.
+function exposed_at(m: flit_masks_t; d: direction_t; k: stop_t): boolean;
+begin
+  return m[other(d)][k] & (exists j: stop_t do m[d][j] end)
+         & forall j: stop_t do m[d][j] -> order(d, j) < order(d, k) end;
 end;
 
 function decode(code: mask_code_t): mask_t;
@@ -171,9 +183,9 @@ end;
 -- A pair frees its two places once both halves are in and every earlier pair
 -- is freed. A flit that names stop 0 on one ring only waits for the earlier
 -- pairs alone.
-function held(): 0..2*FLITS;
+function held(): half_count_t;
 var
-  count: 0..2*FLITS;
+  count: half_count_t;
   waiting: boolean;
   paired: flit_count_t;
 begin
@@ -181,14 +193,16 @@ begin
   waiting := false;
   for i: descriptor_t do
     if i >= retired & i < started then
-      if waiting then
-        count := count + received[CW][i] + received[CCW][i];
-      elsif names_both(i, PAIR_STOP) then
-        paired := received[CW][i];
-        if received[CCW][i] < paired then paired := received[CCW][i]; end;
-        if paired < sent[i] then
-          waiting := true;
-          count := count + received[CW][i] + received[CCW][i] - 2 * paired;
+      alias got: received[PAIR_STOP] do
+        if waiting then
+          count := count + got[CW][i] + got[CCW][i];
+        elsif names_both(i, PAIR_STOP) then
+          paired := got[CW][i];
+          if got[CCW][i] < paired then paired := got[CCW][i]; end;
+          if paired < sent[i] then
+            waiting := true;
+            count := count + got[CW][i] + got[CCW][i] - 2 * paired;
+          end;
         end;
       end;
     end;
@@ -196,12 +210,58 @@ begin
   return count;
 end;
 
--- The next half that the group's program expects on a ring
-function expected(d: direction_t): half_t;
+-- Program-order group
+
+-- A half is freed once it and every half before it in the program are in. A
+-- flit's clockwise half comes before its counterclockwise one.
+function held_in_order(): half_count_t;
+var
+  count: half_count_t;
+  freed: half_count_t;
+  waiting: boolean;
+  on_cw: boolean;
+  on_ccw: boolean;
+begin
+  count := 0;
+  waiting := false;
+  for i: descriptor_t do
+    if i >= retired & i < started then
+      alias got: received[ORDER_STOP] do
+        if waiting then
+          count := count + got[CW][i] + got[CCW][i];
+        else
+          on_cw := masks[i][CW][ORDER_STOP];
+          on_ccw := masks[i][CCW][ORDER_STOP];
+          if on_cw & on_ccw then
+            if got[CW][i] > got[CCW][i] then
+              freed := 2 * got[CCW][i] + 1;
+            else
+              freed := 2 * got[CW][i];
+            end;
+            waiting := freed < 2 * sent[i];
+          elsif on_cw then
+            freed := got[CW][i];
+            waiting := freed < sent[i];
+          elsif on_ccw then
+            freed := got[CCW][i];
+            waiting := freed < sent[i];
+          else
+            freed := 0;
+          end;
+          count := count + got[CW][i] + got[CCW][i] - freed;
+        end;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+-- The next half that a group at stop k expects on a ring
+function expected(k: stop_t; d: direction_t): half_t;
 begin
   for i: descriptor_t do
-    if i >= retired & i < started & masks[i][d][PAIR_STOP]
-       & received[d][i] < sent[i] then
+    if i >= retired & i < started & masks[i][d][k]
+       & received[k][d][i] < sent[i] then
       return i;
     end;
   end;
@@ -235,9 +295,12 @@ begin
         & (retired < started - 1 | flits_sent = FLITS)
         & !on_rings(retired) do
     undefine masks[retired];
+    undefine exposure[retired];
     undefine sent[retired];
-    for d: direction_t do
-      received[d][retired] := 0;
+    for k: stop_t do
+      for d: direction_t do
+        received[k][d][retired] := 0;
+      end;
     end;
     retired := retired + 1;
   end;
@@ -255,6 +318,7 @@ end;
 procedure start_stream();
 begin
   undefine masks;
+  undefine exposure;
   undefine sent;
   started := 0;
   retired := 0;
@@ -262,17 +326,18 @@ begin
   for d: direction_t do
     controller_output[d] := EMPTY;
     fence_back[d] := false;
+    deficit[d] := 0;
     for k: stop_t do
       clear_path(ring[d][k]);
       outstanding[d][k] := 0;
-    end;
-    for i: descriptor_t do
-      received[d][i] := 0;
+      named[d][k] := false;
+      fenced[d][k] := false;
+      for i: descriptor_t do
+        received[k][d][i] := 0;
+      end;
     end;
   end;
   for k: stop_t do
-    pair_open[k] := false;
-    pair_fenced[k] := false;
     eject_register[k].half := EMPTY;
     undefine eject_register[k].direction;
     prefer_ccw[k] := false;
@@ -285,21 +350,63 @@ begin
   return flits_sent = FLITS & retired = started;
 end;
 
+-- Stops at which some shape is exposed. The injector keeps its named and
+-- fenced stops at these alone, since no flit tests the others, which saves
+-- states and changes no move.
+procedure find_testable();
+var
+  m: flit_masks_t;
+begin
+  for d: direction_t do
+    for k: stop_t do
+      testable[d][k] := false;
+    end;
+  end;
+  for shape: shape_t do
+    for e: direction_t do
+      m[e] := decode(shape_code(shape, e));
+    end;
+    for d: direction_t do
+      for k: stop_t do
+        testable[d][k] := testable[d][k] | exposed_at(m, d, k);
+      end;
+    end;
+  end;
+end;
+
 startstate "empty rings"
 begin
+  find_testable();
   start_stream();
 end;
 
 -- Global buffer
 
+function same_shape(i: descriptor_t; shape: shape_t): boolean;
+var
+  m: flit_masks_t;
+begin
+  for d: direction_t do
+    m[d] := decode(shape_code(shape, d));
+  end;
+  return forall d: direction_t do forall k: stop_t do masks[i][d][k] = m[d][k] end end;
+end;
+
+-- A descriptor of the same shape as the one before it would only split a run
+-- of flits that behave as one, so the next one takes another shape.
 ruleset shape: shape_t do
   rule "global buffer starts a descriptor"
     started < DESCRIPTORS & flits_sent < FLITS
-    & (started = 0 | sent[started-1] > 0)
+    & (started = 0 | (sent[started-1] > 0 & !same_shape(started-1, shape)))
   ==>
   begin
     for d: direction_t do
       masks[started][d] := decode(shape_code(shape, d));
+    end;
+    for d: direction_t do
+      for k: stop_t do
+        exposure[started][d][k] := exposed_at(masks[started], d, k);
+      end;
     end;
     sent[started] := 0;
     started := started + 1;
@@ -307,11 +414,34 @@ ruleset shape: shape_t do
   end;
 end;
 
--- Fence wait
+-- Budgets
 
-function blocked(i: descriptor_t): boolean;
+-- The halves that may be ahead, less ring d's storage from the controller up
+-- to and including stop k's eject buffer (1 + 3 per stop passed + 2 + 2).
+-- That is 3 x k for a counterclockwise half awaited at stop k and 6 - 3 x k
+-- for a clockwise one, so 0 at both groups' stops.
+function budget(d: direction_t; k: stop_t): deficit_t;
 begin
-  return exists k: stop_t do ahead(i, k) & (pair_open[k] | pair_fenced[k]) end;
+  return AHEAD - 5 - 3 * order(d, k);
+end;
+
+function waits(i: descriptor_t): boolean;
+begin
+  return exists d: direction_t do exists k: stop_t do
+           exposure[i][d][k] & named[d][k]
+         end end;
+end;
+
+function late(i: descriptor_t; d: direction_t): boolean;
+begin
+  return exists k: stop_t do exposure[i][d][k] & fenced[d][k] end;
+end;
+
+function over(i: descriptor_t): boolean;
+begin
+  return exists d: direction_t do exists k: stop_t do
+           exposure[i][d][k] & fenced[d][k] & deficit[d] >= budget(d, k)
+         end end;
 end;
 
 -- Rings. Every store passes a flit on as soon as its next place can take it,
@@ -331,14 +461,19 @@ end;
 
 procedure ring_end_takes(d: direction_t; h: half_t);
 begin
-  assert "only a placeholder or a fence reaches the ring's end"
-    h = FENCE | is_empty(h, d);
-  if h != FENCE then
+  assert "only a placeholder, a pad or a fence reaches the ring's end"
+    h = FENCE | h = PAD | is_empty(h, d);
+  if h = PAD then
+    cover "a pad reaches the ring's end" true;
+  elsif h != FENCE then
     cover "a placeholder reaches the ring's end" true;
   elsif fence_back[other(d)] then
     cover "a fence reaches both ring ends" true;
-    for k: stop_t do
-      pair_fenced[k] := false;
+    for e: direction_t do
+      for k: stop_t do
+        fenced[e][k] := false;
+      end;
+      deficit[e] := 0;
     end;
     fence_out := false;
     fence_back[other(d)] := false;
@@ -351,15 +486,28 @@ procedure group_takes(k: stop_t);
 var
   h: half_t;
   d: direction_t;
+  count: half_count_t;
 begin
   h := eject_register[k].half;
   d := eject_register[k].direction;
-  assert "a stop receives only the flits that name it" named(h, d, k);
+  assert "a stop receives only the flits that name it" named_by(h, d, k);
   assert "a half is delivered once to each stop" outstanding[d][k] > 0;
   outstanding[d][k] := outstanding[d][k] - 1;
+  if k = PAIR_STOP | k = ORDER_STOP then
+    assert "halves of one ring reach a group in program order" expected(k, d) = h;
+    received[k][d][h] := received[k][d][h] + 1;
+  end;
+
+  -- A group whose places all hold halves that come after the one it waits
+  -- for can never take that half, so the deadlock is certain from here.
   if k = PAIR_STOP then
-    assert "halves reach the pairing group in program order" expected(d) = h;
-    received[d][h] := received[d][h] + 1;
+    count := held();
+    assert "the pairing group keeps a place for the partner" count < PAIR_BUFFER;
+    cover "the pairing group holds halves of later flits" count > 2;
+  elsif k = ORDER_STOP then
+    count := held_in_order();
+    assert "the program-order group keeps a place for its next half" count < ORDER_BUFFER;
+    cover "the program-order group holds halves of later flits" count > 2;
   end;
   eject_register[k].half := EMPTY;
   undefine eject_register[k].direction;
@@ -377,9 +525,20 @@ begin
       end;
     end;
   end;
+  if PADS then
+    for d: direction_t do
+      if late(i, d) then
+        cover "an exposed flit goes behind a fence within its budget" true;
+        deficit[d] := deficit[d] + 1;
+      end;
+    end;
+  end;
   if FENCES then
-    for k: stop_t do
-      pair_open[k] := pair_open[k] | names_both(i, k);
+    for d: direction_t do
+      for k: stop_t do
+        named[d][k] := named[d][k]
+                       | (masks[i][d][k] & testable[d][k] & (LONE_HALVES | names_both(i, k)));
+      end;
     end;
   end;
   sent[i] := sent[i] + 1;
@@ -389,13 +548,25 @@ end;
 procedure send_fence();
 begin
   cover "a flit waits for a fence" true;
-  for k: stop_t do
-    pair_fenced[k] := pair_open[k];
-    pair_open[k] := false;
+  for d: direction_t do
+    for k: stop_t do
+      fenced[d][k] := named[d][k];
+      named[d][k] := false;
+    end;
+    deficit[d] := 0;
+    controller_output[d] := FENCE;
   end;
   fence_out := true;
+end;
+
+procedure send_pad();
+begin
+  cover "an exposed flit waits for a pad" true;
   for d: direction_t do
-    controller_output[d] := FENCE;
+    if deficit[d] > 0 then
+      deficit[d] := deficit[d] - 1;
+    end;
+    controller_output[d] := PAD;
   end;
 end;
 
@@ -426,10 +597,10 @@ begin
           end;
           h := path.skid[0];
           if h != EMPTY
-             & (!named(h, direction, k) | path.eject[1] = EMPTY)
+             & (!named_by(h, direction, k) | path.eject[1] = EMPTY)
              & (!forwards(h, direction, k) | path.output = EMPTY) then
             pop(path.skid);
-            if named(h, direction, k) then
+            if named_by(h, direction, k) then
               push(path.eject, h);
             end;
             if forwards(h, direction, k) then
@@ -465,20 +636,26 @@ begin
       end;
     end;
   end;
-  if held() > 2 then
-    cover "the pairing group holds halves of later flits" true;
-  end;
   retire();
 end;
 
--- Injector
+-- Injector. A flit exposed to a ring at a stop that the ring's halves named
+-- since the last fence waits for a fence, one at a time. Until both ring ends
+-- have seen it, a flit exposed at a fenced stop goes while that ring's deficit
+-- is below the stop's budget, and otherwise after a pad.
+
+function outputs_free(): boolean;
+begin
+  return controller_output[CW] = EMPTY & controller_output[CCW] = EMPTY;
+end;
 
 rule "injector sends a flit"
   active()
   & (forall d: direction_t do
        controller_output[d] = EMPTY | (!PLACEHOLDERS & is_empty(started-1, d))
      end)
-  & !(FENCES & blocked(started-1))
+  & !(FENCES & waits(started-1))
+  & !(PADS & over(started-1))
 ==>
 begin
   send_flit(started-1);
@@ -486,12 +663,18 @@ begin
 end;
 
 rule "injector sends a fence"
-  FENCES & active() & !fence_out
-  & (exists k: stop_t do ahead(started-1, k) & pair_open[k] end)
-  & controller_output[CW] = EMPTY & controller_output[CCW] = EMPTY
+  FENCES & active() & !fence_out & waits(started-1) & outputs_free()
 ==>
 begin
   send_fence();
+  settle();
+end;
+
+rule "injector sends a pad"
+  PADS & active() & !waits(started-1) & over(started-1) & outputs_free()
+==>
+begin
+  send_pad();
   settle();
 end;
 
@@ -499,7 +682,9 @@ end;
 
 ruleset k: stop_t do
   rule "group takes a flit"
-    eject_register[k].half != EMPTY & (k != PAIR_STOP | held() < PAIR_BUFFER)
+    eject_register[k].half != EMPTY
+    & (k != PAIR_STOP | held() < PAIR_BUFFER)
+    & (k != ORDER_STOP | held_in_order() < ORDER_BUFFER)
   ==>
   begin
     group_takes(k);
@@ -508,8 +693,9 @@ ruleset k: stop_t do
 end;
 
 -- A new stream starts once the last one has drained. Every other move takes
--- the stream forward, so a state that cannot drain leads to a deadlock, which
--- the checker reports, and no liveness property is needed.
+-- the stream forward, and a pad can be sent again only while the fence is
+-- held up, behind which it queues, so a state that cannot drain leads to a
+-- deadlock, which the checker reports, and no liveness property is needed.
 rule "stream restarts"
   drained()
 ==>
