@@ -39,7 +39,7 @@ type
   descriptor_t: 0..DESCRIPTORS-1;
   flit_count_t: 0..FLITS;
   half_count_t: 0..2*FLITS;
-  deficit_t: 0..AHEAD;
+  deficit_t: 0..AHEAD+1;
   mask_code_t: 0..7;
   shape_t: enum { PAIR, PAIR_HOLD, CW_ALONE, CCW_EARLY, CW_FAR };
 
@@ -326,7 +326,7 @@ begin
   for d: direction_t do
     controller_output[d] := EMPTY;
     fence_back[d] := false;
-    deficit[d] := 0;
+    deficit[d] := 1;
     for k: stop_t do
       clear_path(ring[d][k]);
       outstanding[d][k] := 0;
@@ -440,7 +440,7 @@ end;
 function over(i: descriptor_t): boolean;
 begin
   return exists d: direction_t do exists k: stop_t do
-           exposure[i][d][k] & fenced[d][k] & deficit[d] >= budget(d, k)
+           exposure[i][d][k] & fenced[d][k] & deficit[d] > budget(d, k)
          end end;
 end;
 
@@ -473,7 +473,7 @@ begin
       for k: stop_t do
         fenced[e][k] := false;
       end;
-      deficit[e] := 0;
+      deficit[e] := 1;
     end;
     fence_out := false;
     fence_back[other(d)] := false;
@@ -553,7 +553,7 @@ begin
       fenced[d][k] := named[d][k];
       named[d][k] := false;
     end;
-    deficit[d] := 0;
+    deficit[d] := 1;
     controller_output[d] := FENCE;
   end;
   fence_out := true;
@@ -641,8 +641,9 @@ end;
 
 -- Injector. A flit exposed to a ring at a stop that the ring's halves named
 -- since the last fence waits for a fence, one at a time. Until both ring ends
--- have seen it, a flit exposed at a fenced stop goes while that ring's deficit
--- is below the stop's budget, and otherwise after a pad.
+-- have seen it, a flit exposed at a fenced stop goes while that ring's deficit,
+-- counted from 1 as in the RTL so that a pad lets one flit go where the budget
+-- is 0, is at most the stop's budget, and otherwise after a pad.
 
 function outputs_free(): boolean;
 begin
