@@ -36,11 +36,11 @@ tdr_tile_1g2_eco,excepted_endpoints,0
 tdr_tile_1g2_eco,exceptions,1
 tdr_tile_1g2_eco,hold_slack_ns,0.011605
 tdr_tile_1g2_eco,period_ns,0.833
-tdr_tile_1g2_eco,power_mw,15.1188
-tdr_tile_1g2_eco,setup_slack_ns,0.019161
+tdr_tile_1g2_eco,power_mw,15.1194
+tdr_tile_1g2_eco,setup_slack_ns,0.019152
 tdr_tile_1g2_eco,synth_cells,21713
 tdr_tile_1g2_eco,timed_endpoints,28103
-tdr_tile_1g2_eco,wire_length_um,136488
+tdr_tile_1g2_eco,wire_length_um,136494
 tdr_tile_eco,bench_operand_hop_cycles,2
 tdr_tile_eco,bench_return_hop_cycles,5
 tdr_tile_eco,cell_area_um2,3962.33
@@ -72,34 +72,34 @@ tdr_top,timed_endpoints,38832
 tdr_top,wire_length_um,205865
 tdr_top_1g2,bench_drain_flits_per_kcycle,1000
 tdr_top_1g2,bench_operand_flits_per_kcycle,2000
-tdr_top_1g2,cell_area_um2,3010.92
+tdr_top_1g2,cell_area_um2,2953.22
 tdr_top_1g2,core_area_um2,98762.8
 tdr_top_1g2,die_area_um2,98990.9
 tdr_top_1g2,excepted_endpoints,204
 tdr_top_1g2,exceptions,16
-tdr_top_1g2,hold_slack_ns,0.000281
+tdr_top_1g2,hold_slack_ns,0.000432
 tdr_top_1g2,max_delays_ns,0.833
 tdr_top_1g2,period_ns,0.833
-tdr_top_1g2,power_mw,193.426
-tdr_top_1g2,setup_slack_ns,0.010074
-tdr_top_1g2,synth_cells,9380
-tdr_top_1g2,timed_endpoints,38733
-tdr_top_1g2,wire_length_um,199384
+tdr_top_1g2,power_mw,193.687
+tdr_top_1g2,setup_slack_ns,0.009306
+tdr_top_1g2,synth_cells,9452
+tdr_top_1g2,timed_endpoints,38913
+tdr_top_1g2,wire_length_um,199971
 tdr_top_1g2_eco,bench_drain_flits_per_kcycle,1000
 tdr_top_1g2_eco,bench_operand_flits_per_kcycle,2000
-tdr_top_1g2_eco,cell_area_um2,3236.75
+tdr_top_1g2_eco,cell_area_um2,2957.86
 tdr_top_1g2_eco,core_area_um2,98762.8
 tdr_top_1g2_eco,die_area_um2,98990.9
 tdr_top_1g2_eco,excepted_endpoints,204
 tdr_top_1g2_eco,exceptions,16
-tdr_top_1g2_eco,hold_slack_ns,0.00043
+tdr_top_1g2_eco,hold_slack_ns,0.0003
 tdr_top_1g2_eco,max_delays_ns,0.833
 tdr_top_1g2_eco,period_ns,0.833
-tdr_top_1g2_eco,power_mw,191.534
-tdr_top_1g2_eco,setup_slack_ns,0.005844
-tdr_top_1g2_eco,synth_cells,9022
-tdr_top_1g2_eco,timed_endpoints,34300
-tdr_top_1g2_eco,wire_length_um,217823
+tdr_top_1g2_eco,power_mw,191.776
+tdr_top_1g2_eco,setup_slack_ns,0.00928
+tdr_top_1g2_eco,synth_cells,9452
+tdr_top_1g2_eco,timed_endpoints,38913
+tdr_top_1g2_eco,wire_length_um,200034
 tdr_top_eco,bench_drain_flits_per_kcycle,1000
 tdr_top_eco,bench_operand_flits_per_kcycle,2000
 tdr_top_eco,cell_area_um2,3091.09
