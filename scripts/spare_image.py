@@ -69,7 +69,7 @@ def main():
         with open(args.used) as record:
             for line in record:
                 fields = line.rstrip("\n").split("\t")
-                if len(fields) >= 3 and fields[0] in ("flop", "gate", "hold"):
+                if len(fields) >= 3 and fields[0] in ("flop", "gate", "hold", "slew"):
                     used.add(fields[2])
         if not used:
             raise SystemExit(f"spare image: no used spare in {args.used}")
