@@ -594,6 +594,15 @@ stops, and so the tiles, are unchanged. At the ports:
   whether both halves of a flit or the next half of its program. The 40 places
   are unchanged.
 
+Both grades were laid out again and signed off from fresh clones
+(``runs/release_1_4.rst``). The 1.0 GHz grade's hand-off is built as before,
+with the recovery and the ECO of ``ERROR`` bit 7 made again on the new base. The
+recovery now reads the global buffer's outputs against 30 ps more budget
+(``constraints/tdr_top.recovery.sdc``), and the ECO puts a spare buffer in
+front of its loads on a base net that it would otherwise leave over the slew
+limit (one such net, at ``spare_c6_bufx2_0``). The pins, the outline and the
+timing budgets are release 1.3's.
+
 1.2 GHz grade
 -------------
 
@@ -602,14 +611,14 @@ It drops into the same slot: outline, pins, bump list, power grid, tile places,
 scan chains and the behavior at every port in every cycle are those of the
 1.0 GHz grade of the same release without ``ERROR`` bit 7, which the grade does
 not have, so the sections above hold for it except where this section says
-otherwise. The signed-off grade is release 1.1, which behaves as the 1.0 GHz
-grade's release 1.0 and has the deadlock that release 1.3 mends; release 1.3's
-build of the grade signed off its closed levels but not its recovered top
-(``runs/release_1_3.rst``, Run 5). Its figures come from the release run of version 1.1, the
-clean-checkout ``make signoff GRADE=1g2 SIGNOFF_FLAGS=--release`` of commit
-``4245e9f`` (``runs/release_1g2.rst``, Release 1.1, second run), called the
-*grade run* below. All four whole sign-off runs of the grade passed there, and
-so did flat timing across both levels (Timing).
+otherwise. The signed-off grade is release 1.4, built from a fresh clone with
+``make signoff GRADE=1g2 SIGNOFF_FLAGS=--record`` (``runs/release_1_4.rst``),
+whose four whole sign-off runs passed, and so did flat timing across both
+levels. The README gives its figures. The figures in this section come from the
+release run of version 1.1, the clean-checkout ``make signoff GRADE=1g2
+SIGNOFF_FLAGS=--release`` of commit ``4245e9f`` (``runs/release_1g2.rst``,
+Release 1.1, second run), called the *grade run* below, unless they say
+otherwise. Release 1.1 has the deadlock that releases 1.3 and 1.4 mend.
 
 Views
 ~~~~~

@@ -100,6 +100,22 @@ release 1.3, flat ECO'd      routed, extracted     +10.5   0     +9.7   --      
 1g2 1.3 run 5, top recovered whole sign-off        -2.8    --    +0.0   --       --    --         release_1_3
 1g2 1.3 run 5, top, final    whole sign-off        +10.1   0     +0.3   --       0     3,011      release_1_3
 1g2 1.3 run 5, flat, final   routed, extracted     +1.5    0     +2.0   --       --    --         release_1_3
+1g2 1.3 copy, top recovered  whole sign-off        -5.1    -10   -0.1   --       0     --         release_1_4
+1g2 1.4, tile                whole sign-off        +24.1   0     +11.6  --       0     3,944      release_1_4
+1g2 1.4, top                 whole sign-off        +9.3    0     +0.4   --       0     2,953      release_1_4
+1g2 1.4, flat                routed, extracted     +5.2    0     +2.0   --       --    --         release_1_4
+1g2 1.4, tile recovered      whole sign-off        +19.2   0     +11.6  --       0     3,949      release_1_4
+1g2 1.4, top recovered       whole sign-off        +9.3    0     +0.3   --       0     2,958      release_1_4
+1g2 1.4, flat recovered      routed, extracted     +7.0    0     +1.7   --       --    --         release_1_4
+release 1.4, tile            whole sign-off        +17.0   0     +11.3  --       0     3,956      release_1_4
+release 1.4, top             whole sign-off        +15.5   0     +9.3   --       0     3,105      release_1_4
+release 1.4, flat            routed, extracted     +9.7    0     +9.2   --       --    --         release_1_4
+release 1.4, tile recovered  whole sign-off        +16.1   0     +11.3  --       0     3,962      release_1_4
+release 1.4, flat rec., 1st  routed, extracted     -0.5    -0.5  +9.1   --       --    --         release_1_4
+release 1.4, top recovered   whole sign-off        +16.2   0     +9.2   --       0     3,114      release_1_4
+release 1.4, flat recovered  routed, extracted     +12.0   0     +9.1   --       --    --         release_1_4
+release 1.4, ECO'd top       whole sign-off        +16.4   0     +9.2   --       0     3,114      release_1_4
+release 1.4, flat ECO'd      routed, extracted     +11.8   0     +9.1   --       --    --         release_1_4
 ============================ ===================== ======= ===== ====== ======== ===== ========== ================
 
 The top's first placement (ACC_DEPTH 12, tile views written from a placed tile,
@@ -130,5 +146,7 @@ group ports against 450 ps.
 
 Rows that start with ``1g2 1.3`` are the 1.2 GHz grade's two builds of release
 1.3, which did not close; their TNS is sign-off's total of the missing
-endpoints, or flat timing's. Rows that start with ``release 1.3`` are the
+endpoints, or flat timing's. Rows that start with ``1g2 1.4`` and ``release 1.4`` are the
+builds that sign release 1.4 of each grade, and ``1g2 1.3 copy`` is the
+recovery run on a copy of release 1.3's closed levels of the grade. Rows that start with ``release 1.3`` are the
 1.0 GHz grade's build that signs release 1.3 (runs 3 and 4 of its record).

@@ -8,41 +8,37 @@ buffer into a clockwise and a counterclockwise half, twelve hardened ring stops
 groups' FP32 partial sums into four accumulator banks, and a return ring sums
 the banks in stop order and drains each reduced flit back to the global buffer.
 
-![ECO'd top of release 1.3, 422.4 x 234.4 um: spare cells red, those that the ECO of ERROR bit 7 used green](doc/images/tdr_top_spares.png)
+![ECO'd top of release 1.4, 422.4 x 234.4 um: spare cells red, those that the ECO of ERROR bit 7 used green](doc/images/tdr_top_spares.png)
 
-**Version 1.3, 1.0 GHz grade, build inputs of commit `4c915a3`: every sign-off run passes, in the project's build folder.** Release 1.3
-mends a deadlock of the ring: a group that kept the groups' contract, pairing
-halves with the 40 places of rule 4, could be filled by one ring's halves while
-the awaited half was held on the other, since flits with an empty or
-early-leaving other half held no place on that ring. Every flit now holds a
-place on both rings (an empty half travels as a placeholder, and a flit whose
-half leaves its ring early waits for a fence where an earlier flit named a stop
-on both rings; interface, Descriptor format). The locked bench's pairing run
-checks it. Release 1.3 also times `scan_en` in shift mode, and CI judges the
-placed top in its early sign-off. The build that signs it is `make signoff
-FLOW_THREADS=8 SIGNOFF_FLAGS=--record` in the project's build folder, whose
-stages are kept while their inputs' content is unchanged, with the last steps
-run again after the leakage recovery's change (`runs/release_1_3.rst`): all five whole sign-off runs (`tdr_tile`, `tdr_top`, `tdr_tile_eco`,
-`tdr_top_eco`, `tdr_top_nonfinite`) ended in SIGNOFF PASS, and the project's
-own checks passed on the closed base, the recovered base and the ECO'd top,
-flat timing across both levels included.
-It was not a clean-checkout release run, and the release bars were not applied.
-The hand-off is the ECO'd top with the base's recovered tile (`make handoff
-HANDOFF_FROM=nonfinite`).
-
-**Version 1.3, 1.2 GHz grade: closed levels signed off, hand-off not.** In a
-new build folder, built from committed files through `1da4fcb` at 4 threads
-with `--record` (`runs/release_1_3.rst`, Run 5), the grade's tile, recovered
-tile and closed top ended in SIGNOFF PASS (top +10.1 ps of setup at SS and
-+0.3 ps of hold at FF), and flat timing, the clock report, the scan flush and
-the Vt mix passed on the closed levels. The top's recovery was not run again on
-that top, and on the build before it the recovered top missed setup by 2.8 ps,
-so the grade's hand-off (`HANDOFF_FROM=eco`) is not signed off at 1.3. The
-release bars were not applied. Release 1.1 below remains the last grade whose
-hand-off was signed off, and it has the deadlock.
+**Version 1.4, both grades, commit `81f760d`: every sign-off run passes.**
+Release 1.4 mends the rest of a deadlock of the ring. A group that kept the
+groups' contract with the 40 places of rule 4 could be filled by one ring's
+halves while the half it waited for was held on the other ring, since later
+flits whose other half left that ring early held no place behind it. Release
+1.3 covered this for a group that paired the halves of a flit. Release 1.4
+covers any group, whatever the order in which it uses its operands: the
+controller keeps the stops that each ring's halves have named since the last
+fence, and a flit whose half leaves its ring before such a stop waits for a
+fence, or goes within the stop's budget and after a pad (interface, Descriptor
+format). The locked bench's pairing run checks both forms of the group. Each
+grade was built from a fresh clone with the statement of work's `make signoff`
+and `SIGNOFF_FLAGS=--record`, with the last steps run again after the changes
+that the run record gives (`runs/release_1_4.rst`). Every whole sign-off run
+ended in SIGNOFF PASS (1.0 GHz grade: `tdr_tile`, `tdr_top`, `tdr_tile_eco`,
+`tdr_top_eco`, `tdr_top_nonfinite`; 1.2 GHz grade: `tdr_tile_1g2`,
+`tdr_top_1g2`, `tdr_tile_1g2_eco`, `tdr_top_1g2_eco`), and the project's own
+checks passed on every closed, recovered and ECO'd level, flat timing across
+both levels included. The release bars were not applied, since sign-off
+refuses `--release` together with `--record`. The hand-offs are `make handoff
+HANDOFF_FROM=nonfinite` (1.0 GHz grade, the ECO'd top with the recovered tile)
+and `make handoff GRADE=1g2 HANDOFF_FROM=eco`.
 
 **Earlier versions, each of which has the deadlock:**
 
+- **Version 1.3, 1.0 GHz grade, build inputs of `4c915a3`:** the mend for a
+  group that pairs halves; all five whole sign-off runs passed in the
+  project's build folder, not from a clean checkout (`runs/release_1_3.rst`).
+  The 1.2 GHz grade's closed levels passed there too, its recovered top did not.
 - **Version 1.2, 1.0 GHz grade, commit `0ead7cb`:** spare cells in both
   levels' base layers and `ERROR` bit 7 as a metal-only ECO on them; all five
   whole sign-off runs passed under the release bars from a clean checkout, and
@@ -60,80 +56,81 @@ An earlier version is rebuilt from its own commit: `git checkout COMMIT`, then
 `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release` (with `GRADE=1g2` and
 the default thread count for version 1.1) with an empty build folder.
 
-![recovered top of the 1.2 GHz grade's release run of version 1.1, 422.4 x 234.4 um](doc/images/tdr_top_1g2_small.png)
+![routed top of the 1.2 GHz grade's release 1.4 build, 422.4 x 234.4 um](doc/images/tdr_top_1g2_small.png)
 
-## Targets, 1.0 GHz grade, release 1.3
+## Targets, 1.0 GHz grade, release 1.4
 
-Every figure comes from the build that signs release 1.3's 1.0 GHz grade, on
-the build inputs of commit `4c915a3` in the project's build folder
-(`runs/release_1_3.rst`, runs 3 and 4): *tile*, *top*, *tile ECO*, *top ECO*
-and *ECO'd top* are its whole sign-off runs of `signoff/tdr_tile.toml`,
-`tdr_top.toml`, `tdr_tile_eco.toml`, `tdr_top_eco.toml` and
-`tdr_top_nonfinite.toml`; *checks* are the project's own scripts on the closed
-base, *ECO checks* on the recovered base and *ECO'd checks* on the ECO'd top.
-Release 1.2's figures are in `runs/release_1_2.rst`.
+Every figure comes from the build that signs release 1.4's 1.0 GHz grade, a
+fresh clone with `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`
+(`runs/release_1_4.rst`): *tile*, *top*, *tile ECO*, *top ECO* and *ECO'd top*
+are its whole sign-off runs of `signoff/tdr_tile.toml`, `tdr_top.toml`,
+`tdr_tile_eco.toml`, `tdr_top_eco.toml` and `tdr_top_nonfinite.toml`; *checks*
+are the project's own scripts on the closed base, *ECO checks* on the recovered
+base and *ECO'd checks* on the ECO'd top. Release 1.3's figures are in
+`runs/release_1_3.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C), 5% OCV, setup | 1.0 ns, 30 ps uncertainty | closed: tile +17.0 ps, top +21.6 ps, flat +10.0 ps; recovered: tile +16.1 ps, top +22.9 ps, flat +10.5 ps; ECO'd top +22.1 ps, flat +10.5 ps | tile, top, tile ECO, top ECO, ECO'd top; checks, ECO checks, ECO'd checks (flat timing) |
-| hold at FF, 10 ps uncertainty | met | closed: tile +11.3 ps, top +9.8 ps, flat +9.8 ps; recovered: tile +11.3 ps, top +9.7 ps, flat +9.7 ps; ECO'd top +9.7 ps, flat +9.7 ps | as above |
-| shift mode, 100 MHz | met, `scan_en` timed from its pin | closed top +478.0 ps of setup, +9.8 ps of hold; flat +473.0 ps; the register clock's 58 scan enables held at 1 (Open items) | top; checks (flat timing) |
+| core clock at SS (0.63 V, 100 C), 5% OCV, setup | 1.0 ns, 30 ps uncertainty | closed: tile +17.0 ps, top +15.5 ps, flat +9.7 ps; recovered: tile +16.1 ps, top +16.2 ps, flat +12.0 ps; ECO'd top +16.4 ps, flat +11.8 ps | tile, top, tile ECO, top ECO, ECO'd top; checks, ECO checks, ECO'd checks (flat timing) |
+| hold at FF, 10 ps uncertainty | met | closed: tile +11.3 ps, top +9.3 ps, flat +9.2 ps; recovered: tile +11.3 ps, top +9.2 ps, flat +9.1 ps; ECO'd top +9.2 ps, flat +9.1 ps | as above |
+| shift mode, 100 MHz | met, `scan_en` timed from its pin | closed top +442.6 ps of setup, +9.3 ps of hold; flat +443.9 ps; the register clock's 58 scan enables held at 1 (Open items) | top; checks (flat timing) |
 | register clock | 4.0 ns, asynchronous | met, crossings bounded by 1.0 ns, bit 7's spare flops included | top, top ECO, ECO'd top (slack, crossings) |
 | global-buffer, group, register ports | 650, 400, 2000 ps | sdc check passes | top, top ECO, ECO'd top (sdc) |
-| tile clock pins at the top | within 10 ps of each other | 5.7 ps at SS, 3.4 ps at TT, 7.2 ps at FF | checks (`top-clock-report`) |
-| controller's registers against the tiles' | within 30 ps | 3.0 ps early at SS, 5.3 ps at TT, 6.3 ps at FF; port registers within 20.9 ps of the mean | checks (`top-clock-report`) |
+| tile clock pins at the top | within 10 ps of each other | 2.0 to 3.4 ps at SS, 1.8 to 2.2 ps at TT, 2.1 to 2.7 ps at FF (closed, recovered, ECO'd) | checks, ECO checks, ECO'd checks (clock report) |
+| controller's registers against the tiles' | within 30 ps | 2.2 to 3.5 ps early at SS, 4.3 to 5.4 ps at TT, 5.3 to 6.1 ps at FF; port registers within 22.4 ps of the mean | as above |
 | operand hop; return hop | at most 3; at most 7 cycles | 2; 5 | tile (bench `forward`) |
 | sustained operand injection; drain burst | at least 1900; 950 flits per 1000 cycles | 2000; 1000 | top, ECO'd top (bench `workload`, `drain`) |
-| pairing group of 40 flits | no deadlock (groups' contract, rule 4) | bench `pairing` (`check_pairing_order`, two forms) passes; `make pairing-opening` (three forms) passes and its broken twin fails | top, ECO'd top (bench); CI |
-| `ERROR` bit 7 | set by an infinity or NaN in any lane of a return flit, sticky, write-one-to-clear | bench `nonfinite` and `nonfinite_regs` pass with the ten other runs on the patched RTL and its netlists; equivalence with the patched synthesis | ECO'd top (bench, gatesim, equiv) |
-| metal-only ECO | no cell added, moved, removed or resized | 0, 0, 0, 0; base layers, pins, outline and ports frozen; 51 spares used (3 flip-flops, 46 gates, 2 hold buffers), at most 50.6 um from their inputs; 126 nets routed again (sign-off counts 134) | ECO'd top (frozen, goals) |
+| pairing and program-order groups of 40 flits | no deadlock (groups' contract, rule 4) | bench `pairing` (`check_pairing_order`, two forms, and `check_program_order`) passes; `make pairing-opening` (three forms) passes and its broken twin fails | top, ECO'd top (bench, gatesim); CI |
+| rate at a stop move | the interface's table | at most 23 flit slots lost (`make stop-moves`) | own script |
+| `ERROR` bit 7 | set by an infinity or NaN in any lane of a return flit, sticky, write-one-to-clear | bench `nonfinite` and `nonfinite_regs` pass with the other runs on the patched RTL and its netlists; equivalence with the patched synthesis | ECO'd top (bench, gatesim, equiv) |
+| metal-only ECO | no cell added, moved, removed or resized | 0, 0, 0, 0; base layers, pins, outline and ports frozen; 49 spares used (3 flip-flops, 43 gates, 2 hold buffers, 1 slew buffer), at most 36.2 um from their inputs; 126 nets routed again | ECO'd top (frozen, goals) |
 | Vt mix, tile | SLVT at most 35%, RVT at least 30% | closed 5.6% SLVT, 77.6% RVT; recovered 2.0% SLVT, 89.1% RVT | checks; ECO checks |
-| Vt mix, top's own cells | SLVT at most 35%, RVT at least 30% | closed 3.7% SLVT, 90.9% RVT; recovered 1.8% SLVT, 95.3% RVT | checks; ECO checks; ECO'd checks |
-| standard-cell leakage at TT | recorded before and after recovery | closed: tile 0.0221 mW, top 0.0140 mW, all levels 0.2794 mW; recovered: tile 0.0110 mW, top 0.0091 mW, all levels 0.1405 mW (sign-off's power check: tile 0.0256 to 0.0121 mW, top 0.0187 to 0.0111 mW, goals 0.0125 and 0.022) | checks; ECO checks; all five (power) |
+| Vt mix, top's own cells | SLVT at most 35%, RVT at least 30% | closed 4.1% SLVT, 92.1% RVT; recovered 1.8% SLVT, 96.2% RVT | checks; ECO checks; ECO'd checks |
+| standard-cell leakage at TT | recorded before and after recovery | closed: tile 0.0221 mW, top 0.0146 mW, all levels 0.2800 mW; recovered: tile 0.0110 mW, top 0.0089 mW, all levels 0.1403 mW (sign-off's power check: tile 0.0256 to 0.0121 mW, top 0.0194 to 0.0107 mW, goals 0.0125 and 0.022) | checks; ECO checks; all five (power) |
 | tile utilization | 60% | 60.5% at the floorplan, 67.8% routed | checks; tile |
 | channels | at most 12 um | 4.7 to 5.1 um in the rows, 11.9 um between them, 11.8 um at the east end | checks |
 | static IR drop, tile; top | 1%; 2% of the 3% per rail | 0.34%; 1.18% with the tiles' power | tile, top |
 | DRC, LVS | no marker beyond a stock block's; clean | clean at both levels, closed, recovered and ECO'd (DRC in the deck's sampled windows) | all five |
-| coverage, mutants | sign-off's bars | 100% of lines and branches at both levels; tile 30 of 30, top 29 of 30 (the known adder survivor); ECO'd top 29 of 30 on the patched RTL, the same survivor (none of the 30 drawn fell in the bit-7 logic) | tile, top, ECO'd top |
-| tile size; top's own size | about 25,000 (limit 50,000); about 16,000 (limit 32,000) cells | 21,130 synthesized, 26,003 placed; 9,372 synthesized, 21,702 placed | tile; top |
+| coverage, mutants | sign-off's bars | 100% of lines and branches at both levels; tile 30 of 30, top 27 of 30 (two in the injector, Open items, and the known adder survivor) | tile, top |
+| tile size; top's own size | about 25,000 (limit 50,000); about 16,000 (limit 32,000) cells | 21,130 synthesized, 26,003 placed; 9,561 synthesized, 21,332 placed | tile; top |
 | block and tile outline | as released | 422.39 x 234.36 um, 98,991 um2; 59.238 x 105.30 um | top, tile (goals); checks |
 
 The spares (240 cells in the tile, 519 at the top) are those of release 1.2
-(`runs/spares.rst`). The ECO of bit 7 took 3 spare flip-flops, 46 spare gates and 2 spare buffers of the top, no farther than 50.6 um from their inputs (`runs/release_1_3.rst`). The recovery raised 3,117 cells of the tile and 890 of
-the top to a higher threshold and resized 191 and 162, as in the joint threshold allocation and sizing of "Design
+(`runs/spares.rst`). The ECO of bit 7 took 3 spare flip-flops, 43 spare gates, 2 spare buffers for hold and 1 for slew of the top, no farther than 36.2 um from their inputs (`runs/release_1_4.rst`). The recovery raised 3,117 cells of the tile and 812 of
+the top to a higher threshold and resized 191 and 190, as in the joint threshold allocation and sizing of "Design
 Optimizations of a High Performance Microprocessor Using Combinations of
 Dual-VT Allocation and Transistor Sizing", sections II and III.
 
-## Targets, 1.2 GHz grade, release 1.1
+## Targets, 1.2 GHz grade, release 1.4
 
-These are release 1.1's figures, which has the deadlock; release 1.3's closed
-levels are in `runs/release_1_3.rst`, Run 5. Every figure comes from the
-release run, the clean-checkout `make signoff
-GRADE=1g2 SIGNOFF_FLAGS=--release` of `4245e9f` (`runs/release_1g2.rst`,
-Release 1.1, second run): *tile*, *top*,
-*tile ECO* and *top ECO* are its whole sign-off runs of
-`signoff/tdr_tile_1g2.toml`, `tdr_top_1g2.toml`, `tdr_tile_1g2_eco.toml` and
-`tdr_top_1g2_eco.toml`; *checks* and *ECO checks* are the project's own scripts
-on the closed and on the recovered levels of that run.
+Every figure comes from the build that signs release 1.4's 1.2 GHz grade, a
+fresh clone with `make signoff GRADE=1g2 FLOW_THREADS=4 SIGNOFF_FLAGS=--record`
+(`runs/release_1_4.rst`): *tile*, *top*, *tile ECO* and *top ECO* are its whole
+sign-off runs of `signoff/tdr_tile_1g2.toml`, `tdr_top_1g2.toml`,
+`tdr_tile_1g2_eco.toml` and `tdr_top_1g2_eco.toml`; *checks* and *ECO checks*
+are the project's own scripts on the closed and on the recovered levels.
+Release 1.1's figures are in `runs/release_1g2.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C), 5% OCV, setup | 833 ps, 30 ps uncertainty | closed: tile +20.5 ps, top +6.4 ps, flat +2.4 ps; recovered: tile +19.3 ps, top +5.8 ps, flat +2.7 ps | tile, top, tile ECO, top ECO; checks and ECO checks (flat timing) |
-| hold at FF, 10 ps uncertainty | met | closed: tile +11.4 ps, top +0.3 ps (+3.4 ps at SS), flat +7.5 ps at FF and +5.2 ps at SS; recovered: tile +11.5 ps, top +0.4 ps (+5.5 ps at SS), flat +8.8 ps at FF and +7.3 ps at SS | as above |
+| core clock at SS (0.63 V, 100 C), 5% OCV, setup | 833 ps, 30 ps uncertainty | closed: tile +24.1 ps, top +9.3 ps, flat +5.2 ps; recovered: tile +19.2 ps, top +9.3 ps, flat +7.0 ps | tile, top, tile ECO, top ECO; checks and ECO checks (flat timing) |
+| hold at FF, 10 ps uncertainty | met | closed: tile +11.6 ps, top +0.4 ps (+10.6 ps at SS), flat +2.0 ps at FF and +13.3 ps at SS; recovered: tile +11.6 ps, top +0.3 ps (+17.3 ps at SS), flat +1.7 ps at FF and +21.0 ps at SS | as above |
+| shift mode | met, `scan_en` timed from its pin | closed top +282.8 ps of setup; flat +278.6 ps | top; checks (flat timing) |
 | register clock | 4.0 ns, asynchronous | met, crossings bounded by 833 ps | top, top ECO (slack, crossings) |
 | global-buffer, group, register ports | 542, 334, 2000 ps | sdc check passes | top, top ECO (sdc) |
-| tile group ports; ring, return and status | 384 ps; derived from the links | 384 ps (the tile's recovery reads 393 ps in and 421 ps out, as the routed top leaves them); 480 ps from the 116 ps longest link | tile (sdc) |
-| tile clock pins at the top | within 10 ps of each other | 2.5 ps at SS, 2.9 ps at TT, 3.5 ps at FF | checks (`top-clock-report`) |
-| controller's registers against the tiles' | within 30 ps | 7.7 ps early at SS, 9.2 ps at TT, 8.4 ps at FF | checks (`top-clock-report`) |
+| tile group ports; ring, return and status | 384 ps; derived from the links | 384 ps (the tile's recovery reads 414 to 470 ps in and 421 ps out, as the routed top leaves them); 480 ps from the 116 ps longest link | tile (sdc) |
+| tile clock pins at the top | within 10 ps of each other | 1.8 to 2.2 ps at SS, 1.1 to 1.5 ps at TT, 0.4 to 0.7 ps at FF (closed and recovered) | checks, ECO checks (clock report) |
+| controller's registers against the tiles' | within 30 ps | 7.1 ps early at SS, 5.1 to 5.5 ps at TT, 3.8 to 4.1 ps at FF; port registers within 8.2 ps of the mean | as above |
 | operand hop; return hop | at most 3; at most 7 cycles | 2; 5 | tile (bench) |
 | sustained operand injection; drain burst | at least 1900; 950 flits per 1000 cycles | 2000; 1000 | top (bench) |
-| Vt mix, tile | SLVT at most 35%, RVT at least 30% | closed 6.5% SLVT, 82.0% RVT; recovered 2.5% SLVT, 90.2% RVT | checks; ECO checks |
-| Vt mix, top's own cells | SLVT at most 35%, RVT at least 30% | closed 7.1% SLVT, 84.6% RVT; recovered 2.6% SLVT, 94.2% RVT | checks; ECO checks |
-| standard-cell leakage at TT | recorded before and after recovery | closed: tile 0.0257 mW, top 0.0249 mW, all levels 0.3338 mW; recovered: tile 0.0124 mW, top 0.0117 mW, all levels 0.1605 mW (sign-off's power check: tile 0.0311 to 0.0143 mW, top 0.0310 to 0.0122 mW, goals 0.016) | checks; ECO checks; tile, top, tile ECO, top ECO (power) |
-| static IR drop, tile; top | 1%; 2% of the 3% per rail | 0.36%; 1.41% with the tiles' power (recovered 0.36%; 1.41%) | tile, top, tile ECO, top ECO |
+| pairing and program-order groups of 40 flits | no deadlock (groups' contract, rule 4) | bench `pairing` (`check_pairing_order` and `check_program_order`) passes | top, top ECO (bench, gatesim) |
+| Vt mix, tile | SLVT at most 35%, RVT at least 30% | closed 6.2% SLVT, 76.9% RVT; recovered 2.3% SLVT, 87.8% RVT | checks; ECO checks |
+| Vt mix, top's own cells | SLVT at most 35%, RVT at least 30% | closed 22.1% SLVT, 70.7% RVT; recovered 2.6% SLVT, 92.2% RVT | checks; ECO checks |
+| standard-cell leakage at TT | recorded before and after recovery | closed: tile 0.0251 mW, top 0.0485 mW, all levels 0.3500 mW; recovered: tile 0.0123 mW, top 0.0103 mW, all levels 0.1583 mW (sign-off's power check: tile 0.0314 to 0.0142 mW, top 0.0546 to 0.0121 mW) | checks; ECO checks; tile, top, tile ECO, top ECO (power) |
+| static IR drop, tile; top | 1%; 2% of the 3% per rail | 0.37%; 1.41% with the tiles' power (recovered the same) | tile, top, tile ECO, top ECO |
 | DRC, LVS | no marker beyond a stock block's; clean | clean at both levels, closed and recovered (DRC in the deck's sampled windows) | all four |
-| coverage, mutants | sign-off's bars | 100% of lines and branches at both levels; as for 1.0 (one top survivor, proved invisible) | tile, top |
-| tile size; top's own size | about 25,000 (limit 50,000); about 16,000 (limit 32,000) cells | 21,662 synthesized, 25,989 placed; 9,022 synthesized, 22,713 placed | tile; top |
+| coverage, mutants | sign-off's bars | 100% of lines and branches at both levels; top survivors as for the 1.0 GHz grade | tile, top |
+| tile size; top's own size | about 25,000 (limit 50,000); about 16,000 (limit 32,000) cells | 21,713 synthesized, 26,058 placed; 9,452 synthesized, 19,790 placed | tile; top |
 | block and tile outline | as released | 422.39 x 234.36 um, 98,991 um2; 59.238 x 105.30 um | top, tile (goals); checks |
 
 The grade's own changes are the drain buffer's port registers behind clock
@@ -151,7 +148,8 @@ top's recovery reads `constraints/tdr_top_1g2.recovery.sdc`, which allows for
 the extraction difference on the wires to the tiles' pins. Sign-off and flat
 timing read the functional constraints unchanged. The tile needed no change
 beyond its constraints; its recovery reads the group ports against what the
-routed top leaves them (`constraints/tdr_tile_1g2.recovery.sdc`).
+routed top leaves them (`constraints/tdr_tile_1g2.recovery.sdc`), measured on
+release 1.3's closed levels.
 
 ## Using it
 
@@ -241,50 +239,54 @@ branch covered and reached GDS and SIGNOFF PASS; a later change needs a reason
 from a report, a review or a failing test. Release 1.3 changed it for the
 pairing run's deadlock: the injector (placeholders, fences), the operand sinks
 (which report a fence) and the stops' operand paths (which pass a placeholder
-on). With it the tile catches 30 of 30 and 20 of 20 of sign-off's mutants and
-the top 29 of 30 and 20 of 20, every line and branch covered; the tile has
-21,130 synthesized cells and the top's own 9,372 (9,190 before). The outline is
+on). Release 1.4 changed the injector alone, for a group that uses its
+operands in program order (named stops per ring, budgets and pads). The tile
+catches 30 of 30 and 20 of 20 of sign-off's mutants and the top 27 of 30 and
+20 of 20 (Open items), every line and branch covered; the tile has 21,130
+synthesized cells and the top's own 9,561 (9,372 in release 1.3). The outline is
 a tile of 59.238 x 105.30 um and a die of 422.39 x 234.36 um (98,991 um2).
 
 ## Open items
 
-`tb/pending` is empty: the 1.0 GHz grade's closed, recovered and ECO'd levels
-pass every sign-off check and every project check in release 1.3's build.
+`tb/pending` and `signoff/pending` are empty: every level of both grades passes
+every sign-off check and every project check in release 1.4's builds.
 
 These remain open or unchecked:
 
-- The 1.2 GHz grade's recovered top is not signed off at release 1.3 (see
-  above). The grade's top takes its controller fence away before the clock tree
+- The 1.2 GHz grade's top takes its controller fence away before the clock tree
   and holds port buffers through the repair after it; the 1.0 GHz grade keeps
   the fence, so its tree's leaves stand at the column's edges, although its
   tree met its limits. The grade's routed ECO ends with a threshold step whose
   9 ps aim for the global buffer's inputs follows from sign-off's timer placing
   the mean clock arrival 9.1 ps later than the layout tool's; that difference
   was measured on one build and not explained.
-- In the 1.2 GHz grade's shift mode the register port's fields take crossing
-  scheme `other`, taken on its reason and not verified, because the search
-  finds the write data's crossings there with no qualifier.
-- The 1.0 GHz grade's release 1.3 and the 1.2 GHz grade's Run 5 were not
-  clean-checkout release runs.
+- In the 1.2 GHz grade's shift mode, sign-off's crossing search found write-data
+  bits of the register port with no qualifier in release 1.3's builds, a
+  different set in each, and none in release 1.4's, whose configurations
+  therefore have no entry for them in shift. A later build may need it again.
+- Release 1.4's builds ran `make signoff` with `--record` from fresh clones, not
+  under the release bars, which sign-off refuses together with `--record`.
 - In shift mode the scan enables of the register clock's 58 scan flip-flops
   (the register side of the port and its spare flip-flops) are held at 1 and not
   timed. Into them the scan enable would be a crossing from the core clock,
   which the specification bounds by 1 ns, and its 5 ns budget can't meet that.
   Every other scan enable and clock-gate test enable is timed from the pin.
-- The mend's bound of 38 flits is derived in the plan (Group buffer depth) and
-  tested by the pairing run's forms. The Murphi model `pairing.m` checks the
-  placeholders and fences at three stops, and its switches for each give a
-  deadlock, but one place fewer than its derived bound does not deadlock there,
-  so the full-size bound is not proved.
-- A group that frees halves strictly in program order, holding later halves
-  behind an earlier single half from the other ring, is not covered by the
-  mend: the injector fences only behind flits that named a stop on both rings.
-  Rule 4 of the groups' contract speaks only of groups that pair the halves of
-  one flit. This was found by reasoning over the model and was not simulated.
-- A fence costs a round trip of the rings (at least 24 cycles) for a flit whose
-  halves end on different sides of a stop that an earlier flit named on both
-  rings. No bench run measures the rate of such a workload; the workload and
-  drain runs keep 2000 and 1000 flits per 1000 cycles.
+- The mend's bound of 38 flits and its budgets are derived in the plan (Group
+  buffer depth) and tested by the pairing run's checks. The Murphi model
+  `pairing.m` checks the placeholders, fences, pads and named stops at three
+  stops with streams of two descriptors, and its four switches each fill a
+  group, but both of its groups sit where the budget is 0, the places and
+  budgets it derives are not tight there, and it never has a flit wait while a
+  fence is out. So neither the full-size bound nor a nonzero budget is proved.
+- `make stop-moves` measures the cost of a stop moving between the rings on one
+  workload (rounds of 16 flits, every group ready), on the mended injector and
+  on release 1.3's. It is not a CI step, and no run measures a slow group's
+  effect on the fence's round trip.
+- The pad condition's mutant of the injector survives sign-off's top bench,
+  which keeps the full rate with it; `make stop-moves` catches it (27 flit
+  slots lost at a move against the bound of 23). The mutant that sets the
+  counterclockwise fence flag in reset survives too, since the flag is
+  rewritten before the fence can be out.
 - The tile's bench never offers a flit with mask 0, so the stop's placeholder
   forwarding is exercised only at the top, by the pairing runs.
 - The leakage recovery's allowance after routing was raised from 2.5 to 6.5 ps
@@ -292,20 +294,27 @@ These remain open or unchecked:
   5.1 ps to rerouting with no move on their paths; sign-off and flat timing
   judge the result as before. The recovered tile's leakage goal (the project's
   own) moved from 0.012 to 0.0125 mW.
+- The spare ECO's slew step (a spare buffer for a base net that the patch
+  loads past 300 ps in the layout tool's reading, against sign-off's 320 ps)
+  has buffered one net, which the layout tool read at 567 ps and sign-off at
+  527 ps. The 1.0 GHz grade's top recovery reads the global buffer's outputs
+  against 30 ps more budget since release 1.4, which keeps the drain outputs'
+  slack that flat timing needs.
 - `eco/spare_eco.tcl` and `scripts/eco_cones.py` match nets by random
   simulation with the scan enable held at 0; equivalence of the ECO'd top with
   the patched synthesis rests on sign-off's own check.
 - The tile's spares are not used by any ECO yet, so only the top's have been
   shown to carry a change.
 - Sign-off's 30 mutants of the ECO'd top's patched RTL drew none from the
-  logic of bit 7, in release 1.3's build as in release 1.2's; that logic is
-  tested by the patched bench's own runs.
+  logic of bit 7 in release 1.2's and 1.3's builds, and release 1.4's draw
+  (27 of 30 caught, the top's three survivors) was not searched for it; that
+  logic is tested by the patched bench's own runs.
 - One mutant survives at the top: `underflow_carried` held at 0 in one inject
   adder. It can't be seen at the ports, since a rounding carry into the
-  exponent never underflows. Sign-off counts it as a survivor (29 of 30, above
-  the bar of 26). `make mutant-proof`, outside CI, proves the adder equal to its
-  mutated copy by k-induction at depth 6 (`runs/mutant_proof.rst`); it passed
-  again in release 1.3's build.
+  exponent never underflows. Sign-off counts it as a survivor (27 of 30 with
+  the two in the injector, above the bar of 26). `make mutant-proof`, outside
+  CI, proves the adder equal to its mutated copy by k-induction at depth 6
+  (`runs/mutant_proof.rst`); it passed again in release 1.4's builds.
 - The 1.0 GHz grade's enable fan-out of `gb_drain_ready` has a window of about
   20 ps at SS between its 650 ps setup budget and its 0 ps hold budget
   (`runs/outline_closure.rst`). The 1.2 GHz grade loads those registers through
@@ -319,9 +328,8 @@ These remain open or unchecked:
   sign-off's timer (see `runs/flat_timing.rst`).
 - GDS files carry the time they were streamed, so a rebuilt level needs its
   sign-off run again before the top's levels check accepts it.
-- The 1.0 GHz grade's figures in `runs/signoff.csv` were recorded by release
-  1.3's build (`signoff run --record`); the 1.2 GHz grade's tile, recovered tile
-  and closed top by Run 5, and its recovered top's rows are those of release 1.1.
+- The figures in `runs/signoff.csv` were recorded by release 1.4's builds
+  (`signoff run --record`).
 
 ## Layout of the repository
 
