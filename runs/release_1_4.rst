@@ -105,7 +105,7 @@ Builds
 ------
 
 Each grade was built from a fresh clone of the repository, beside the project,
-with a build folder of its own. The checkouts had no ``../shared``, so
+with a build folder of its own. The checkouts had no locked files beside them, so
 sign-off's ``lock`` check read N/A there; ``signoff lock`` in the project passes.
 
 - 1.0 GHz grade: ``make signoff FLOW_THREADS=8`` on ``4e98fdb``, first with
@@ -167,5 +167,5 @@ sign-off.
 
 What was not run: the release bars, since sign-off refuses ``--release``
 together with ``--record``; sign-off's ``lock`` check inside the clones (no
-``../shared`` beside them), which ``signoff lock`` covers in the project; and
+locked files beside them), which ``signoff lock`` covers in the project; and
 ``make stop-moves`` on the netlists, which runs on the RTL only.
