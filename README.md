@@ -10,7 +10,7 @@ the banks in stop order and drains each reduced flit back to the global buffer.
 
 ![ECO'd top of release 1.4, 422.4 x 234.4 um: spare cells red, those that the ECO of ERROR bit 7 used green](doc/images/tdr_top_spares.png)
 
-**Version 1.4, both grades, commit `81f760d`: every sign-off run passes.**
+**Version 1.4, both grades, build inputs of commit `81f760d`: every sign-off run passes.**
 Release 1.4 mends the rest of a deadlock of the ring. A group that kept the
 groups' contract with the 40 places of rule 4 could be filled by one ring's
 halves while the half it waited for was held on the other ring, since later
@@ -28,8 +28,12 @@ ended in SIGNOFF PASS (1.0 GHz grade: `tdr_tile`, `tdr_top`, `tdr_tile_eco`,
 `tdr_top_eco`, `tdr_top_nonfinite`; 1.2 GHz grade: `tdr_tile_1g2`,
 `tdr_top_1g2`, `tdr_tile_1g2_eco`, `tdr_top_1g2_eco`), and the project's own
 checks passed on every closed, recovered and ECO'd level, flat timing across
-both levels included. The release bars were not applied, since sign-off
-refuses `--release` together with `--record`. The hand-offs are `make handoff
+both levels included. Later commits change only documents, records and the
+spare picture's script. The release bars were not applied, since sign-off
+refuses `--release` together with `--record`. What stays open is listed under
+Open items, among it the cost of a stop move, which is above the 22 cycles at
+half rate that the interface gave before release 1.4, as it was for release
+1.3's injector. The hand-offs are `make handoff
 HANDOFF_FROM=nonfinite` (1.0 GHz grade, the ECO'd top with the recovered tile)
 and `make handoff GRADE=1g2 HANDOFF_FROM=eco`.
 
@@ -61,8 +65,9 @@ the default thread count for version 1.1) with an empty build folder.
 ## Targets, 1.0 GHz grade, release 1.4
 
 Every figure comes from the build that signs release 1.4's 1.0 GHz grade, a
-fresh clone with `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`
-(`runs/release_1_4.rst`): *tile*, *top*, *tile ECO*, *top ECO* and *ECO'd top*
+fresh clone with `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`, its
+levels built on `4e98fdb` and its recovery, ECO and their sign-offs and checks
+run again on `81f760d` (`runs/release_1_4.rst`): *tile*, *top*, *tile ECO*, *top ECO* and *ECO'd top*
 are its whole sign-off runs of `signoff/tdr_tile.toml`, `tdr_top.toml`,
 `tdr_tile_eco.toml`, `tdr_top_eco.toml` and `tdr_top_nonfinite.toml`; *checks*
 are the project's own scripts on the closed base, *ECO checks* on the recovered
@@ -105,7 +110,7 @@ Dual-VT Allocation and Transistor Sizing", sections II and III.
 
 Every figure comes from the build that signs release 1.4's 1.2 GHz grade, a
 fresh clone with `make signoff GRADE=1g2 FLOW_THREADS=4 SIGNOFF_FLAGS=--record`
-(`runs/release_1_4.rst`): *tile*, *top*, *tile ECO* and *top ECO* are its whole
+on `4e98fdb`, the tops' sign-offs run again on `dcf88a5` (`runs/release_1_4.rst`): *tile*, *top*, *tile ECO* and *top ECO* are its whole
 sign-off runs of `signoff/tdr_tile_1g2.toml`, `tdr_top_1g2.toml`,
 `tdr_tile_1g2_eco.toml` and `tdr_top_1g2_eco.toml`; *checks* and *ECO checks*
 are the project's own scripts on the closed and on the recovered levels.
@@ -253,6 +258,12 @@ every sign-off check and every project check in release 1.4's builds.
 
 These remain open or unchecked:
 
+- A stop that moves between the rings costs up to 23 flit slots (46 cycles
+  at half rate) in release 1.4 and 22 in release 1.3, measured by `make
+  stop-moves`. The interface had given 22 cycles at half rate, which neither
+  injector keeps; it now gives the measured table. The mend adds up to 6 flit
+  slots at the middle stops and 5 where stop 5 or 6 moves away from its nearer
+  ring.
 - The 1.2 GHz grade's top takes its controller fence away before the clock tree
   and holds port buffers through the repair after it; the 1.0 GHz grade keeps
   the fence, so its tree's leaves stand at the column's edges, although its
