@@ -89,26 +89,37 @@ pairing-opening-broken:
 pairing-opening-broken-run:
 	$(call tb_run,top,tdr_top_tb,pairing)
 
-# Flit slots lost as a stop moves between the rings, on the working tree's injector and on
-# MOVES_PREVIOUS's, which is release 1.3's. The working tree's may lose at most MOVES_BOUND.
+# Flit slots lost as a stop moves between the rings. stop-moves runs the working tree's
+# injector, which must keep the full rate and each move within the interface's bound.
+# stop-moves-broken runs release 1.4's injector (tests/benches/injector_release_1_4.patch),
+# which loses up to 23 flit slots at a move, and must fail the bound. stop-moves-compare sets
+# the working tree's figures beside those of MOVES_PREVIOUS's injector (release 1.3's), read
+# from the repository's history.
 MOVES_BUILD ?= build/moves
 MOVES_PREVIOUS ?= 6d7d997
-MOVES_BOUND ?= 23
+MOVES_BROKEN_PATCH ?= tests/benches/injector_release_1_4.patch
 
+# $(call moves_copy,FOLDER,PATCH,COMMIT): the bench with the moves run, and the injector
+# patched or taken from a commit
 define moves_copy
 	rm -rf $(1)
 	mkdir -p $(1)/src
 	cp -r rtl tb $(1)/src/
 	patch -p1 --no-backup-if-mismatch -s -d $(1)/src < tests/benches/stop_moves.patch
-	$(if $(2),git show $(2):rtl/tdr_injector.sv > $(1)/src/rtl/tdr_injector.sv)
+	$(if $(2),patch -p1 --no-backup-if-mismatch -s -d $(1)/src < $(2))
+	$(if $(3),git show $(3):rtl/tdr_injector.sv > $(1)/src/rtl/tdr_injector.sv)
 	printf '%s\n' $(1)/src/rtl/tdr_pkg.sv \
 	  $$(ls $(1)/src/rtl/*.sv | grep -vx '$(1)/src/rtl/tdr_pkg.sv' | sort) \
 	  $(TB_CELLS) $(addprefix $(1)/src/,$(TOP_TB_FILES)) > $(1)/top.f
 endef
 
-.PHONY: stop-moves stop-moves-mended stop-moves-previous
-stop-moves: stop-moves-previous stop-moves-mended
-	$(PYTHON) scripts/stop_moves.py --bound=mended:$(MOVES_BOUND) \
+.PHONY: stop-moves stop-moves-mended stop-moves-previous stop-moves-compare
+.PHONY: stop-moves-broken stop-moves-broken-run
+stop-moves: stop-moves-mended
+	$(PYTHON) scripts/stop_moves.py --bound=mended mended=$(MOVES_BUILD)/mended/top_moves.log
+
+stop-moves-compare: stop-moves-previous stop-moves-mended
+	$(PYTHON) scripts/stop_moves.py --bound=mended \
 	  previous=$(MOVES_BUILD)/previous/top_moves.log mended=$(MOVES_BUILD)/mended/top_moves.log
 
 stop-moves-mended: TB_BUILD := $(MOVES_BUILD)/mended
@@ -118,8 +129,25 @@ stop-moves-mended:
 
 stop-moves-previous: TB_BUILD := $(MOVES_BUILD)/previous
 stop-moves-previous:
-	$(call moves_copy,$(MOVES_BUILD)/previous,$(MOVES_PREVIOUS))
+	$(call moves_copy,$(MOVES_BUILD)/previous,,$(MOVES_PREVIOUS))
 	$(call tb_run,top,tdr_top_tb,moves)
+
+stop-moves-broken-run: TB_BUILD := $(MOVES_BUILD)/broken
+stop-moves-broken-run:
+	$(call moves_copy,$(MOVES_BUILD)/broken,$(MOVES_BROKEN_PATCH))
+	$(call tb_run,top,tdr_top_tb,moves)
+
+stop-moves-broken: stop-moves-broken-run
+	@if $(PYTHON) scripts/stop_moves.py --bound=broken broken=$(MOVES_BUILD)/broken/top_moves.log \
+	    > $(MOVES_BUILD)/broken/check.log 2>&1; then \
+	  cat $(MOVES_BUILD)/broken/check.log; \
+	  echo "stop-moves-broken: release 1.4's injector kept every move within its bound"; exit 1; \
+	else \
+	  cat $(MOVES_BUILD)/broken/check.log; \
+	  grep -q '^stop_moves: FAIL, the broken run loses ' $(MOVES_BUILD)/broken/check.log \
+	    || { echo "stop-moves-broken: the check failed for another reason"; exit 1; }; \
+	  echo "stop-moves-broken: the check caught release 1.4's injector"; \
+	fi
 
 # Power bumps of the top, as sign-off's feed points on the M9 straps
 # The list follows the tile's outline, the top's channels and its grid, so CI regenerates it

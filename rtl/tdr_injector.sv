@@ -9,10 +9,13 @@
 // other half names) holds no place behind an earlier half for that stop on its
 // ring. We keep, for each ring, the stops that its halves have named since the
 // last fence. A flit exposed at such a stop first sends a fence, a placeholder
-// with slot 15 on both rings. Until both ring ends have seen it, exposed flits
-// go within a budget per stop (38 less the ring's storage up to the stop), and
-// beyond it each one goes after a pad, a placeholder on both rings that holds
-// the place instead.
+// with slot 15 on both rings. Until both ring ends have seen it, a flit that
+// names a fenced stop on the other ring goes while the halves that can be ahead
+// of an awaited half there stay within 38: counted one by one where the other
+// ring had not named the stop since the fenced ring first did, or else bounded
+// by the ring's storage up to the stop and a budget of exposed flits less pads.
+// Beyond both, the flit goes after a pad, a placeholder on both rings that holds
+// a place instead.
 module tdr_injector #(
   parameter int ACC_DEPTH = tdr_pkg::ACC_DEPTH
 ) (
@@ -95,6 +98,10 @@ module tdr_injector #(
   logic        ccw_free;
   logic [11:0] reversed_ccw;
 
+  // Halves that can arrive at a stop ahead of the awaited one, two places short of the
+  // contract's 40
+  localparam int AHEAD_MAX = 38;
+
   // Exposed stops, named stops, fences and pads
   logic [11:0] h_below_ccw;
   logic [11:0] h_reversed_cw;
@@ -109,14 +116,16 @@ module tdr_injector #(
   logic [11:0] ccw_named;
   logic [11:0] cw_fenced;
   logic [11:0] ccw_fenced;
-  logic [5:0]  cw_deficit;
-  logic [5:0]  ccw_deficit;
-  logic [11:0] cw_spent;
-  logic [11:0] ccw_spent;
+  logic [11:0] cw_both;
+  logic [11:0] ccw_both;
+  logic [5:0]  cw_deficit [12];
+  logic [5:0]  ccw_deficit [12];
+  logic [5:0]  cw_ahead [12];
+  logic [5:0]  ccw_ahead [12];
+  logic [11:0] cw_blocked;
+  logic [11:0] ccw_blocked;
   logic        a_waits;
   logic        a_over;
-  logic        a_late_cw;
-  logic        a_late_ccw;
   logic        fence_go;
   logic        pad_go;
   logic        fence_out;
@@ -183,21 +192,26 @@ module tdr_injector #(
   assign ccw_free = ~ccw_out_valid | ccw_out_ready;
 
   // A flit exposed at a stop that its ring's halves named since the last fence waits for a
-  // fence. Behind the fence, the halves ahead of an exposed stop s take no more than the
-  // opposite ring's storage up to s (5 + 3 per stop passed) of the 38 places, so up to
-  // 3 x s exposed flits for a counterclockwise half and 33 - 3 x s for a clockwise one may go
-  // ahead of the pads.
+  // fence. Behind the fence, a flit whose half names a stop s fenced on the other ring (the
+  // awaited ring) goes while one of two bounds keeps the halves that can arrive ahead of an
+  // awaited half at s within AHEAD_MAX:
+  // - ahead: the halves sent to s since the awaited ring first named it in the fenced interval,
+  //   counted from the fence where none went to s before it, and held at AHEAD_MAX otherwise;
+  // - deficit: a later flit that is not exposed at s keeps a place behind the awaited half, so
+  //   those take at most the awaited ring's storage up to s (5 + 3 per stop passed), and the
+  //   exposed flits less the pads (counted from 1, so that a pad lets one exposed flit go where
+  //   the budget is 0) may take the rest: 3 x s flits when the awaited half is counterclockwise
+  //   and 33 - 3 x s when it is clockwise.
   for (genvar i = 0; i < 12; i++) begin : g_budget
     assign a_ccw_stops[i] = a_ccw_mask[11 - i];
-    assign ccw_spent[i] = ccw_deficit > 6'(3 * i);
-    assign cw_spent[i] = cw_deficit > 6'(33 - 3 * i);
+    assign ccw_blocked[i] = ccw_fenced[i] & a_cw_mask[i] & (ccw_ahead[i] >= 6'(AHEAD_MAX))
+                            & (ccw_deficit[i] + 6'(a_exposed_ccw[i]) > 6'(3 * i + 1));
+    assign cw_blocked[i] = cw_fenced[i] & a_ccw_stops[i] & (cw_ahead[i] >= 6'(AHEAD_MAX))
+                           & (cw_deficit[i] + 6'(a_exposed_cw[i]) > 6'(34 - 3 * i));
   end
 
   assign a_waits = ((a_exposed_ccw & ccw_named) | (a_exposed_cw & cw_named)) != 12'd0;
-  assign a_late_ccw = (a_exposed_ccw & ccw_fenced) != 12'd0;
-  assign a_late_cw = (a_exposed_cw & cw_fenced) != 12'd0;
-  assign a_over = ((a_exposed_ccw & ccw_fenced & ccw_spent) | (a_exposed_cw & cw_fenced & cw_spent))
-                  != 12'd0;
+  assign a_over = (ccw_blocked | cw_blocked) != 12'd0;
   assign op_pop = a_valid & op_valid & (a_discard | (cw_free & ccw_free & ~a_waits & ~a_over));
   assign send = op_pop & ~a_discard & (a_has_cw | a_has_ccw);
 
@@ -210,6 +224,8 @@ module tdr_injector #(
     if (!rst_n) begin
       cw_named <= '0;
       ccw_named <= '0;
+      cw_both <= '0;
+      ccw_both <= '0;
       cw_fenced <= '0;
       ccw_fenced <= '0;
       fence_out <= 1'b0;
@@ -219,13 +235,18 @@ module tdr_injector #(
       if (fence_go) begin
         cw_named <= '0;
         ccw_named <= '0;
+        cw_both <= '0;
+        ccw_both <= '0;
         cw_fenced <= cw_named;
         ccw_fenced <= ccw_named;
         fence_out <= 1'b1;
       end else begin
+        // A stop that the other ring names at or after the first half for it on one ring
         if (send) begin
           cw_named <= cw_named | a_cw_mask;
           ccw_named <= ccw_named | a_ccw_stops;
+          cw_both <= cw_both | (a_ccw_stops & (cw_named | a_cw_mask));
+          ccw_both <= ccw_both | (a_cw_mask & (ccw_named | a_ccw_stops));
         end
         if (fence_done) begin
           cw_fenced <= '0;
@@ -238,22 +259,34 @@ module tdr_injector #(
     end
   end
 
-  // Exposed flits behind the fence, less pads, counted from 1 so that a pad lets one
-  // exposed flit go where the budget is 0
-  always_ff @(posedge clk) begin
-    if (!rst_n || fence_go || fence_done) begin
-      cw_deficit <= 6'd1;
-      ccw_deficit <= 6'd1;
-    end else if (pad_go) begin
-      if (cw_deficit != 6'd0)
-        cw_deficit <= cw_deficit - 6'd1;
-      if (ccw_deficit != 6'd0)
-        ccw_deficit <= ccw_deficit - 6'd1;
-    end else if (send) begin
-      if (a_late_cw)
-        cw_deficit <= cw_deficit + 6'd1;
-      if (a_late_ccw)
-        ccw_deficit <= ccw_deficit + 6'd1;
+  // Exposed flits behind the fence less pads, and halves that can be ahead, for each stop
+  for (genvar i = 0; i < 12; i++) begin : g_counts
+    always_ff @(posedge clk) begin
+      if (!rst_n || fence_done) begin
+        cw_deficit[i] <= 6'd1;
+        ccw_deficit[i] <= 6'd1;
+        cw_ahead[i] <= 6'(AHEAD_MAX);
+        ccw_ahead[i] <= 6'(AHEAD_MAX);
+      end else if (fence_go) begin
+        cw_deficit[i] <= 6'd1;
+        ccw_deficit[i] <= 6'd1;
+        cw_ahead[i] <= cw_both[i] ? 6'(AHEAD_MAX) : 6'd0;
+        ccw_ahead[i] <= ccw_both[i] ? 6'(AHEAD_MAX) : 6'd0;
+      end else if (pad_go) begin
+        if (cw_deficit[i] != 6'd0)
+          cw_deficit[i] <= cw_deficit[i] - 6'd1;
+        if (ccw_deficit[i] != 6'd0)
+          ccw_deficit[i] <= ccw_deficit[i] - 6'd1;
+      end else if (send) begin
+        if (cw_fenced[i] & a_exposed_cw[i])
+          cw_deficit[i] <= cw_deficit[i] + 6'd1;
+        if (ccw_fenced[i] & a_exposed_ccw[i])
+          ccw_deficit[i] <= ccw_deficit[i] + 6'd1;
+        if (cw_fenced[i] & a_ccw_stops[i] & (cw_ahead[i] < 6'(AHEAD_MAX)))
+          cw_ahead[i] <= cw_ahead[i] + 6'd1;
+        if (ccw_fenced[i] & a_cw_mask[i] & (ccw_ahead[i] < 6'(AHEAD_MAX)))
+          ccw_ahead[i] <= ccw_ahead[i] + 6'd1;
+      end
     end
   end
 

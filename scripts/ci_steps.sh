@@ -11,6 +11,8 @@ steps=(
   "signoff-bench-top-nonfinite"
   "pairing-opening"
   "pairing-opening-broken"
+  "stop-moves"
+  "stop-moves-broken"
   "drain-equivalence"
   "drain-equivalence-broken"
   "tile-place"
