@@ -1,15 +1,19 @@
--- Operand rings of three stops with the injector's placeholders, fences and
--- pads, a group at stop 0 that pairs the two halves of a flit, and a group at
--- stop 2 that uses its halves in program order. Left out: the nine other stops
--- (so neither the 38-flit bound nor the full-size budgets are checked here),
--- descriptor checks, slots, parity and the return ring, data and tags, reset
--- and cycle timing. A stream is at most two descriptors and exactly 16
--- flits, and a descriptor is one of five mask shapes, its count decided as it
--- runs. The group at stop 1 takes in any order, and every group may stall.
+-- Operand rings of three stops with the injector's placeholders, fences, pads
+-- and its hold on flits behind a fence (for each ring and stop a both flag, an
+-- ahead count and a deficit), a group at stop 0 that pairs the two halves of a
+-- flit, and a group at stop 2 that uses its halves in program order. Left out:
+-- the nine other stops (so neither the bound of 38 halves nor the full-size
+-- budgets are checked here), descriptor checks, slots, parity and the return
+-- ring, data and tags, reset and cycle timing. A stream is exactly 16 flits in
+-- up to two descriptors of five mask shapes, which a third descriptor of a
+-- sixth shape, CCW_NEAR, may follow while a fence is out. Each descriptor's
+-- count is decided as it runs. The group at stop 1 takes in any order, and
+-- every group may stall. The hold's flags and counts are kept only at the
+-- stops where a shape is exposed, and its counts only while they are fenced.
 
 const
   STOPS: 3;
-  DESCRIPTORS: 2;
+  DESCRIPTORS: 3;
   FLITS: 16;
   PAIR_STOP: 0;
   ORDER_STOP: 2;
@@ -20,11 +24,14 @@ const
   FENCES: true;           -- the pairing group keeps a place for the partner
   PADS: true;             -- the pairing group keeps a place for the partner
   LONE_HALVES: true;      -- the program-order group keeps a place for its next half
+  HOLD_UNEXPOSED: true;   -- the program-order group keeps a place for its next half
+  BOTH_FLAGS: true;       -- the pairing group keeps a place for the partner
 
   -- Halves that can get ahead of the one a group waits for, plus one place
   -- for it. A ring holds 1 + 3 x 2 + 2 + 2 = 11 halves between the controller
   -- and the eject register of its last stop (stop 0 counterclockwise, stop 2
-  -- clockwise). Both groups sit at such a stop.
+  -- clockwise). Both groups sit at such a stop. AHEAD is also the limit of the
+  -- injector's ahead count.
   PAIR_BUFFER: 12;
   ORDER_BUFFER: PAIR_BUFFER;
   AHEAD: PAIR_BUFFER - 1;
@@ -40,8 +47,9 @@ type
   flit_count_t: 0..FLITS;
   half_count_t: 0..2*FLITS;
   deficit_t: 0..AHEAD+1;
+  ahead_t: 0..AHEAD;
   mask_code_t: 0..7;
-  shape_t: enum { PAIR, PAIR_HOLD, CW_ALONE, CCW_EARLY, CW_FAR };
+  shape_t: enum { PAIR, PAIR_HOLD, CW_ALONE, CCW_EARLY, CW_FAR, CCW_NEAR };
 
   -- a half of one of the descriptors' flits, a fence, a pad, or nothing
   half_t: 0..DESCRIPTORS+2;
@@ -74,7 +82,9 @@ var
   testable: flit_masks_t;
   named: array[direction_t] of mask_t;
   fenced: array[direction_t] of mask_t;
-  deficit: array[direction_t] of deficit_t;
+  both: array[direction_t] of mask_t;
+  deficit: array[direction_t] of array[stop_t] of deficit_t;
+  ahead: array[direction_t] of array[stop_t] of ahead_t;
   fence_out: boolean;
   fence_back: array[direction_t] of boolean;
 
@@ -142,16 +152,22 @@ end;
 
 -- Masks, bit k for stop k: a pair at stop 0, a pair that also names stop 1
 -- counterclockwise, stop 0 clockwise with an empty or an early-leaving
--- counterclockwise half, and stops 1 and 2 clockwise alone
+-- counterclockwise half, stops 1 and 2 clockwise alone, and stop 2
+-- counterclockwise alone
 function shape_code(shape: shape_t; d: direction_t): mask_code_t;
 begin
   if d = CW then
-    if shape = CW_FAR then return 6; else return 1; end;
+    switch shape
+    case CW_FAR:   return 6;
+    case CCW_NEAR: return 0;
+    else           return 1;
+    end;
   end;
   switch shape
   case PAIR:      return 1;
   case PAIR_HOLD: return 3;
   case CCW_EARLY: return 4;
+  case CCW_NEAR:  return 4;
   else            return 0;
   end;
 end;
@@ -326,12 +342,14 @@ begin
   for d: direction_t do
     controller_output[d] := EMPTY;
     fence_back[d] := false;
-    deficit[d] := 1;
     for k: stop_t do
       clear_path(ring[d][k]);
       outstanding[d][k] := 0;
       named[d][k] := false;
+      both[d][k] := false;
       fenced[d][k] := false;
+      deficit[d][k] := 1;
+      ahead[d][k] := AHEAD;
       for i: descriptor_t do
         received[k][d][i] := 0;
       end;
@@ -393,11 +411,17 @@ begin
 end;
 
 -- A descriptor of the same shape as the one before it would only split a run
--- of flits that behave as one, so the next one takes another shape.
+-- of flits that behave as one, so the next one takes another shape. Three
+-- descriptors of every shape take too long to check, so the third one is
+-- always CCW_NEAR and starts only while a fence is out. CCW_NEAR is never
+-- exposed, so it sends no fence of its own, and only behind a fence can its
+-- flits be held.
 ruleset shape: shape_t do
   rule "global buffer starts a descriptor"
     started < DESCRIPTORS & flits_sent < FLITS
     & (started = 0 | (sent[started-1] > 0 & !same_shape(started-1, shape)))
+    & ((shape = CCW_NEAR) = (started = DESCRIPTORS-1))
+    & (started < DESCRIPTORS-1 | fence_out)
   ==>
   begin
     for d: direction_t do
@@ -432,16 +456,36 @@ begin
          end end;
 end;
 
-function late(i: descriptor_t; d: direction_t): boolean;
+-- Hold at a fenced stop
+
+-- A flit that brings stop k a half on the other ring while k is fenced on
+-- ring d goes while one of two counts keeps the halves that can arrive ahead
+-- of an awaited half on d within AHEAD. The ahead count takes them one by one.
+-- It starts at AHEAD where, before the fence, the other ring named k at or
+-- after ring d's first half for k.
+-- The deficit adds the exposed flits less the pads to ring d's storage up to
+-- k, in which every other flit holds a place. It counts from 1, so that a pad
+-- lets one exposed flit go where the budget is 0.
+--
+-- We hold flits that are not exposed too. Otherwise exposed flits could go
+-- past the budget on the ahead count, and later flits could then fill ring
+-- d's storage on top of them.
+function held_at(i: descriptor_t; d: direction_t; k: stop_t): boolean;
+var
+  count: 0..AHEAD+2;
 begin
-  return exists k: stop_t do exposure[i][d][k] & fenced[d][k] end;
+  if !fenced[d][k] | !masks[i][other(d)][k] | ahead[d][k] < AHEAD then
+    return false;
+  end;
+  if !HOLD_UNEXPOSED & !exposure[i][d][k] then return false; end;
+  count := deficit[d][k];
+  if exposure[i][d][k] then count := count + 1; end;
+  return count > budget(d, k) + 1;
 end;
 
 function over(i: descriptor_t): boolean;
 begin
-  return exists d: direction_t do exists k: stop_t do
-           exposure[i][d][k] & fenced[d][k] & deficit[d] > budget(d, k)
-         end end;
+  return exists d: direction_t do exists k: stop_t do held_at(i, d, k) end end;
 end;
 
 -- Rings. Every store passes a flit on as soon as its next place can take it,
@@ -472,8 +516,9 @@ begin
     for e: direction_t do
       for k: stop_t do
         fenced[e][k] := false;
+        deficit[e][k] := 1;
+        ahead[e][k] := AHEAD;
       end;
-      deficit[e] := 1;
     end;
     fence_out := false;
     fence_back[other(d)] := false;
@@ -525,17 +570,35 @@ begin
       end;
     end;
   end;
+
+  -- Ahead counts and deficits
   if PADS then
     for d: direction_t do
-      if late(i, d) then
-        cover "an exposed flit goes behind a fence within its budget" true;
-        deficit[d] := deficit[d] + 1;
+      for k: stop_t do
+        if fenced[d][k] & masks[i][other(d)][k] then
+          if exposure[i][d][k] then
+            if ahead[d][k] < AHEAD then
+              cover "an exposed flit goes behind a fence on the ahead count" true;
+            else
+              cover "an exposed flit goes behind a fence within its budget" true;
+            end;
+            deficit[d][k] := deficit[d][k] + 1;
+          end;
+          if ahead[d][k] < AHEAD then
+            ahead[d][k] := ahead[d][k] + 1;
+          end;
+        end;
       end;
     end;
   end;
+
+  -- Named stops and both flags
   if FENCES then
     for d: direction_t do
       for k: stop_t do
+        if testable[d][k] & masks[i][other(d)][k] & (named[d][k] | masks[i][d][k]) then
+          both[d][k] := true;
+        end;
         named[d][k] := named[d][k]
                        | (masks[i][d][k] & testable[d][k] & (LONE_HALVES | names_both(i, k)));
       end;
@@ -551,20 +614,34 @@ begin
   for d: direction_t do
     for k: stop_t do
       fenced[d][k] := named[d][k];
+      deficit[d][k] := 1;
+      if named[d][k] & !(BOTH_FLAGS & both[d][k]) then
+        ahead[d][k] := 0;
+      else
+        ahead[d][k] := AHEAD;
+      end;
       named[d][k] := false;
+      both[d][k] := false;
     end;
-    deficit[d] := 1;
     controller_output[d] := FENCE;
   end;
   fence_out := true;
 end;
 
-procedure send_pad();
+procedure send_pad(i: descriptor_t);
 begin
-  cover "an exposed flit waits for a pad" true;
+  if exists d: direction_t do exists k: stop_t do
+       held_at(i, d, k) & !exposure[i][d][k]
+     end end then
+    cover "a flit that is not exposed waits for a pad" true;
+  else
+    cover "an exposed flit waits for a pad" true;
+  end;
   for d: direction_t do
-    if deficit[d] > 0 then
-      deficit[d] := deficit[d] - 1;
+    for k: stop_t do
+      if fenced[d][k] & deficit[d][k] > 0 then
+        deficit[d][k] := deficit[d][k] - 1;
+      end;
     end;
     controller_output[d] := PAD;
   end;
@@ -641,9 +718,7 @@ end;
 
 -- Injector. A flit exposed to a ring at a stop that the ring's halves named
 -- since the last fence waits for a fence, one at a time. Until both ring ends
--- have seen it, a flit exposed at a fenced stop goes while that ring's deficit,
--- counted from 1 as in the RTL so that a pad lets one flit go where the budget
--- is 0, is at most the stop's budget, and otherwise after a pad.
+-- have seen it, a flit that is held at a fenced stop goes after a pad.
 
 function outputs_free(): boolean;
 begin
@@ -675,7 +750,7 @@ rule "injector sends a pad"
   PADS & active() & !waits(started-1) & over(started-1) & outputs_free()
 ==>
 begin
-  send_pad();
+  send_pad(started-1);
   settle();
 end;
 
