@@ -2,6 +2,9 @@
 include = ["signoff/tdr_top.limits.toml", "signoff/tdr_top.bumps.toml"]
 design = "designs/tdr_top.json"
 
+# Sign-off's timing audit of the whole top runs longer than its default hour
+patience = 3
+
 [files]
 synth = "build/tdr_top/synth/tdr_top.v"
 def = "build/tdr_top/6_final.def"

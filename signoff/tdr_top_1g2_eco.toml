@@ -3,6 +3,9 @@
 include = ["signoff/tdr_top_1g2.limits.toml", "signoff/tdr_top.bumps.toml"]
 design = "designs/tdr_top_1g2.json"
 
+# Sign-off's timing audit of the whole top runs longer than its default hour
+patience = 3
+
 [files]
 synth = "build/1g2/tdr_top/synth/tdr_top.v"
 def = "build/1g2/eco/tdr_top/6_final.def"

@@ -4,6 +4,9 @@ include = ["signoff/tdr_top.limits.toml", "signoff/tdr_top.bumps.toml"]
 design = "designs/tdr_top_nonfinite.json"
 
 # The reference for equivalence is the patched RTL, synthesized in the spare types
+# Sign-off's timing audit of the whole top runs longer than its default hour
+patience = 3
+
 [files]
 synth = "build/nonfinite/synth/tdr_top.v"
 def = "build/nonfinite/tdr_top/6_final.def"
