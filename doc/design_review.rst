@@ -11,7 +11,8 @@ constraints, sign-off configuration and floorplan check, which gave cases 20 to
 24. Case 25, found after release 1.2, works flits with one empty or
 early-leaving half through the bound of case 13, and case 26, found after
 release 1.3, works a group that uses its operands in program order through the
-same bound. Each row gives the failing case
+same bound. Case 27, found after release 1.4, measures a stop's move between
+the rings against the interface's bound. Each row gives the failing case
 as found, its severity, what the plan does about it, and the test or run that
 covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
 ``tdr_top_tb`` likewise, and both are listed in the sign-off configurations.
@@ -277,10 +278,11 @@ covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
      - Every flit holds a place on both rings behind the flits sent before
        it: an empty half goes as a placeholder that the stops pass on to the
        ring's end. A flit whose half leaves its ring before a stop that the
-       other ring's halves named since the last fence waits for a fence, and
-       until both ring ends have taken it, goes within the stop's budget or
-       after a pad. At most 38 halves then arrive ahead of an awaited one at
-       any stop (plan, Group buffer depth).
+       other ring's halves named since the last fence waits for a fence.
+       Until both ring ends have taken it, a flit goes while one of two
+       bounds for each stop allows it, or else after a pad. At most 38 halves
+       then arrive ahead of an awaited one at any stop (plan, Group buffer
+       depth).
      - top ``pairing`` (``check_pairing_order``, with the later flits'
        counterclockwise half empty and naming stop 11 alone), at both grades
        and on the top with ``ERROR`` bit 7; ``make pairing-opening``; the
@@ -296,10 +298,25 @@ covers it. Tile runs are ``tdr_tile_tb`` with the named ``+test``, top runs are
      - high
      - The injector keeps the stops named on each ring separately, so an
        exposed flit waits for a fence behind any earlier half for its stop on
-       the other ring, paired or alone. The budget and the pads keep the rate
-       when a stop moves from one ring to the other (case 25's fix).
+       the other ring, paired or alone.
      - top ``pairing`` (``check_program_order``), at both grades and on the
        top with ``ERROR`` bit 7; the Murphi model ``pairing.m``, whose
        program-order group fills when a lone half's stops are not counted
-       (switch ``LONE_HALVES``); ``make stop-moves`` for the rate of a moved
-       stop
+       (switch ``LONE_HALVES``)
+   * - 27
+     - A stop that moves onto the ring that reaches it sooner loses up to 23
+       flit slots (16 for stop 3, where the interface allows 11). While the
+       fence is out, every exposed flit past the stop's budget follows a pad,
+       although the other ring had not named the stop and no half can be
+       ahead of an awaited one yet.
+     - medium
+     - The injector also counts, for each stop, the halves sent to it since
+       the fence where the other ring had not named it since the awaited
+       ring did, and lets flits go while that count or the budget allows.
+       Flits that are not exposed are held as well once both are spent.
+     - ``make stop-moves`` (every move within the interface's bound, and no
+       unit more than 8 cycles without a send) and ``make
+       stop-moves-broken``, which fails on the injector of case 26; the
+       Murphi model ``pairing.m``, whose groups fill when flits that are not
+       exposed go unheld (switch ``HOLD_UNEXPOSED``) or when the count ignores
+       stops that both rings named (switch ``BOTH_FLAGS``)

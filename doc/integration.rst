@@ -583,13 +583,11 @@ stops, and so the tiles, are unchanged. At the ports:
   other ring's halves named the stop. In release 1.3 only a stop that one flit
   named on both rings counted.
 - While the fence is out, such flits go within a budget for the stop and then
-  one cycle after a pad each, so they run at half rate until the fence is back.
-  A pad is a placeholder on both rings, with mask 0 and the flit's own tag
-  fields, and reaches both ring ends. ``OP_COUNT`` counts neither pads nor
-  fences.
+  one cycle after a pad each. A pad is a placeholder on both rings, with mask 0
+  and the flit's own tag fields, and reaches both ring ends. ``OP_COUNT``
+  counts neither pads nor fences. Release 1.5 sends fewer pads (below).
 - A workload that keeps the split of stops between the rings fixed never waits
-  and runs at the full rate. A stop that moves from one ring to the other costs
-  up to 23 flit slots, against 22 in release 1.3 (interface, Group ports).
+  and runs at the full rate.
 - Contract rule 4 now names any group that waits for one particular half,
   whether both halves of a flit or the next half of its program. The 40 places
   are unchanged.
@@ -602,6 +600,33 @@ recovery now reads the global buffer's outputs against 30 ps more budget
 front of its loads on a base net that it would otherwise leave over the slew
 limit (one such net, at ``spare_c6_bufx2_0``). The pins, the outline and the
 timing budgets are release 1.3's.
+
+Release 1.5: the rate of a stop move
+------------------------------------
+
+In release 1.4 a stop that moves onto the ring that reaches it sooner costs up
+to 23 flit slots, more than the interface allows, because the flits exposed at
+the moved stop follow pads once its budget is spent, while the fence is out.
+Release 1.5 changes only the controller. At the ports:
+
+- While the fence is out, a flit that names a fenced stop on the other ring goes
+  while either of two bounds for that stop allows it: the halves sent to the
+  stop since the fence, where the other ring had not named it before, or the
+  budget of exposed flits less pads. Beyond both it goes one cycle after a pad,
+  and this applies to flits that are not exposed as well (interface, Descriptor
+  format).
+- A move loses at most 11 flit slots, or 22 - 4 x d for a stop d stops from the
+  start of the ring that it moves onto where that is more (interface, Group
+  ports). ``make stop-moves`` measures release 1.3's costs, and one flit slot
+  for the fence at stops 5 and 6.
+- Pads go only at a stop that both rings named before the fence, or once 38
+  halves have gone to a stop while a slow group keeps the fence out. Contract
+  rule 4 and its 40 places are unchanged.
+
+The repository holds release 1.5's controller. Both grades' tops were laid out
+again from it, but their sign-off is not complete, so the hand-offs are still
+release 1.4's (``runs/release_1_5.rst``). The tiles, pins, outline and timing
+budgets are release 1.4's.
 
 1.2 GHz grade
 -------------

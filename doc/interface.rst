@@ -131,15 +131,25 @@ The controller keeps, for each ring, the stops that its halves have named since
 the last fence. A flit exposed at a stop that the other ring's halves have named
 waits, and the controller sends a fence, a placeholder with slot 15 on both
 rings. Once both ring ends have taken the fence, every half sent before it has
-reached its stops. Until then, flits exposed at a stop named before the fence
-may go ahead within a budget, which at stop s is 3 x s flits whose
-counterclockwise half has left early and 33 - 3 x s flits whose clockwise half
-has. Beyond the budget each exposed flit goes one cycle after a pad, a
-placeholder on both rings, which keeps the place for it, so exposed flits then
-go at half rate. One fence is out at a time, and a flit exposed at a stop named
-after the fence waits until it has come back. Flits with the same masks never
-wait for each other, and a workload that keeps the split of stops between the
-rings fixed never sends a fence or a pad.
+reached its stops. Until then, a flit that names a stop s on one ring, while
+the other ring's halves named s before the fence, goes only while at most 38
+halves can arrive at s ahead of an awaited half there. The controller bounds
+them in two ways for each stop, and the flit goes while either bound allows it:
+
+- If the flit's ring had not named s since the other ring first did before the
+  fence, the halves ahead are those sent to s since the fence, and the
+  controller counts them up to 38.
+- Every flit that is not exposed at s holds a place behind the awaited half, so
+  those take at most the ring storage up to s. Exposed flits less pads may then
+  take the rest, a budget of 3 x s flits whose counterclockwise half has left
+  early and 33 - 3 x s flits whose clockwise half has.
+
+Beyond both bounds a flit goes one cycle after a pad, a placeholder on both
+rings, which keeps the place for it, so such flits then go at half rate. One
+fence is out at a time, and a flit exposed at a stop named after the fence
+waits until it has come back. Flits with the same masks never wait for each
+other, and a workload that keeps the split of stops between the rings fixed
+never sends a fence or a pad.
 
 Operand tag
 ~~~~~~~~~~~
@@ -222,15 +232,14 @@ keeps these rules.
    never on which flit comes next.
 4. A group that waits for one particular half before it frees buffer space,
    such as both halves of one 256-bit flit or the next half in its program,
-   must buffer at least 40 flits. Every later flit that brings the group a half
-   ahead of the awaited one holds a place on the opposite ring behind it until
-   the awaited half has reached the group's stop (its own half, a placeholder
-   or a pad), or is one of the exposed flits within the stop's budget
-   (Descriptor format). At most 38 halves can then arrive ahead of the
-   awaited one: the opposite ring's storage between the controller and the
-   group's eject register, and the stop's budget, which makes up the rest at
-   stops nearer the controller. With a smaller buffer the first ring's halves
-   can fill it while the awaited half is held behind them.
+   must buffer at least 40 flits. The controller lets at most 38 halves arrive
+   ahead of the awaited one (Descriptor format). It counts them one by one, or
+   bounds them by the places that later flits hold behind the awaited half on
+   its ring (their own half, a placeholder or a pad), which the ring's storage
+   between the controller and the group's eject register limits, and by the
+   stop's budget of exposed flits, which makes up the rest at stops nearer the
+   controller. With a smaller buffer the first ring's halves can fill it while
+   the awaited half is held behind them.
 5. A group discards all received operands and every partial not yet injected
    while ``rst_n`` is low, and injects nothing of an earlier round after the
    ring leaves reset. The stops forget their rounds in reset, so a partial of an
@@ -258,31 +267,15 @@ that both directions copy to shares its eject register between them, so each
 runs at half rate, and since the two halves of a flit leave together, both
 rings slow down. When a stop moves between rounds onto the ring that reaches it
 sooner, the halves still on their way to it on the other ring pass its eject
-register at half rate, and the fence and pads of the move (Descriptor format)
-add to that. A workload that keeps the split of stops between the directions
-fixed sustains the full rate. With rounds of 16 flits and every group ready, a
-move costs these flit slots:
-
-==== ======================= ============================
-Stop To the clockwise ring   To the counterclockwise ring
-==== ======================= ============================
-0    23                      0
-1    21                      0
-2    18                      0
-3    16                      0
-4    12                      0
-5    7                       5
-6    5                       7
-7    0                       12
-8    0                       16
-9    0                       18
-10   0                       21
-11   0                       23
-==== ======================= ============================
-
-The figures are flit slots lost against the full rate (two cycles at half rate
-make one). They are from ``make stop-moves``, which also gives release 1.3's
-injector, whose largest cost is 22.
+register at half rate. A move loses at most 11 flit slots (22 cycles at half
+rate), or 22 - 4 x d where that is more, for a stop d stops from the start of
+the ring that it moves onto (d = s for stop s moving clockwise and 11 - s moving
+counterclockwise). A workload that keeps the split of stops between the
+directions fixed sustains the full rate. With rounds of 16 flits and every
+group ready, ``make stop-moves`` measures exactly 22 - 4 x d for stops 0 to 5
+moving clockwise and stops 6 to 11 moving counterclockwise. Stop 5 moving
+counterclockwise and stop 6 moving clockwise lose one flit slot, the fence's,
+and the other moves lose nothing.
 
 Register port
 -------------

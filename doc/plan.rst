@@ -171,30 +171,48 @@ that half has reached the stop. Four rules bound the rest:
   of them waits while the injector sends a fence, a placeholder with slot 15 on
   both rings, one at a time. Every half sent before the fence has reached all
   its stops once both ring ends have taken it.
-- Until the fence is back, exposed flits go within the stop's budget, and
-  beyond it each one follows a pad (a placeholder on both rings), which takes
-  the place that the flit's own half does not.
+- Until the fence is back, a flit that names a fenced stop on the other ring
+  goes while one of the two bounds below keeps the halves ahead of an awaited
+  half there within 38, and otherwise follows a pad (a placeholder on both
+  rings), which takes the place that the flit's own half does not.
 
-The storage of the opposite ring between the controller and a group's eject
-register is the controller's output register (1 flit), three flits in each stop
-passed (O0 and O1), and the group's own stop's O0 (2) and eject buffer (2), or
-5 + 3k flits for a stop with k stops before it on that ring. That is 38 flits
-for the last stop (k = 11). The budget gives each stop the rest of the 38, 33 -
-3k exposed flits, so at stop s it is 3 x s when the awaited half is
-counterclockwise and 33 - 3 x s when it is clockwise. So at most 38 halves can
+The storage of the awaited half's ring between the controller and a group's
+eject register is the controller's output register (1 flit), three flits in
+each stop passed (O0 and O1), and the group's own stop's O0 (2) and eject
+buffer (2), or 5 + 3k flits for a stop with k stops before it on that ring.
+That is 38 flits for the last stop (k = 11). The injector keeps two bounds for
+each stop and ring:
+
+- Ahead. The halves ahead of an awaited half were all sent to its stop with it
+  or after it, so from the first half for the stop on the awaited ring in the
+  fenced interval on. Where the other ring named the stop at or after that half before
+  the fence, the injector takes this bound as spent. Elsewhere it counts every
+  half sent to the stop from the fence on, up to 38.
+- Deficit. Later flits that are not exposed at the stop, and pads, hold places
+  behind the awaited half, so they take at most the storage above. The exposed
+  flits since the fence less the pads are counted per stop and get the rest of
+  the 38 as a budget, 33 - 3k flits, which at stop s is 3 x s when the awaited
+  half is counterclockwise and 33 - 3 x s when it is clockwise.
+
+Every flit that the injector sends behind the fence leaves at least one of the
+two within 38, and neither grows without a send. So at most 38 halves can
 arrive ahead of the awaited one at any stop, whatever the masks and whichever
-half the group waits for. The contract asks for 40.
+half the group waits for. The contract asks for 40. The injector must hold back
+flits that are not exposed as well, once both bounds are spent. After exposed
+flits have gone on the ahead bound past their budget, later flits could
+otherwise fill the storage on top of them.
 
 A workload that keeps the split of stops between the rings fixed has no exposed
 stop that the other ring named, and never sends a fence or a pad. A stop that
 moves onto the ring that reaches it sooner is exposed in the new split, as is
 stop 5 or 6 when it moves to the other side of the split, so the first flit of
-the new split sends a fence and waits one cycle. The fence takes a round trip of the rings, at least 24
-cycles (two a stop), and in that time the flits go at full rate while the moved
-stop's budget lasts and at half rate after it. With rounds of 16 flits, ``make
-stop-moves`` measures up to 23 flit slots lost at a move (stop 0 moving to the
-clockwise ring), where release 1.3's injector, which loses them only at the
-shared eject register, lost 22 (interface, Group ports).
+the new split sends a fence and waits one cycle. The other ring had not named
+the moved stop, so the ahead bound lets the flits of the new split go at full
+rate until the fence is back, which takes a round trip of the rings (at least
+24 cycles, two a stop). The move then costs only the shared eject register's
+half rate, and the fence's slot at stops 5 and 6 (interface, Group ports). In
+``make stop-moves`` pads go only where a stop that both rings named goes back
+to one of them, and no unit goes more than 5 cycles without a send.
 
 Clocks, resets and modes
 ------------------------
