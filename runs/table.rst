@@ -116,6 +116,11 @@ release 1.4, top recovered   whole sign-off        +16.2   0     +9.2   --      
 release 1.4, flat recovered  routed, extracted     +12.0   0     +9.1   --       --    --         release_1_4
 release 1.4, ECO'd top       whole sign-off        +16.4   0     +9.2   --       0     3,114      release_1_4
 release 1.4, flat ECO'd      routed, extracted     +11.8   0     +9.1   --       --    --         release_1_4
+1.5, top, audit timed out    whole sign-off        +16.7   0     +9.5   --       0     3,288      release_1_5
+1.5, top, patience 3         whole sign-off        +16.7   0     +9.5   --       0     3,288      release_1_5
+1.5, flat                    routed, extracted     +16.9   0     +9.5   --       --    --         release_1_5
+1g2 1.5, top, audit timed o. whole sign-off        +9.9    0     +6.5   --       0     3,276      release_1_5
+1g2 1.5, flat                routed, extracted     -4.8    -15.8 +8.7   --       --    --         release_1_5
 ============================ ===================== ======= ===== ====== ======== ===== ========== ================
 
 The top's first placement (ACC_DEPTH 12, tile views written from a placed tile,
@@ -147,6 +152,8 @@ group ports against 450 ps.
 Rows that start with ``1g2 1.3`` are the 1.2 GHz grade's two builds of release
 1.3, which did not close; their TNS is sign-off's total of the missing
 endpoints, or flat timing's. Rows that start with ``1g2 1.4`` and ``release 1.4`` are the
-builds that sign release 1.4 of each grade, and ``1g2 1.3 copy`` is the
+builds that sign release 1.4 of each grade, rows that start with ``1.5`` and
+``1g2 1.5`` are release 1.5's first builds of each grade, whose top sign-offs
+stopped at the timing audit's hour with every other check passed, and ``1g2 1.3 copy`` is the
 recovery run on a copy of release 1.3's closed levels of the grade. Rows that start with ``release 1.3`` are the
 1.0 GHz grade's build that signs release 1.3 (runs 3 and 4 of its record).

@@ -10,6 +10,20 @@ the banks in stop order and drains each reduced flit back to the global buffer.
 
 ![ECO'd top of release 1.4, 422.4 x 234.4 um: spare cells red, those that the ECO of ERROR bit 7 used green](doc/images/tdr_top_spares.png)
 
+**Version 1.5, RTL and tests, not signed off.** The controller's injector now
+keeps every stop move within the interface's bound (at most 11 flit slots, or
+22 - 4 x d for a stop d stops from the start of the ring that it moves onto),
+where release 1.4 lost up to 23. Behind a fence it counts, for each stop, the
+halves that can be ahead of an awaited one, and sends a pad only when both that
+count and the stop's budget are spent (interface, Descriptor format). The
+benches, `make stop-moves`, `make pairing-opening` and the Murphi model pass on
+it. Both grades' tops were laid out from it. The tiles (unchanged) and the
+1.0 GHz grade's closed top passed their whole sign-off, but the rest is not
+complete. Sign-off's timing audit of the top now takes about an hour, the 1.2
+GHz grade's closed top misses flat timing by 4.8 ps, and the recovered and
+ECO'd levels were not all judged (`runs/release_1_5.rst`, Open items). Until they are, the hand-offs below are
+release 1.4's, whose injector loses more than the bound at a stop move.
+
 **Version 1.4, both grades, build inputs of commit `81f760d`: every sign-off run passes.**
 Release 1.4 mends the rest of a deadlock of the ring. A group that kept the
 groups' contract with the 40 places of rule 4 could be filled by one ring's
@@ -28,12 +42,10 @@ ended in SIGNOFF PASS (1.0 GHz grade: `tdr_tile`, `tdr_top`, `tdr_tile_eco`,
 `tdr_top_eco`, `tdr_top_nonfinite`; 1.2 GHz grade: `tdr_tile_1g2`,
 `tdr_top_1g2`, `tdr_tile_1g2_eco`, `tdr_top_1g2_eco`), and the project's own
 checks passed on every closed, recovered and ECO'd level, flat timing across
-both levels included. Later commits change only documents, records and the
-spare picture's script. The release bars were not applied, since sign-off
-refuses `--release` together with `--record`. What stays open is listed under
-Open items, among it the cost of a stop move, which is above the 22 cycles at
-half rate that the interface gave before release 1.4, as it was for release
-1.3's injector. The hand-offs are `make handoff
+both levels included. Later commits change the injector (version 1.5), its
+tests, documents and records. The release bars were not applied, since sign-off
+refuses `--release` together with `--record`. Its injector loses up to 23 flit
+slots at a stop move. The hand-offs are `make handoff
 HANDOFF_FROM=nonfinite` (1.0 GHz grade, the ECO'd top with the recovered tile)
 and `make handoff GRADE=1g2 HANDOFF_FROM=eco`.
 
@@ -86,7 +98,7 @@ base and *ECO'd checks* on the ECO'd top. Release 1.3's figures are in
 | operand hop; return hop | at most 3; at most 7 cycles | 2; 5 | tile (bench `forward`) |
 | sustained operand injection; drain burst | at least 1900; 950 flits per 1000 cycles | 2000; 1000 | top, ECO'd top (bench `workload`, `drain`) |
 | pairing and program-order groups of 40 flits | no deadlock (groups' contract, rule 4) | bench `pairing` (`check_pairing_order`, two forms, and `check_program_order`) passes; `make pairing-opening` (three forms) passes and its broken twin fails | top, ECO'd top (bench, gatesim); CI |
-| rate at a stop move | the interface's table | at most 23 flit slots lost (`make stop-moves`) | own script |
+| rate at a stop move | at most 11 flit slots, or 22 - 4 x d where more (interface, Group ports) | up to 23 flit slots, over the bound at 10 of the 24 moves (`make stop-moves-broken`, which runs this injector); version 1.5's RTL keeps every move within it (`make stop-moves`) | own script; CI |
 | `ERROR` bit 7 | set by an infinity or NaN in any lane of a return flit, sticky, write-one-to-clear | bench `nonfinite` and `nonfinite_regs` pass with the other runs on the patched RTL and its netlists; equivalence with the patched synthesis | ECO'd top (bench, gatesim, equiv) |
 | metal-only ECO | no cell added, moved, removed or resized | 0, 0, 0, 0; base layers, pins, outline and ports frozen; 49 spares used (3 flip-flops, 43 gates, 2 hold buffers, 1 slew buffer), at most 36.2 um from their inputs; 126 nets routed again | ECO'd top (frozen, goals) |
 | Vt mix, tile | SLVT at most 35%, RVT at least 30% | closed 5.6% SLVT, 77.6% RVT; recovered 2.0% SLVT, 89.1% RVT | checks; ECO checks |
@@ -168,7 +180,9 @@ at both levels and on the 1.2 GHz grade's top, the patched model's tests, the
 check of the patched cases against the patched generator and `signoff run
 --only lock,design,bench` of the ECO of `ERROR` bit 7 on the patched copies, the
 third form of the pairing check (`make pairing-opening`, and
-`make pairing-opening-broken`, which must fail), the proof that the grade's drain
+`make pairing-opening-broken`, which must fail), the cost of each stop move
+against the interface's bound (`make stop-moves`, and `make stop-moves-broken`,
+which runs release 1.4's injector and must fail), the proof that the grade's drain
 buffer equals the 1.0 GHz grade's (`make drain-equivalence`, and
 `make drain-equivalence-broken`, which must find a counterexample), the tile's
 flow through placement with its placement and floorplan checks, equivalence of
@@ -245,10 +259,11 @@ from a report, a review or a failing test. Release 1.3 changed it for the
 pairing run's deadlock: the injector (placeholders, fences), the operand sinks
 (which report a fence) and the stops' operand paths (which pass a placeholder
 on). Release 1.4 changed the injector alone, for a group that uses its
-operands in program order (named stops per ring, budgets and pads). The tile
-catches 30 of 30 and 20 of 20 of sign-off's mutants and the top 27 of 30 and
-20 of 20 (Open items), every line and branch covered; the tile has 21,130
-synthesized cells and the top's own 9,561 (9,372 in release 1.3). The outline is
+operands in program order (named stops per ring, budgets and pads), and
+release 1.5 changed it again for the rate of a stop move (ahead counts for
+each stop). The tile catches 30 of 30 and 20 of 20 of sign-off's mutants and
+the top 28 of 30 and 20 of 20 (Open items), every line and branch covered; the tile has 21,130
+synthesized cells and the top's own 11,250 (9,561 in release 1.4). The outline is
 a tile of 59.238 x 105.30 um and a die of 422.39 x 234.36 um (98,991 um2).
 
 ## Open items
@@ -258,12 +273,26 @@ every sign-off check and every project check in release 1.4's builds.
 
 These remain open or unchecked:
 
-- A stop that moves between the rings costs up to 23 flit slots (46 cycles
-  at half rate) in release 1.4 and 22 in release 1.3, measured by `make
-  stop-moves`. The interface had given 22 cycles at half rate, which neither
-  injector keeps; it now gives the measured table. The mend adds up to 6 flit
-  slots at the middle stops and 5 where stop 5 or 6 moves away from its nearer
-  ring.
+- Version 1.5 is not signed off (`runs/release_1_5.rst`). From fresh clones of
+  `812341e`, both grades' tiles and the 1.0 GHz grade's recovered tile passed
+  their whole sign-off again (their layouts are release 1.4's). Both tops
+  passed every check except `clocks`, `sdc`, `constrained` and `exceptions`,
+  whose timing audit had not finished within sign-off's hour; the top
+  configurations now set `patience = 3`, and the 1.0 GHz grade's top was run
+  again with it and ended in SIGNOFF PASS (+16.7 ps of setup at SS, +9.5 ps of
+  hold at FF, its audit 57 minutes). The 1.2 GHz grade's top was not run
+  again, and no recovered or ECO'd top of release 1.5 was judged. The ECO of
+  `ERROR` bit 7 was made again on the new recovered base (52 spares) but not
+  judged.
+- The 1.2 GHz grade's closed top of release 1.5 misses flat timing by 4.8 ps
+  at six endpoints behind `gb_drain_ready`, where the top's own sign-off reads
+  +9.9 ps. Flat timing counts the input budget from a register 14.7 ps later
+  in the tree than sign-off's reference, and the grade's routed ECO allows 9 ps
+  for that difference.
+- A whole sign-off of the top takes about an hour, most of it in the
+  single-threaded timing audit, so the three top sign-offs of the 1.0 GHz
+  grade's `make signoff` and the two of the 1.2 GHz grade's take about five
+  hours when they run one at a time.
 - The 1.2 GHz grade's top takes its controller fence away before the clock tree
   and holds port buffers through the repair after it; the 1.0 GHz grade keeps
   the fence, so its tree's leaves stand at the column's edges, although its
@@ -282,22 +311,26 @@ These remain open or unchecked:
   timed. Into them the scan enable would be a crossing from the core clock,
   which the specification bounds by 1 ns, and its 5 ns budget can't meet that.
   Every other scan enable and clock-gate test enable is timed from the pin.
-- The mend's bound of 38 flits and its budgets are derived in the plan (Group
-  buffer depth) and tested by the pairing run's checks. The Murphi model
-  `pairing.m` checks the placeholders, fences, pads and named stops at three
-  stops with streams of two descriptors, and its four switches each fill a
-  group, but both of its groups sit where the budget is 0, the places and
-  budgets it derives are not tight there, and it never has a flit wait while a
-  fence is out. So neither the full-size bound nor a nonzero budget is proved.
+- The mend's bound of 38 flits, its ahead counts and its budgets are derived
+  in the plan (Group buffer depth) and tested by the pairing run's checks. The
+  Murphi model `pairing.m` checks the placeholders, fences, pads, named stops,
+  ahead counts and per-stop deficits at three stops, with streams of two
+  descriptors and a third of one shape that may start only while a fence is
+  out, and its six switches each fill a group. Its groups' places and budgets
+  are not tight (the pairing group passes with 7 places of 12, and a budget of
+  7 passes where the model gives 0), so neither the full-size bound nor the
+  budgets are proved, and streams of three descriptors of every shape were not
+  checked.
 - `make stop-moves` measures the cost of a stop moving between the rings on one
-  workload (rounds of 16 flits, every group ready), on the mended injector and
-  on release 1.3's. It is not a CI step, and no run measures a slow group's
-  effect on the fence's round trip.
+  workload (rounds of 16 flits, every group ready). No run measures a slow
+  group's effect on the fence's round trip, and so none measures the rate once
+  a stop's ahead count has reached 38 while the fence is out, where every flit
+  for that stop follows a pad until the deficit is back within the budget.
 - The pad condition's mutant of the injector survives sign-off's top bench,
-  which keeps the full rate with it; `make stop-moves` catches it (27 flit
-  slots lost at a move against the bound of 23). The mutant that sets the
-  counterclockwise fence flag in reset survives too, since the flag is
-  rewritten before the fence can be out.
+  which keeps the full rate with it, since without pads a held flit waits for
+  the fence. `make stop-moves` catches it (32 cycles without a send where a
+  stop named on both rings goes back to one, against 8), in a copy of the
+  injector with the mutation, run by hand.
 - The tile's bench never offers a flit with mask 0, so the stop's placeholder
   forwarding is exercised only at the top, by the pairing runs.
 - The leakage recovery's allowance after routing was raised from 2.5 to 6.5 ps
@@ -322,8 +355,8 @@ These remain open or unchecked:
   logic is tested by the patched bench's own runs.
 - One mutant survives at the top: `underflow_carried` held at 0 in one inject
   adder. It can't be seen at the ports, since a rounding carry into the
-  exponent never underflows. Sign-off counts it as a survivor (27 of 30 with
-  the two in the injector, above the bar of 26). `make mutant-proof`, outside
+  exponent never underflows. Sign-off counts it as a survivor (28 of 30 with
+  the one in the injector, above the bar of 26). `make mutant-proof`, outside
   CI, proves the adder equal to its mutated copy by k-induction at depth 6
   (`runs/mutant_proof.rst`); it passed again in release 1.4's builds.
 - The 1.0 GHz grade's enable fan-out of `gb_drain_ready` has a window of about
