@@ -108,6 +108,7 @@ Level              Verdict      Setup SS  Hold FF   Note
 ``tdr_top``        SIGNOFF FAIL +16.7 ps  +9.5 ps   timing audit past its hour
 ``tdr_top_1g2``    SIGNOFF FAIL +9.9 ps   +6.5 ps   timing audit past its hour
 ``tdr_top``, again SIGNOFF PASS +16.7 ps  +9.5 ps   ``patience = 3``, alone on the machine
+``tdr_top_eco``    SIGNOFF PASS +16.7 ps  +9.3 ps   ``patience = 3``, alone on the machine
 ================== ============ ========= ========= =====================================
 
 The 1.0 GHz grade's top was then run again with ``patience = 3``, the only whole
@@ -117,6 +118,10 @@ audit took 57 minutes::
   PASS  clocks       16 of 16 items passed, 3431 s
   PASS  sdc          23 of 23 items passed, 3436 s
   SIGNOFF PASS tdr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The 1.0 GHz grade's recovered top followed, alone as well, and passed; its
+audit took 83 minutes (``sdc`` at 4980 s). Its project checks (flat timing
+among them) were stopped as they began, for lack of time, and were not run.
 
 In their first runs both tops passed every check except ``clocks``, ``sdc``,
 ``constrained`` and ``exceptions``, which share one timing audit per mode and
@@ -179,8 +184,10 @@ give them.
 What was not run
 ----------------
 
-The 1.2 GHz grade's top with ``patience = 3``, the sign-offs and project checks
-of both grades' recovered tops and of the 1.0 GHz grade's ECO'd top, the 1.2
-GHz grade's recovered tile's sign-off, and the hand-offs. ``make signoff`` runs its whole sign-offs
+The 1.2 GHz grade's top with ``patience = 3``, the project checks of the 1.0
+GHz grade's recovered levels, the sign-offs and project checks of the 1.2 GHz
+grade's recovered levels and of the 1.0 GHz grade's ECO'd top, and the
+hand-offs. The clones' ``--record`` rows were not copied into
+``runs/signoff.csv``, which keeps release 1.4's. ``make signoff`` runs its whole sign-offs
 one after another, and with the top's audit at about an hour the five top
 sign-offs of a release take about five hours.

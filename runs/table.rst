@@ -118,6 +118,7 @@ release 1.4, ECO'd top       whole sign-off        +16.4   0     +9.2   --      
 release 1.4, flat ECO'd      routed, extracted     +11.8   0     +9.1   --       --    --         release_1_4
 1.5, top, audit timed out    whole sign-off        +16.7   0     +9.5   --       0     3,288      release_1_5
 1.5, top, patience 3         whole sign-off        +16.7   0     +9.5   --       0     3,288      release_1_5
+1.5, top recovered           whole sign-off        +16.7   0     +9.3   --       0     3,297      release_1_5
 1.5, flat                    routed, extracted     +16.9   0     +9.5   --       --    --         release_1_5
 1g2 1.5, top, audit timed o. whole sign-off        +9.9    0     +6.5   --       0     3,276      release_1_5
 1g2 1.5, flat                routed, extracted     -4.8    -15.8 +8.7   --       --    --         release_1_5
