@@ -111,8 +111,9 @@ Level              Verdict      Setup SS  Hold FF   Note
 ``tdr_top_eco``    SIGNOFF PASS +16.7 ps  +9.3 ps   ``patience = 3``, alone on the machine
 ================== ============ ========= ========= =====================================
 
-The 1.0 GHz grade's top was then run again with ``patience = 3``, the only whole
-sign-off on the machine (the ECO of ``ERROR`` bit 7 was built beside it). Its
+The 1.0 GHz grade's top was then run again with ``patience = 3`` (the clone
+brought to ``37a891a``, which changes only the top configurations), the only
+whole sign-off on the machine (the ECO of ``ERROR`` bit 7 was built beside it). Its
 audit took 57 minutes::
 
   PASS  clocks       16 of 16 items passed, 3431 s

@@ -17,12 +17,20 @@ where release 1.4 lost up to 23. Behind a fence it counts, for each stop, the
 halves that can be ahead of an awaited one, and sends a pad only when both that
 count and the stop's budget are spent (interface, Descriptor format). The
 benches, `make stop-moves`, `make pairing-opening` and the Murphi model pass on
-it. Both grades' tops were laid out from it. The tiles (unchanged) and the
-1.0 GHz grade's closed and recovered tops passed their whole sign-off, but
-the rest is not complete. Sign-off's timing audit of the top now takes about an hour, the 1.2
-GHz grade's closed top misses flat timing by 4.8 ps, and the recovered and
-ECO'd levels were not all judged (`runs/release_1_5.rst`, Open items). Until they are, the hand-offs below are
-release 1.4's, whose injector loses more than the bound at a stop move.
+it. Both grades' tops were laid out from fresh clones with the build inputs of
+`812341e`, and the sign-offs that passed ran on `37a891a`, which adds only
+`patience = 3` to the top configurations.
+
+- Closed (SIGNOFF PASS): both grades' tiles (unchanged), the 1.0 GHz grade's
+  recovered tile, and the 1.0 GHz grade's closed and recovered tops.
+- Open: the 1.2 GHz grade's closed top (its first sign-off stopped at the
+  timing audit's hour, and it misses flat timing by 4.8 ps), the 1.2 GHz
+  grade's recovered levels, the 1.0 GHz grade's ECO'd top of `ERROR` bit 7
+  (built, not judged), the project checks of the recovered levels, and the
+  hand-offs (`runs/release_1_5.rst`, Open items).
+
+Until they are closed, the hand-offs below are release 1.4's, whose injector
+loses more than the bound at a stop move.
 
 **Version 1.4, both grades, build inputs of commit `81f760d`: every sign-off run passes.**
 Release 1.4 mends the rest of a deadlock of the ring. A group that kept the
