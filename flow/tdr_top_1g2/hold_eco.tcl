@@ -288,3 +288,6 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 puts "Gates made faster for setup: $quickened"
+
+# Useful skew where the global buffer's inputs are still short
+source [file join [file dirname [info script]] skew_eco.tcl]
