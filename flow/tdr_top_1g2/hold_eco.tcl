@@ -289,5 +289,5 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "Gates made faster for setup: $quickened"
 
-# Useful skew where the global buffer's inputs are still short
-source [file join [file dirname [info script]] skew_eco.tcl]
+# Registers behind the global buffer's inputs that are still short of setup
+source [file join [file dirname [info script]] input_register_eco.tcl]

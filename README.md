@@ -165,7 +165,12 @@ flow steps at the top's global-buffer inputs: the repair after the tree reads
 the constraints after the parasitics and keeps hold buffers off the nets behind
 the input buffers, and the routed top ends with a scripted hold repair
 (`flow/tdr_top_1g2/hold_eco.tcl`) after the controller's clock has been
-balanced to the tiles' on the routed wires (`flow/tdr_top_1g2/clock_balance.tcl`).
+balanced to the tiles' on the routed wires (`flow/tdr_top_1g2/clock_balance.tcl`),
+and then gives each register behind a global-buffer input that is still short of
+setup a lower-threshold twin, faster gates on its path, fewer of the earlier hold
+buffers there or a later clock within the port-register skew bound, where its
+hold and the paths that it launches allow (`flow/tdr_top_1g2/input_register_eco.tcl`,
+release 1.5).
 That routed ECO and its hold repair read the global-buffer ports' setup budgets
 from `constraints/tdr_top_1g2.route_eco.sdc`, lengthened by what flat timing was
 measured to read less than the top alone, and the hold repair keeps 10 ps; the
