@@ -174,11 +174,51 @@ ended 6.4 ps short of its own aim on these paths, which are all SLVT and carry a
 hold buffer, in the window of about 20 ps that the global-buffer inputs have
 between setup and hold.
 
+The 1.2 GHz grade's inputs behind ``gb_drain_ready``
+----------------------------------------------------
+
+Into each of the six registers the longest path from ``gb_drain_ready`` is
+also its shortest, through SLVT gates that the routed ECO could not make
+faster, and the grade's hold repair had put a hold buffer before most of them.
+Flat timing of the first build, at SS, through ``slot_parity[3]``::
+
+  gb_drain_ready (in), input72 (BUFx6f SL), AND2x2 SL, AND3x2 SL, AND3x2 SL, INVx1 SL, AO33x2 SL,
+  hold_eco_717657 (BUFx2 SL, 20.1 ps), slot_parity[3] (SDFHx2 R, setup 17.4 ps)    slack -4.79 ps
+
+Sign-off's reports gave these registers 23.9 to 31.7 ps of hold at SS and 17.7
+to 22.8 ps at FF, and flat timing 20.0 to 25.1 ps at FF, while the
+routed ECO's own reading gave them 12.6 to 19.1 ps, the worst of its corners:
+its hold repair had spent setup on hold that sign-off did not need. A buffer
+before a register's clock pin, the other way to move setup into hold, moved
+its clock by about 20 ps at SS, past the plan's 30 ps bound on a port
+register's skew: the clock report failed on ``read_ptr[2]`` at 33.7 ps from
+the mean in a trial build that kept it.
+
+The grade's hold repair now ends with ``flow/tdr_top_1g2/input_register_eco.tcl``
+(commit ``c198950``). Each register behind a global-buffer input that is below
+11 ps of setup in the ECO's reading gets, in turn, a lower-threshold twin of
+itself, faster twins of the gates of its path, the earlier hold buffers of its
+path taken out, and a later clock within 25 ps of the controller registers'
+mean, each step kept only where setup rises and hold stays at or above 0 ps in
+that reading. In the build from ``c198950`` it made six registers and two
+gates faster and took out the hold buffers before ``slot_parity[3]`` and
+``[13]``; the one before ``slot_parity[12]`` went back, since without it hold
+read -2.8 ps, and no register kept a later clock. Flat timing on the flow's
+own extraction of that top (sign-off's extraction of the tile) then read::
+
+  flat-timing func slow: setup 0.0040 ns (TNS 0.0000), hold 0.0095 ns (TNS 0.0000); ...: pass
+  flat-timing func fast: setup 0.1088 ns (TNS 0.0000), hold 0.0077 ns (TNS 0.0000); ...: pass
+
+with ``slot_parity[12]`` the worst setup (+4.03 ps) and the operand skid's
+``out_data[86]`` the worst hold at FF (+7.74 ps). The clock report passed at
+every corner (port registers at most 18.4 ps from the mean at SS).
+
 Picture
 -------
 
 ``doc/images/tdr_top_1g2_release_1_5.png`` is the small routed picture that
-``make top-image-routed GRADE=1g2`` drew from this build's 1.2 GHz grade top,
+``make top-image-routed GRADE=1g2`` drew from the 1.2 GHz grade's top built from
+``c198950``,
 copied under its own name so that release 1.4's pictures stay as their records
 give them.
 
