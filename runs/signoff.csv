@@ -57,19 +57,19 @@ tdr_tile_eco,timed_endpoints,28175
 tdr_tile_eco,wire_length_um,136279
 tdr_top,bench_drain_flits_per_kcycle,1000
 tdr_top,bench_operand_flits_per_kcycle,2000
-tdr_top,cell_area_um2,3105.15
+tdr_top,cell_area_um2,3287.8
 tdr_top,core_area_um2,98762.8
 tdr_top,die_area_um2,98990.9
 tdr_top,excepted_endpoints,204
 tdr_top,exceptions,16
-tdr_top,hold_slack_ns,0.009259
+tdr_top,hold_slack_ns,0.009468
 tdr_top,max_delays_ns,1
 tdr_top,period_ns,1
-tdr_top,power_mw,160.193
-tdr_top,setup_slack_ns,0.015538
-tdr_top,synth_cells,9561
-tdr_top,timed_endpoints,39012
-tdr_top,wire_length_um,215199
+tdr_top,power_mw,160.511
+tdr_top,setup_slack_ns,0.01674
+tdr_top,synth_cells,11250
+tdr_top,timed_endpoints,40512
+tdr_top,wire_length_um,221861
 tdr_top_1g2,bench_drain_flits_per_kcycle,1000
 tdr_top_1g2,bench_operand_flits_per_kcycle,2000
 tdr_top_1g2,cell_area_um2,2953.22
@@ -102,31 +102,31 @@ tdr_top_1g2_eco,timed_endpoints,38913
 tdr_top_1g2_eco,wire_length_um,200034
 tdr_top_eco,bench_drain_flits_per_kcycle,1000
 tdr_top_eco,bench_operand_flits_per_kcycle,2000
-tdr_top_eco,cell_area_um2,3114.24
+tdr_top_eco,cell_area_um2,3297.09
 tdr_top_eco,core_area_um2,98762.8
 tdr_top_eco,die_area_um2,98990.9
 tdr_top_eco,excepted_endpoints,204
 tdr_top_eco,exceptions,16
-tdr_top_eco,hold_slack_ns,0.009181
+tdr_top_eco,hold_slack_ns,0.009342
 tdr_top_eco,max_delays_ns,1
 tdr_top_eco,period_ns,1
-tdr_top_eco,power_mw,159.352
-tdr_top_eco,setup_slack_ns,0.016174
-tdr_top_eco,synth_cells,9561
-tdr_top_eco,timed_endpoints,39012
-tdr_top_eco,wire_length_um,215263
+tdr_top_eco,power_mw,159.672
+tdr_top_eco,setup_slack_ns,0.016707
+tdr_top_eco,synth_cells,11250
+tdr_top_eco,timed_endpoints,40512
+tdr_top_eco,wire_length_um,221869
 tdr_top_nonfinite,bench_drain_flits_per_kcycle,1000
 tdr_top_nonfinite,bench_operand_flits_per_kcycle,2000
-tdr_top_nonfinite,cell_area_um2,3114.24
+tdr_top_nonfinite,cell_area_um2,3297.09
 tdr_top_nonfinite,core_area_um2,98762.8
 tdr_top_nonfinite,die_area_um2,98990.9
 tdr_top_nonfinite,excepted_endpoints,208
 tdr_top_nonfinite,exceptions,20
-tdr_top_nonfinite,hold_slack_ns,0.009206
+tdr_top_nonfinite,hold_slack_ns,0.009341
 tdr_top_nonfinite,max_delays_ns,1
 tdr_top_nonfinite,period_ns,1
-tdr_top_nonfinite,power_mw,159.354
-tdr_top_nonfinite,setup_slack_ns,0.01637
-tdr_top_nonfinite,synth_cells,13938
-tdr_top_nonfinite,timed_endpoints,39018
-tdr_top_nonfinite,wire_length_um,217007
+tdr_top_nonfinite,power_mw,159.675
+tdr_top_nonfinite,setup_slack_ns,0.016707
+tdr_top_nonfinite,synth_cells,16468
+tdr_top_nonfinite,timed_endpoints,40518
+tdr_top_nonfinite,wire_length_um,223713

@@ -8,7 +8,7 @@ buffer into a clockwise and a counterclockwise half, twelve hardened ring stops
 groups' FP32 partial sums into four accumulator banks, and a return ring sums
 the banks in stop order and drains each reduced flit back to the global buffer.
 
-![ECO'd top of release 1.4, 422.4 x 234.4 um: spare cells red, those that the ECO of ERROR bit 7 used green](doc/images/tdr_top_spares.png)
+![ECO'd top of release 1.5, 422.4 x 234.4 um: spare cells red, the 52 that the ECO of ERROR bit 7 used green](doc/images/tdr_top_spares.png)
 
 **Version 1.5, RTL and tests, not signed off.** The controller's injector now
 keeps every stop move within the interface's bound (at most 11 flit slots, or
