@@ -99,17 +99,18 @@ to 11,250 synthesized (22,507 placed) in the 1.0 GHz grade.
 
 Results of the whole sign-offs that ran:
 
-================== ============ ========= ========= =====================================
-Level              Verdict      Setup SS  Hold FF   Note
-================== ============ ========= ========= =====================================
-``tdr_tile``       SIGNOFF PASS                     unchanged layout
-``tdr_tile_eco``   SIGNOFF PASS                     unchanged layout
-``tdr_tile_1g2``   SIGNOFF PASS                     unchanged layout
-``tdr_top``        SIGNOFF FAIL +16.7 ps  +9.5 ps   timing audit past its hour
-``tdr_top_1g2``    SIGNOFF FAIL +9.9 ps   +6.5 ps   timing audit past its hour
-``tdr_top``, again SIGNOFF PASS +16.7 ps  +9.5 ps   ``patience = 3``, alone on the machine
-``tdr_top_eco``    SIGNOFF PASS +16.7 ps  +9.3 ps   ``patience = 3``, alone on the machine
-================== ============ ========= ========= =====================================
+===================== ============ ======== ======= ===========================================
+Level                 Verdict      Setup SS Hold FF Note
+===================== ============ ======== ======= ===========================================
+``tdr_tile``          SIGNOFF PASS                  unchanged layout
+``tdr_tile_eco``      SIGNOFF PASS                  unchanged layout
+``tdr_tile_1g2``      SIGNOFF PASS                  unchanged layout
+``tdr_top``           SIGNOFF FAIL +16.7 ps +9.5 ps timing audit past its hour
+``tdr_top_1g2``       SIGNOFF FAIL +9.9 ps  +6.5 ps timing audit past its hour
+``tdr_top``, again    SIGNOFF PASS +16.7 ps +9.5 ps ``patience = 3``, alone on the machine
+``tdr_top_eco``       SIGNOFF PASS +16.7 ps +9.3 ps ``patience = 3``, alone on the machine
+``tdr_top_nonfinite`` SIGNOFF PASS +16.7 ps +9.3 ps ``patience = 3``, the only sign-off running
+===================== ============ ======== ======= ===========================================
 
 The 1.0 GHz grade's top was then run again with ``patience = 3`` (the clone
 brought to ``37a891a``, which changes only the top configurations), the only
@@ -123,6 +124,28 @@ audit took 57 minutes::
 The 1.0 GHz grade's recovered top followed, alone as well, and passed; its
 audit took 83 minutes (``sdc`` at 4980 s). Its project checks (flat timing
 among them) were stopped as they began, for lack of time, and were not run.
+
+A later session, with the clone brought to ``c1b5921`` (documents only since
+``37a891a``), ran the ECO'd top of ``ERROR`` bit 7 with ``make
+nonfinite-signoff``. It passed, its audit taking 95 minutes (``sdc`` at 5702
+s) beside the 1.2 GHz grade's top layouts, the recovered levels' checks and flat-timing probes::
+
+  PASS  sdc          23 of 23 items passed, 5702 s
+  SIGNOFF PASS tdr_top_nonfinite: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Its mutants kept the two survivors of the closed top. The project checks of the
+1.0 GHz grade's recovered levels (``make eco-checks eco-clock-report``) and of
+the ECO'd top (``make nonfinite-checks``) then passed, and both hand-offs were
+made (``make handoff HANDOFF_FROM=eco``, 30 files, and ``HANDOFF_FROM=nonfinite``,
+29 files, each level's sign-off verdict PASS):
+
+- recovered: scan flush of 4 and 52 chains, flat timing +14.7 ps of setup at SS
+  and +9.2 ps of hold at FF (shift +427.6 ps), Vt mix (tile 2.0% SLVT, top
+  1.8% SLVT; leakage of all levels 0.1414 mW at TT) and the clock report (tile
+  pins within 1.9 ps, port registers within 20.0 ps of the mean);
+- ECO'd top: scan flush of 52 chains, reset check (6 control outputs known for
+  256 cycles after reset), flat timing +15.1 ps of setup at SS and +8.4 ps of
+  hold at FF, the clock report and the Vt mix.
 
 In their first runs both tops passed every check except ``clocks``, ``sdc``,
 ``constrained`` and ``exceptions``, which share one timing audit per mode and

@@ -82,47 +82,50 @@ the default thread count for version 1.1) with an empty build folder.
 
 ![routed top of the 1.2 GHz grade's release 1.4 build, 422.4 x 234.4 um](doc/images/tdr_top_1g2_small.png)
 
-## Targets, 1.0 GHz grade, release 1.4
+## Targets, 1.0 GHz grade, release 1.5
 
-Every figure comes from the build that signs release 1.4's 1.0 GHz grade, a
-fresh clone with `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`, its
-levels built on `4e98fdb` and its recovery, ECO and their sign-offs and checks
-run again on `81f760d` (`runs/release_1_4.rst`): *tile*, *top*, *tile ECO*, *top ECO* and *ECO'd top*
-are its whole sign-off runs of `signoff/tdr_tile.toml`, `tdr_top.toml`,
-`tdr_tile_eco.toml`, `tdr_top_eco.toml` and `tdr_top_nonfinite.toml`; *checks*
-are the project's own scripts on the closed base, *ECO checks* on the recovered
-base and *ECO'd checks* on the ECO'd top. Release 1.3's figures are in
-`runs/release_1_3.rst`.
+Every figure comes from the build that signs release 1.5's 1.0 GHz grade, a
+fresh clone with `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record` and the
+build inputs of `812341e`, the tops' sign-offs run again on `37a891a`, which
+adds only `patience = 3` to their configurations (`runs/release_1_5.rst`):
+*tile*, *top*, *tile ECO*, *top ECO* and *ECO'd top* are its whole sign-off
+runs of `signoff/tdr_tile.toml`, `tdr_top.toml`, `tdr_tile_eco.toml`,
+`tdr_top_eco.toml` and `tdr_top_nonfinite.toml`; *checks* are the project's own
+scripts on the closed base, *ECO checks* on the recovered base and *ECO'd
+checks* on the ECO'd top. The tiles' layouts are release 1.4's. Release 1.4's
+figures are in `runs/release_1_4.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C), 5% OCV, setup | 1.0 ns, 30 ps uncertainty | closed: tile +17.0 ps, top +15.5 ps, flat +9.7 ps; recovered: tile +16.1 ps, top +16.2 ps, flat +12.0 ps; ECO'd top +16.4 ps, flat +11.8 ps | tile, top, tile ECO, top ECO, ECO'd top; checks, ECO checks, ECO'd checks (flat timing) |
-| hold at FF, 10 ps uncertainty | met | closed: tile +11.3 ps, top +9.3 ps, flat +9.2 ps; recovered: tile +11.3 ps, top +9.2 ps, flat +9.1 ps; ECO'd top +9.2 ps, flat +9.1 ps | as above |
-| shift mode, 100 MHz | met, `scan_en` timed from its pin | closed top +442.6 ps of setup, +9.3 ps of hold; flat +443.9 ps; the register clock's 58 scan enables held at 1 (Open items) | top; checks (flat timing) |
+| core clock at SS (0.63 V, 100 C), 5% OCV, setup | 1.0 ns, 30 ps uncertainty | closed: tile +17.0 ps, top +16.7 ps, flat +16.9 ps; recovered: tile +16.1 ps, top +16.7 ps, flat +14.7 ps; ECO'd top +16.7 ps, flat +15.1 ps | tile, top, tile ECO, top ECO, ECO'd top; checks, ECO checks, ECO'd checks (flat timing) |
+| hold at FF, 10 ps uncertainty | met | closed: tile +11.3 ps, top +9.5 ps, flat +9.5 ps; recovered: tile +11.3 ps, top +9.3 ps, flat +9.2 ps; ECO'd top +9.3 ps, flat +8.4 ps | as above |
+| shift mode, 100 MHz | met, `scan_en` timed from its pin | closed top +427.9 ps of setup, +9.5 ps of hold; flat +427.9 ps; the register clock's 58 scan enables held at 1 (Open items) | top; checks (flat timing) |
 | register clock | 4.0 ns, asynchronous | met, crossings bounded by 1.0 ns, bit 7's spare flops included | top, top ECO, ECO'd top (slack, crossings) |
 | global-buffer, group, register ports | 650, 400, 2000 ps | sdc check passes | top, top ECO, ECO'd top (sdc) |
-| tile clock pins at the top | within 10 ps of each other | 2.0 to 3.4 ps at SS, 1.8 to 2.2 ps at TT, 2.1 to 2.7 ps at FF (closed, recovered, ECO'd) | checks, ECO checks, ECO'd checks (clock report) |
-| controller's registers against the tiles' | within 30 ps | 2.2 to 3.5 ps early at SS, 4.3 to 5.4 ps at TT, 5.3 to 6.1 ps at FF; port registers within 22.4 ps of the mean | as above |
+| tile clock pins at the top | within 10 ps of each other | 1.7 to 1.8 ps at SS, 1.8 to 1.9 ps at TT and at FF (closed, recovered, ECO'd) | checks, ECO checks, ECO'd checks (clock report) |
+| controller's registers against the tiles' | within 30 ps | 3.2 to 3.3 ps early at SS, 0.1 to 0.2 ps early at TT, 1.3 to 1.5 ps late at FF; port registers within 20.1 ps of the mean | as above |
 | operand hop; return hop | at most 3; at most 7 cycles | 2; 5 | tile (bench `forward`) |
 | sustained operand injection; drain burst | at least 1900; 950 flits per 1000 cycles | 2000; 1000 | top, ECO'd top (bench `workload`, `drain`) |
 | pairing and program-order groups of 40 flits | no deadlock (groups' contract, rule 4) | bench `pairing` (`check_pairing_order`, two forms, and `check_program_order`) passes; `make pairing-opening` (three forms) passes and its broken twin fails | top, ECO'd top (bench, gatesim); CI |
-| rate at a stop move | at most 11 flit slots, or 22 - 4 x d where more (interface, Group ports) | up to 23 flit slots, over the bound at 10 of the 24 moves (`make stop-moves-broken`, which runs this injector); version 1.5's RTL keeps every move within it (`make stop-moves`) | own script; CI |
+| rate at a stop move | at most 11 flit slots, or 22 - 4 x d where more (interface, Group ports) | 22, 18, 14, 10, 6 and 2 flit slots as stops 0 to 5 move onto the clockwise ring (mirrored for stops 11 to 6), 1 as stop 5 or 6 moves away from its nearer ring, none at any other move; release 1.4's injector fails it (`make stop-moves-broken`) | own script (`make stop-moves`); CI |
 | `ERROR` bit 7 | set by an infinity or NaN in any lane of a return flit, sticky, write-one-to-clear | bench `nonfinite` and `nonfinite_regs` pass with the other runs on the patched RTL and its netlists; equivalence with the patched synthesis | ECO'd top (bench, gatesim, equiv) |
-| metal-only ECO | no cell added, moved, removed or resized | 0, 0, 0, 0; base layers, pins, outline and ports frozen; 49 spares used (3 flip-flops, 43 gates, 2 hold buffers, 1 slew buffer), at most 36.2 um from their inputs; 126 nets routed again | ECO'd top (frozen, goals) |
+| metal-only ECO | no cell added, moved, removed or resized | 0, 0, 0, 0; base layers, pins, outline and ports frozen; 52 spares used (3 flip-flops, 47 gates, 2 hold buffers), at most 31.6 um from their inputs; 135 nets routed again | ECO'd top (frozen, goals) |
 | Vt mix, tile | SLVT at most 35%, RVT at least 30% | closed 5.6% SLVT, 77.6% RVT; recovered 2.0% SLVT, 89.1% RVT | checks; ECO checks |
-| Vt mix, top's own cells | SLVT at most 35%, RVT at least 30% | closed 4.1% SLVT, 92.1% RVT; recovered 1.8% SLVT, 96.2% RVT | checks; ECO checks; ECO'd checks |
-| standard-cell leakage at TT | recorded before and after recovery | closed: tile 0.0221 mW, top 0.0146 mW, all levels 0.2800 mW; recovered: tile 0.0110 mW, top 0.0089 mW, all levels 0.1403 mW (sign-off's power check: tile 0.0256 to 0.0121 mW, top 0.0194 to 0.0107 mW, goals 0.0125 and 0.022) | checks; ECO checks; all five (power) |
+| Vt mix, top's own cells | SLVT at most 35%, RVT at least 30% | closed 5.6% SLVT, 88.4% RVT; recovered 1.8% SLVT, 94.9% RVT | checks; ECO checks; ECO'd checks |
+| standard-cell leakage at TT | recorded before and after recovery | closed: tile 0.0221 mW, top 0.0212 mW, all levels 0.2866 mW; recovered: tile 0.0110 mW, top 0.0100 mW, all levels 0.1414 mW (sign-off's power check: tile 0.0256 to 0.0121 mW, top 0.0284 to 0.0120 mW, goals 0.0125 and 0.022) | checks; ECO checks; all five (power) |
 | tile utilization | 60% | 60.5% at the floorplan, 67.8% routed | checks; tile |
 | channels | at most 12 um | 4.7 to 5.1 um in the rows, 11.9 um between them, 11.8 um at the east end | checks |
 | static IR drop, tile; top | 1%; 2% of the 3% per rail | 0.34%; 1.18% with the tiles' power | tile, top |
 | DRC, LVS | no marker beyond a stock block's; clean | clean at both levels, closed, recovered and ECO'd (DRC in the deck's sampled windows) | all five |
-| coverage, mutants | sign-off's bars | 100% of lines and branches at both levels; tile 30 of 30, top 27 of 30 (two in the injector, Open items, and the known adder survivor) | tile, top |
-| tile size; top's own size | about 25,000 (limit 50,000); about 16,000 (limit 32,000) cells | 21,130 synthesized, 26,003 placed; 9,561 synthesized, 21,332 placed | tile; top |
+| coverage, mutants | sign-off's bars | 100% of lines and branches at both levels; tile 30 of 30, top 28 of 30 (the injector's pad condition, which `make stop-moves` catches, and the known adder survivor) | tile, top |
+| tile size; top's own size | about 25,000 (limit 50,000); about 16,000 (limit 32,000) cells | 21,130 synthesized, 26,003 placed; 11,250 synthesized, 22,507 placed | tile; top |
 | block and tile outline | as released | 422.39 x 234.36 um, 98,991 um2; 59.238 x 105.30 um | top, tile (goals); checks |
 
 The spares (240 cells in the tile, 519 at the top) are those of release 1.2
-(`runs/spares.rst`). The ECO of bit 7 took 3 spare flip-flops, 43 spare gates, 2 spare buffers for hold and 1 for slew of the top, no farther than 36.2 um from their inputs (`runs/release_1_4.rst`). The recovery raised 3,117 cells of the tile and 812 of
-the top to a higher threshold and resized 191 and 190, as in the joint threshold allocation and sizing of "Design
+(`runs/spares.rst`). The ECO of bit 7 took 3 spare flip-flops, 47 spare gates
+and 2 spare buffers for hold of the top, no farther than 31.6 um from their
+inputs (`runs/release_1_5.rst`). The recovery raised 3,117 cells of the tile and
+1,411 of the top to a higher threshold and resized 191 and 169, as in the joint threshold allocation and sizing of "Design
 Optimizations of a High Performance Microprocessor Using Combinations of
 Dual-VT Allocation and Transistor Sizing", sections II and III.
 
