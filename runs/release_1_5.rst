@@ -236,6 +236,31 @@ with ``slot_parity[12]`` the worst setup (+4.03 ps) and the operand skid's
 ``out_data[86]`` the worst hold at FF (+7.74 ps). The clock report passed at
 every corner (port registers at most 18.4 ps from the mean at SS).
 
+The grade's levels were then built again in the same clone, brought to
+``c198950`` (``make top-final top-views`` and the recovery, ``GRADE=1g2
+FLOW_THREADS=4``; the tiles are unchanged), and signed off one at a time. The
+closed top passed its whole sign-off, its audit taking 83 minutes (``sdc`` at
+4994 s)::
+
+  PASS  sdc          23 of 23 items passed, 4994 s
+  SIGNOFF PASS tdr_top_1g2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Setup at SS read +15.9 ps (``desc_skid.skid_data[5]`` from ``gb_desc_data[5]``,
+then ``slot_parity[12]`` at +16.2 ps), hold +6.5 ps at FF
+(``op_skid.out_data[86]``) and +12.2 ps at SS (``slot_parity[13]``), and shift
++319.1 ps of setup. The grade's closed checks (scan flush of 52 chains, reset
+check, Vt mix, floorplan checks, clock report, bump list, ``make mutant-proof``
+and ``make drain-equivalence``) passed, and so did flat timing on sign-off's
+files::
+
+  flat-timing func slow: setup 0.0019 ns (TNS 0.0000), hold 0.0112 ns (TNS 0.0000); ...: pass
+  flat-timing func fast: setup 0.1073 ns (TNS 0.0000), hold 0.0083 ns (TNS 0.0000); ...: pass
+
+Its worst setup is ``desc_skid.skid_data[5]`` at +1.95 ps, behind a bit of
+the descriptor port, which the new step left since its own reading gave it more
+than the 11 ps target (+15.9 ps in sign-off, +1.26 ps in flat timing of the
+first build), then ``slot_parity[12]`` at +2.17 ps.
+
 Picture
 -------
 
