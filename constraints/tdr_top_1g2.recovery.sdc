@@ -20,9 +20,15 @@
 # budget is read 40 ps longer here, which leaves them below the margin, where the recovery
 # keeps what the routed ECO gave them.
 #
-# The global buffer's inputs get no allowance here: most of their endpoints sit under the
-# recovery's margin already, where the recovery lets an endpoint lose at most 2.55 ps to
-# rerouting, which the routed ECO allows for.
+# The global buffer's inputs read less setup in flat timing than in the top as well, since
+# flat timing's reference register sits later in the tree. On release 1.5's closed and
+# recovered tops the operand and drain-ready inputs read 14.4 ps less there at SS
+# (op_skid.out_data[176]: +9.0 ps in the top alone on the flow's extraction after the
+# recovery, -5.4 ps flat; slot_parity[12]: +11.9 and -2.6 ps). Read without an allowance,
+# the recovery took endpoints that the routed ECO had left above its margin down to it
+# (out_data[176] from +22.0 to +9.0 ps), and flat timing of that recovered top missed
+# setup by 5.4 ps at 155 endpoints. Their setup budget is read 15 ps longer here, so the
+# recovery leaves flat timing its margin less the 2.55 ps that rerouting may cost.
 #
 # Sign-off and flat timing read the grade's functional constraints as they are.
 
@@ -35,3 +41,7 @@ set_clock_uncertainty -setup [expr {30 + $tile_pin_setup_held}] \
 set gb_output_setup_held 40
 set_output_delay {*}$core -max [expr {542 + $gb_output_setup_held}] \
   [get_ports -filter "direction == output" gb_*]
+
+set gb_input_setup_held 15
+set_input_delay {*}$core -max [expr {542 + $gb_input_setup_held}] \
+  [get_ports -filter "direction == input" gb_*]
