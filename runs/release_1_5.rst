@@ -261,6 +261,27 @@ the descriptor port, which the new step left since its own reading gave it more
 than the 11 ps target (+15.9 ps in sign-off, +1.26 ps in flat timing of the
 first build), then ``slot_parity[12]`` at +2.17 ps.
 
+The grade's recovered top, first made from this closed top with the recovery's
+constraints of release 1.4, was signed off no further: a flat-timing probe on
+the flow's extraction of it (``scripts/flat_timing.tcl`` on its netlist and
+SPEF with the recovered tile's sign-off files) missed setup at SS::
+
+  flat-timing func slow: setup -0.0054 ns (TNS -0.1771), ...
+  flat-timing func slow: setup misses by -0.0054 ns at 155 endpoints
+
+The recovery had taken operand and drain-ready inputs that the routed ECO left
+above its margin down to that margin in its own reading (``op_skid.out_data[176]``
+from +22.0 to +9.0 ps, read in the top alone), and flat timing reads those
+inputs 14.4 ps less (-5.4 ps). Its whole sign-off was stopped a few minutes in.
+The recovery now reads the global buffer's inputs with 15 ps more setup budget
+(``constraints/tdr_top_1g2.recovery.sdc``, commit ``a05b121``). Made again, it
+raised 3,814 cells of the top to a higher threshold and resized 129 (leakage
+0.0623 to 0.0124 mW at TT in the layout tool's reading, against 0.0091 mW
+before), and the same probe passed::
+
+  flat-timing func slow: setup 0.0036 ns (TNS 0.0000), hold 0.0099 ns (TNS 0.0000); ...
+  flat-timing func fast: setup 0.1075 ns (TNS 0.0000), hold 0.0068 ns (TNS 0.0000); ...
+
 Picture
 -------
 

@@ -178,7 +178,8 @@ That routed ECO and its hold repair read the global-buffer ports' setup budgets
 from `constraints/tdr_top_1g2.route_eco.sdc`, lengthened by what flat timing was
 measured to read less than the top alone, and the hold repair keeps 10 ps; the
 top's recovery reads `constraints/tdr_top_1g2.recovery.sdc`, which allows for
-the extraction difference on the wires to the tiles' pins. Sign-off and flat
+the extraction difference on the wires to the tiles' pins and for what flat
+timing reads less at the global buffer's ports. Sign-off and flat
 timing read the functional constraints unchanged. The tile needed no change
 beyond its constraints; its recovery reads the group ports against what the
 routed top leaves them (`constraints/tdr_tile_1g2.recovery.sdc`), measured on
