@@ -624,8 +624,12 @@ Release 1.5 changes only the controller. At the ports:
   rule 4 and its 40 places are unchanged.
 
 The repository holds release 1.5's controller. Both grades' tops were laid out
-again from it, but their sign-off is not complete, so the hand-offs are still
-release 1.4's (``runs/release_1_5.rst``). The tiles, pins, outline and timing
+again from it and every level was signed off (``runs/release_1_5.rst``); the
+hand-offs are built as before (``make handoff HANDOFF_FROM=nonfinite`` and
+``make handoff GRADE=1g2 HANDOFF_FROM=eco``). In the 1.2 GHz grade the routed
+top gives the registers behind the global buffer's inputs lower-threshold cells
+and fewer hold buffers, and its recovery reads those inputs with 15 ps more
+budget; neither changes a port or a budget. The tiles, pins, outline and timing
 budgets are release 1.4's.
 
 1.2 GHz grade
@@ -636,8 +640,9 @@ It drops into the same slot: outline, pins, bump list, power grid, tile places,
 scan chains and the behavior at every port in every cycle are those of the
 1.0 GHz grade of the same release without ``ERROR`` bit 7, which the grade does
 not have, so the sections above hold for it except where this section says
-otherwise. The signed-off grade is release 1.4, built from a fresh clone with
-``make signoff GRADE=1g2 SIGNOFF_FLAGS=--record`` (``runs/release_1_4.rst``),
+otherwise. The signed-off grade is release 1.5, built from a fresh clone with
+the steps of ``make signoff GRADE=1g2 SIGNOFF_FLAGS=--record``, its top built
+again after the change to its routed ECO and recovery (``runs/release_1_5.rst``),
 whose four whole sign-off runs passed, and so did flat timing across both
 levels. The README gives its figures. The figures in this section come from the
 release run of version 1.1, the clean-checkout ``make signoff GRADE=1g2

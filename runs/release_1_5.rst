@@ -98,19 +98,21 @@ by side. The tiles' RTL and flow are unchanged, so their layouts are release
 to 11,250 synthesized (22,507 placed) in the 1.0 GHz grade.
 
 Results of the whole sign-offs that ran:
-
-===================== ============ ======== ======= ===========================================
-Level                 Verdict      Setup SS Hold FF Note
-===================== ============ ======== ======= ===========================================
-``tdr_tile``          SIGNOFF PASS                  unchanged layout
-``tdr_tile_eco``      SIGNOFF PASS                  unchanged layout
-``tdr_tile_1g2``      SIGNOFF PASS                  unchanged layout
-``tdr_top``           SIGNOFF FAIL +16.7 ps +9.5 ps timing audit past its hour
-``tdr_top_1g2``       SIGNOFF FAIL +9.9 ps  +6.5 ps timing audit past its hour
-``tdr_top``, again    SIGNOFF PASS +16.7 ps +9.5 ps ``patience = 3``, alone on the machine
-``tdr_top_eco``       SIGNOFF PASS +16.7 ps +9.3 ps ``patience = 3``, alone on the machine
-``tdr_top_nonfinite`` SIGNOFF PASS +16.7 ps +9.3 ps ``patience = 3``, the only sign-off running
-===================== ============ ======== ======= ===========================================
+======================== ============ ======== ======== ===========================================
+Level                    Verdict      Setup SS Hold FF  Note
+======================== ============ ======== ======== ===========================================
+``tdr_tile``             SIGNOFF PASS                   unchanged layout
+``tdr_tile_eco``         SIGNOFF PASS                   unchanged layout
+``tdr_tile_1g2``         SIGNOFF PASS                   unchanged layout
+``tdr_top``              SIGNOFF FAIL +16.7 ps +9.5 ps  timing audit past its hour
+``tdr_top_1g2``          SIGNOFF FAIL +9.9 ps  +6.5 ps  timing audit past its hour; first build
+``tdr_top``, again       SIGNOFF PASS +16.7 ps +9.5 ps  ``patience = 3``, alone on the machine
+``tdr_top_eco``          SIGNOFF PASS +16.7 ps +9.3 ps  ``patience = 3``, alone on the machine
+``tdr_top_nonfinite``    SIGNOFF PASS +16.7 ps +9.3 ps  ``patience = 3``, the only sign-off running
+``tdr_top_1g2``, rebuilt SIGNOFF PASS +15.9 ps +6.5 ps  built from ``c198950``
+``tdr_tile_1g2_eco``     SIGNOFF PASS +19.2 ps +11.6 ps unchanged layout
+``tdr_top_1g2_eco``      SIGNOFF PASS +13.5 ps +5.1 ps  recovery from ``a05b121``
+======================== ============ ======== ======== ===========================================
 
 The 1.0 GHz grade's top was then run again with ``patience = 3`` (the clone
 brought to ``37a891a``, which changes only the top configurations), the only
@@ -294,10 +296,13 @@ give them.
 What was not run
 ----------------
 
-The 1.2 GHz grade's top with ``patience = 3``, the project checks of the 1.0
-GHz grade's recovered levels, the sign-offs and project checks of the 1.2 GHz
-grade's recovered levels and of the 1.0 GHz grade's ECO'd top, and the
-hand-offs. The clones' ``--record`` rows were not copied into
-``runs/signoff.csv``, which keeps release 1.4's. ``make signoff`` runs its whole sign-offs
-one after another, and with the top's audit at about an hour the five top
-sign-offs of a release take about five hours.
+The release bars (sign-off refuses ``--release`` with ``--record``). ``make
+signoff`` itself was not run as one target: its steps ran one by one in the two
+clones, since the 1.2 GHz grade's top had to be built again between them. The
+1.2 GHz grade's recovered top was signed off last, its audit taking 110 minutes
+(``sdc`` at 6602 s); its project checks then passed (scan flush of 4 and 52
+chains, flat timing +3.5 ps of setup at SS and +8.7 ps of hold at FF, Vt mix with
+all levels' leakage 0.1610 mW at TT, clock report), and ``make handoff
+GRADE=1g2 HANDOFF_FROM=eco`` collected 30 files, each level's verdict PASS. The
+clones' ``--record`` rows of every top are in ``runs/signoff.csv``; the tiles'
+figures did not change.

@@ -72,34 +72,34 @@ tdr_top,timed_endpoints,40512
 tdr_top,wire_length_um,221861
 tdr_top_1g2,bench_drain_flits_per_kcycle,1000
 tdr_top_1g2,bench_operand_flits_per_kcycle,2000
-tdr_top_1g2,cell_area_um2,2953.22
+tdr_top_1g2,cell_area_um2,3275.59
 tdr_top_1g2,core_area_um2,98762.8
 tdr_top_1g2,die_area_um2,98990.9
 tdr_top_1g2,excepted_endpoints,204
 tdr_top_1g2,exceptions,16
-tdr_top_1g2,hold_slack_ns,0.000432
+tdr_top_1g2,hold_slack_ns,0.00647
 tdr_top_1g2,max_delays_ns,0.833
 tdr_top_1g2,period_ns,0.833
-tdr_top_1g2,power_mw,193.687
-tdr_top_1g2,setup_slack_ns,0.009306
-tdr_top_1g2,synth_cells,9452
-tdr_top_1g2,timed_endpoints,38913
-tdr_top_1g2,wire_length_um,199971
+tdr_top_1g2,power_mw,194.316
+tdr_top_1g2,setup_slack_ns,0.015921
+tdr_top_1g2,synth_cells,11220
+tdr_top_1g2,timed_endpoints,40413
+tdr_top_1g2,wire_length_um,206374
 tdr_top_1g2_eco,bench_drain_flits_per_kcycle,1000
 tdr_top_1g2_eco,bench_operand_flits_per_kcycle,2000
-tdr_top_1g2_eco,cell_area_um2,2957.86
+tdr_top_1g2_eco,cell_area_um2,3280.03
 tdr_top_1g2_eco,core_area_um2,98762.8
 tdr_top_1g2_eco,die_area_um2,98990.9
 tdr_top_1g2_eco,excepted_endpoints,204
 tdr_top_1g2_eco,exceptions,16
-tdr_top_1g2_eco,hold_slack_ns,0.0003
+tdr_top_1g2_eco,hold_slack_ns,0.005058
 tdr_top_1g2_eco,max_delays_ns,0.833
 tdr_top_1g2_eco,period_ns,0.833
-tdr_top_1g2_eco,power_mw,191.776
-tdr_top_1g2_eco,setup_slack_ns,0.00928
-tdr_top_1g2_eco,synth_cells,9452
-tdr_top_1g2_eco,timed_endpoints,38913
-tdr_top_1g2_eco,wire_length_um,200034
+tdr_top_1g2_eco,power_mw,192.522
+tdr_top_1g2_eco,setup_slack_ns,0.013514
+tdr_top_1g2_eco,synth_cells,11220
+tdr_top_1g2_eco,timed_endpoints,40413
+tdr_top_1g2_eco,wire_length_um,206417
 tdr_top_eco,bench_drain_flits_per_kcycle,1000
 tdr_top_eco,bench_operand_flits_per_kcycle,2000
 tdr_top_eco,cell_area_um2,3297.09

@@ -122,6 +122,14 @@ release 1.4, flat ECO'd      routed, extracted     +11.8   0     +9.1   --      
 1.5, flat                    routed, extracted     +16.9   0     +9.5   --       --    --         release_1_5
 1g2 1.5, top, audit timed o. whole sign-off        +9.9    0     +6.5   --       0     3,276      release_1_5
 1g2 1.5, flat                routed, extracted     -4.8    -15.8 +8.7   --       --    --         release_1_5
+1.5, ECO'd top               whole sign-off        +16.7   0     +9.3   --       0     3,297      release_1_5
+1.5, flat recovered          routed, extracted     +14.7   0     +9.2   --       --    --         release_1_5
+1.5, flat ECO'd              routed, extracted     +15.1   0     +8.4   --       --    --         release_1_5
+1g2 1.5 b2, top              whole sign-off        +15.9   0     +6.5   --       0     3,276      release_1_5
+1g2 1.5 b2, flat             routed, extracted     +1.9    0     +8.3   --       --    --         release_1_5
+1g2 1.5 b2, tile recovered   whole sign-off        +19.2   0     +11.6  --       0     3,949      release_1_5
+1g2 1.5 b2, top recovered    whole sign-off        +13.5   0     +5.1   --       0     3,280      release_1_5
+1g2 1.5 b2, flat recovered   routed, extracted     +3.5    0     +8.7   --       --    --         release_1_5
 ============================ ===================== ======= ===== ====== ======== ===== ========== ================
 
 The top's first placement (ACC_DEPTH 12, tile views written from a placed tile,
@@ -155,6 +163,8 @@ Rows that start with ``1g2 1.3`` are the 1.2 GHz grade's two builds of release
 endpoints, or flat timing's. Rows that start with ``1g2 1.4`` and ``release 1.4`` are the
 builds that sign release 1.4 of each grade, rows that start with ``1.5`` and
 ``1g2 1.5`` are release 1.5's first builds of each grade, whose top sign-offs
-stopped at the timing audit's hour with every other check passed, and ``1g2 1.3 copy`` is the
+stopped at the timing audit's hour with every other check passed (later
+``1.5`` rows are the same build's other levels), rows that start with ``1g2 1.5
+b2`` are the grade's second build, from ``c198950`` and ``a05b121``, and ``1g2 1.3 copy`` is the
 recovery run on a copy of release 1.3's closed levels of the grade. Rows that start with ``release 1.3`` are the
 1.0 GHz grade's build that signs release 1.3 (runs 3 and 4 of its record).

@@ -10,27 +10,33 @@ the banks in stop order and drains each reduced flit back to the global buffer.
 
 ![ECO'd top of release 1.5, 422.4 x 234.4 um: spare cells red, the 52 that the ECO of ERROR bit 7 used green](doc/images/tdr_top_spares.png)
 
-**Version 1.5, RTL and tests, not signed off.** The controller's injector now
-keeps every stop move within the interface's bound (at most 11 flit slots, or
-22 - 4 x d for a stop d stops from the start of the ring that it moves onto),
-where release 1.4 lost up to 23. Behind a fence it counts, for each stop, the
-halves that can be ahead of an awaited one, and sends a pad only when both that
-count and the stop's budget are spent (interface, Descriptor format). The
-benches, `make stop-moves`, `make pairing-opening` and the Murphi model pass on
-it. Both grades' tops were laid out from fresh clones with the build inputs of
-`812341e`, and the sign-offs that passed ran on `37a891a`, which adds only
-`patience = 3` to the top configurations.
+**Version 1.5, both grades: every sign-off run passes.** The controller's
+injector keeps every stop move within the interface's bound (at most 11 flit
+slots, or 22 - 4 x d for a stop d stops from the start of the ring that it
+moves onto), where release 1.4 lost up to 23. Behind a fence it counts, for
+each stop, the halves that can be ahead of an awaited one, and sends a pad only
+when both that count and the stop's budget are spent (interface, Descriptor
+format). The benches, `make stop-moves`, `make pairing-opening` and the Murphi
+model pass on it. Each grade was built from a fresh clone with the steps of the
+statement of work's `make signoff` and `SIGNOFF_FLAGS=--record`, one whole
+sign-off at a time (`runs/release_1_5.rst`):
 
-- Closed (SIGNOFF PASS): both grades' tiles (unchanged), the 1.0 GHz grade's
-  recovered tile, and the 1.0 GHz grade's closed and recovered tops.
-- Open: the 1.2 GHz grade's closed top (its first sign-off stopped at the
-  timing audit's hour, and it misses flat timing by 4.8 ps), the 1.2 GHz
-  grade's recovered levels, the 1.0 GHz grade's ECO'd top of `ERROR` bit 7
-  (built, not judged), the project checks of the recovered levels, and the
-  hand-offs (`runs/release_1_5.rst`, Open items).
+- 1.0 GHz grade, build inputs of `812341e`, the tops' sign-offs run on
+  `37a891a` and `c1b5921`, which change only the top configurations
+  (`patience = 3`) and documents: `tdr_tile`, `tdr_top`, `tdr_tile_eco`,
+  `tdr_top_eco` and `tdr_top_nonfinite` passed, and so did every project
+  check, flat timing of the closed, recovered and ECO'd levels included.
+- 1.2 GHz grade, tiles from `812341e` (unchanged files), top built again from
+  `c198950`, whose routed ECO gives the registers behind the global buffer's
+  inputs faster cells and fewer hold buffers, and its recovery from `a05b121`,
+  which reads those inputs with 15 ps more budget: `tdr_tile_1g2`,
+  `tdr_top_1g2`, `tdr_tile_1g2_eco` and `tdr_top_1g2_eco` passed, and so did
+  every project check, flat timing included.
 
-Until they are closed, the hand-offs below are release 1.4's, whose injector
-loses more than the bound at a stop move.
+The release bars were not applied, since sign-off refuses `--release` together
+with `--record`. The hand-offs are `make handoff HANDOFF_FROM=nonfinite`
+(1.0 GHz grade, the ECO'd top with the recovered tile) and `make handoff
+GRADE=1g2 HANDOFF_FROM=eco`.
 
 **Version 1.4, both grades, build inputs of commit `81f760d`: every sign-off run passes.**
 Release 1.4 mends the rest of a deadlock of the ring. A group that kept the
@@ -53,9 +59,7 @@ checks passed on every closed, recovered and ECO'd level, flat timing across
 both levels included. Later commits change the injector (version 1.5), its
 tests, documents and records. The release bars were not applied, since sign-off
 refuses `--release` together with `--record`. Its injector loses up to 23 flit
-slots at a stop move. The hand-offs are `make handoff
-HANDOFF_FROM=nonfinite` (1.0 GHz grade, the ECO'd top with the recovered tile)
-and `make handoff GRADE=1g2 HANDOFF_FROM=eco`.
+slots at a stop move.
 
 **Earlier versions, each of which has the deadlock:**
 
@@ -80,7 +84,7 @@ An earlier version is rebuilt from its own commit: `git checkout COMMIT`, then
 `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release` (with `GRADE=1g2` and
 the default thread count for version 1.1) with an empty build folder.
 
-![routed top of the 1.2 GHz grade's release 1.4 build, 422.4 x 234.4 um](doc/images/tdr_top_1g2_small.png)
+![routed top of the 1.2 GHz grade's release 1.5 build, 422.4 x 234.4 um](doc/images/tdr_top_1g2_release_1_5.png)
 
 ## Targets, 1.0 GHz grade, release 1.5
 
@@ -129,36 +133,39 @@ inputs (`runs/release_1_5.rst`). The recovery raised 3,117 cells of the tile and
 Optimizations of a High Performance Microprocessor Using Combinations of
 Dual-VT Allocation and Transistor Sizing", sections II and III.
 
-## Targets, 1.2 GHz grade, release 1.4
+## Targets, 1.2 GHz grade, release 1.5
 
-Every figure comes from the build that signs release 1.4's 1.2 GHz grade, a
-fresh clone with `make signoff GRADE=1g2 FLOW_THREADS=4 SIGNOFF_FLAGS=--record`
-on `4e98fdb`, the tops' sign-offs run again on `dcf88a5` (`runs/release_1_4.rst`): *tile*, *top*, *tile ECO* and *top ECO* are its whole
-sign-off runs of `signoff/tdr_tile_1g2.toml`, `tdr_top_1g2.toml`,
+Every figure comes from the build that signs release 1.5's 1.2 GHz grade, a
+fresh clone with the build inputs of `812341e` (`GRADE=1g2 FLOW_THREADS=4
+SIGNOFF_FLAGS=--record`), its top built again from `c198950` and its recovery
+from `a05b121` (`runs/release_1_5.rst`): *tile*, *top*, *tile ECO* and *top ECO*
+are its whole sign-off runs of `signoff/tdr_tile_1g2.toml`, `tdr_top_1g2.toml`,
 `tdr_tile_1g2_eco.toml` and `tdr_top_1g2_eco.toml`; *checks* and *ECO checks*
-are the project's own scripts on the closed and on the recovered levels.
-Release 1.1's figures are in `runs/release_1g2.rst`.
+are the project's own scripts on the closed and on the recovered levels. The
+tiles' layouts are release 1.4's. Release 1.4's figures are in
+`runs/release_1_4.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C), 5% OCV, setup | 833 ps, 30 ps uncertainty | closed: tile +24.1 ps, top +9.3 ps, flat +5.2 ps; recovered: tile +19.2 ps, top +9.3 ps, flat +7.0 ps | tile, top, tile ECO, top ECO; checks and ECO checks (flat timing) |
-| hold at FF, 10 ps uncertainty | met | closed: tile +11.6 ps, top +0.4 ps (+10.6 ps at SS), flat +2.0 ps at FF and +13.3 ps at SS; recovered: tile +11.6 ps, top +0.3 ps (+17.3 ps at SS), flat +1.7 ps at FF and +21.0 ps at SS | as above |
-| shift mode | met, `scan_en` timed from its pin | closed top +282.8 ps of setup; flat +278.6 ps | top; checks (flat timing) |
+| core clock at SS (0.63 V, 100 C), 5% OCV, setup | 833 ps, 30 ps uncertainty | closed: tile +24.1 ps, top +15.9 ps, flat +1.9 ps; recovered: tile +19.2 ps, top +13.5 ps, flat +3.5 ps | tile, top, tile ECO, top ECO; checks and ECO checks (flat timing) |
+| hold at FF, 10 ps uncertainty | met | closed: tile +11.6 ps, top +6.5 ps (+12.2 ps at SS), flat +8.3 ps at FF and +11.2 ps at SS; recovered: tile +11.6 ps, top +5.1 ps (+12.1 ps at SS), flat +8.7 ps at FF and +13.0 ps at SS | as above |
+| shift mode | met, `scan_en` timed from its pin | closed top +319.1 ps of setup; flat +305.1 ps | top; checks (flat timing) |
 | register clock | 4.0 ns, asynchronous | met, crossings bounded by 833 ps | top, top ECO (slack, crossings) |
 | global-buffer, group, register ports | 542, 334, 2000 ps | sdc check passes | top, top ECO (sdc) |
 | tile group ports; ring, return and status | 384 ps; derived from the links | 384 ps (the tile's recovery reads 414 to 470 ps in and 421 ps out, as the routed top leaves them); 480 ps from the 116 ps longest link | tile (sdc) |
-| tile clock pins at the top | within 10 ps of each other | 1.8 to 2.2 ps at SS, 1.1 to 1.5 ps at TT, 0.4 to 0.7 ps at FF (closed and recovered) | checks, ECO checks (clock report) |
-| controller's registers against the tiles' | within 30 ps | 7.1 ps early at SS, 5.1 to 5.5 ps at TT, 3.8 to 4.1 ps at FF; port registers within 8.2 ps of the mean | as above |
+| tile clock pins at the top | within 10 ps of each other | 1.7 to 2.1 ps at SS, 1.8 to 2.2 ps at TT, 3.0 to 3.4 ps at FF (closed and recovered) | checks, ECO checks (clock report) |
+| controller's registers against the tiles' | within 30 ps | 8.7 to 9.4 ps early at SS, 5.5 to 5.8 ps at TT, 3.7 to 3.9 ps at FF; port registers within 18.4 ps of the mean | as above |
 | operand hop; return hop | at most 3; at most 7 cycles | 2; 5 | tile (bench) |
 | sustained operand injection; drain burst | at least 1900; 950 flits per 1000 cycles | 2000; 1000 | top (bench) |
 | pairing and program-order groups of 40 flits | no deadlock (groups' contract, rule 4) | bench `pairing` (`check_pairing_order` and `check_program_order`) passes | top, top ECO (bench, gatesim) |
+| rate at a stop move | as for the 1.0 GHz grade | the same injector, measured at the RTL (`make stop-moves`) | own script; CI |
 | Vt mix, tile | SLVT at most 35%, RVT at least 30% | closed 6.2% SLVT, 76.9% RVT; recovered 2.3% SLVT, 87.8% RVT | checks; ECO checks |
-| Vt mix, top's own cells | SLVT at most 35%, RVT at least 30% | closed 22.1% SLVT, 70.7% RVT; recovered 2.6% SLVT, 92.2% RVT | checks; ECO checks |
-| standard-cell leakage at TT | recorded before and after recovery | closed: tile 0.0251 mW, top 0.0485 mW, all levels 0.3500 mW; recovered: tile 0.0123 mW, top 0.0103 mW, all levels 0.1583 mW (sign-off's power check: tile 0.0314 to 0.0142 mW, top 0.0546 to 0.0121 mW) | checks; ECO checks; tile, top, tile ECO, top ECO (power) |
-| static IR drop, tile; top | 1%; 2% of the 3% per rail | 0.37%; 1.41% with the tiles' power (recovered the same) | tile, top, tile ECO, top ECO |
+| Vt mix, top's own cells | SLVT at most 35%, RVT at least 30% | closed 17.9% SLVT, 75.5% RVT; recovered 3.5% SLVT, 92.4% RVT | checks; ECO checks |
+| standard-cell leakage at TT | recorded before and after recovery | closed: tile 0.0251 mW, top 0.0456 mW, all levels 0.3471 mW; recovered: tile 0.0123 mW, top 0.0130 mW, all levels 0.1610 mW (sign-off's power check: tile 0.0314 to 0.0142 mW, top 0.0524 to 0.0147 mW) | checks; ECO checks; tile, top, tile ECO, top ECO (power) |
+| static IR drop, tile; top | 1%; 2% of the 3% per rail | 0.37%; 1.42% with the tiles' power (recovered 1.41%) | tile, top, tile ECO, top ECO |
 | DRC, LVS | no marker beyond a stock block's; clean | clean at both levels, closed and recovered (DRC in the deck's sampled windows) | all four |
 | coverage, mutants | sign-off's bars | 100% of lines and branches at both levels; top survivors as for the 1.0 GHz grade | tile, top |
-| tile size; top's own size | about 25,000 (limit 50,000); about 16,000 (limit 32,000) cells | 21,713 synthesized, 26,058 placed; 9,452 synthesized, 19,790 placed | tile; top |
+| tile size; top's own size | about 25,000 (limit 50,000); about 16,000 (limit 32,000) cells | 21,713 synthesized, 26,058 placed; 11,220 synthesized, 22,305 placed | tile; top |
 | block and tile outline | as released | 422.39 x 234.36 um, 98,991 um2; 59.238 x 105.30 um | top, tile (goals); checks |
 
 The grade's own changes are the drain buffer's port registers behind clock
@@ -286,32 +293,30 @@ a tile of 59.238 x 105.30 um and a die of 422.39 x 234.36 um (98,991 um2).
 ## Open items
 
 `tb/pending` and `signoff/pending` are empty: every level of both grades passes
-every sign-off check and every project check in release 1.4's builds.
+every sign-off check and every project check in release 1.5's builds.
 
 These remain open or unchecked:
 
-- Version 1.5 is not signed off (`runs/release_1_5.rst`). From fresh clones of
-  `812341e`, both grades' tiles and the 1.0 GHz grade's recovered tile passed
-  their whole sign-off again (their layouts are release 1.4's). Both tops
-  passed every check except `clocks`, `sdc`, `constrained` and `exceptions`,
-  whose timing audit had not finished within sign-off's hour; the top
-  configurations now set `patience = 3`, and the 1.0 GHz grade's top was run
-  again with it and ended in SIGNOFF PASS (+16.7 ps of setup at SS, +9.5 ps of
-  hold at FF, its audit 57 minutes), and so did the recovered top (+16.7 ps,
-  +9.3 ps, its audit 83 minutes), whose project checks were not run. The 1.2
-  GHz grade's top was not run again, its recovered levels and the 1.0 GHz
-  grade's ECO'd top were not judged. The ECO of
-  `ERROR` bit 7 was made again on the new recovered base (52 spares) but not
-  judged.
-- The 1.2 GHz grade's closed top of release 1.5 misses flat timing by 4.8 ps
-  at six endpoints behind `gb_drain_ready`, where the top's own sign-off reads
-  +9.9 ps. Flat timing counts the input budget from a register 14.7 ps later
-  in the tree than sign-off's reference, and the grade's routed ECO allows 9 ps
-  for that difference.
-- A whole sign-off of the top takes about an hour, most of it in the
+- The 1.2 GHz grade's global-buffer inputs close flat timing with little to
+  spare in release 1.5 (+1.9 ps of setup at SS at `desc_skid.skid_data[5]`,
+  +2.2 ps at `slot_parity[12]`), while the top's own sign-off reads +15.9 ps.
+  Flat timing counts the input budget from a register 14.4 to 14.7 ps later in
+  the tree than the top's reference, where the grade's routed ECO allows 9 ps
+  for it (`constraints/tdr_top_1g2.route_eco.sdc`) and its recovery, since
+  release 1.5, 15 ps. The gap was 3.9 ps when release 1.1 measured it; why the
+  two references now sit that far apart was not found. The step for registers behind those inputs
+  (`flow/tdr_top_1g2/input_register_eco.tcl`) reads hold with no margin in the
+  routed ECO's reading, which read these registers' hold 2.0 to 12.6 ps below
+  sign-off's in the first build; a later build may read otherwise.
+- Release 1.5 did not run `make signoff` as one target from a clean checkout:
+  its steps ran one by one in two fresh clones, and the 1.2 GHz grade's top and
+  recovered top were built again in its clone after the changes of `c198950`
+  and `a05b121`, with the stages whose inputs did not change (the tiles, the
+  top's synthesis) kept.
+- A whole sign-off of the top takes 57 to 110 minutes, most of it in the
   single-threaded timing audit, so the three top sign-offs of the 1.0 GHz
-  grade's `make signoff` and the two of the 1.2 GHz grade's take about five
-  hours when they run one at a time.
+  grade's `make signoff` and the two of the 1.2 GHz grade's take five hours or
+  more when they run one at a time.
 - The 1.2 GHz grade's top takes its controller fence away before the clock tree
   and holds port buffers through the repair after it; the 1.0 GHz grade keeps
   the fence, so its tree's leaves stand at the column's edges, although its
@@ -377,7 +382,7 @@ These remain open or unchecked:
   exponent never underflows. Sign-off counts it as a survivor (28 of 30 with
   the one in the injector, above the bar of 26). `make mutant-proof`, outside
   CI, proves the adder equal to its mutated copy by k-induction at depth 6
-  (`runs/mutant_proof.rst`); it passed again in release 1.4's builds.
+  (`runs/mutant_proof.rst`); it passed again in release 1.5's builds.
 - The 1.0 GHz grade's enable fan-out of `gb_drain_ready` has a window of about
   20 ps at SS between its 650 ps setup budget and its 0 ps hold budget
   (`runs/outline_closure.rst`). The 1.2 GHz grade loads those registers through
@@ -391,7 +396,7 @@ These remain open or unchecked:
   sign-off's timer (see `runs/flat_timing.rst`).
 - GDS files carry the time they were streamed, so a rebuilt level needs its
   sign-off run again before the top's levels check accepts it.
-- The figures in `runs/signoff.csv` were recorded by release 1.4's builds
+- The figures in `runs/signoff.csv` were recorded by release 1.5's builds
   (`signoff run --record`).
 
 ## Layout of the repository
