@@ -219,6 +219,24 @@ its clock by about 20 ps at SS, past the plan's 30 ps bound on a port
 register's skew: the clock report failed on ``read_ptr[2]`` at 33.7 ps from
 the mean in a trial build that kept it.
 
+Trials of the step, each a rebuild of the grade's top in the same clone from
+placement (about 9 minutes, the same result each time for the same inputs),
+judged in the routed ECO's reading and, where noted, by flat timing on the
+flow's extraction of the top:
+
+- one buffer before the clock pin, hold kept at the repair's 10 ps: no register
+  could take one (``slot_parity[3]``: hold 16.2 ps fell to 2.7 ps with the
+  fastest buffer);
+- the same with a hold margin of 0 ps: seven registers took a buffer, flat
+  timing passed (+6.3 ps of setup, +6.8 ps of hold at FF), but the clock report
+  failed (``read_ptr[2]`` 33.7 ps from the mean at SS, against 30 ps);
+- the same, kept within 25 ps of the controller registers' mean: none kept,
+  since a buffer moved each register by about 20 ps at SS;
+- lower-threshold twins of the registers first: six made faster, 4 ps each,
+  ``slot_parity[3]`` still at +7.2 ps against the 11 ps target;
+- faster gates on the path as well: ``read_ptr[2]`` from +7.1 to +19.1 ps;
+- hold buffers of the earlier repairs taken out as well: the step as committed.
+
 The grade's hold repair now ends with ``flow/tdr_top_1g2/input_register_eco.tcl``
 (commit ``c198950``). Each register behind a global-buffer input that is below
 11 ps of setup in the ECO's reading gets, in turn, a lower-threshold twin of
